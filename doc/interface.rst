@@ -1,0 +1,465 @@
+Paracas-TRR interface
+=====================
+
+Paracas-TRR reads the region headers and object lists that the binning pass has written, and feeds four raster pipes with primitive descriptors and vertex parameters. This page gives everything that can be seen at its ports and registers: the formats in memory and on the wires, the order of results wherever two requests meet, and what each reset does. A testbench can be written from this page and the plan alone.
+
+All multi-byte values in memory are little-endian. Addresses are 40-bit byte addresses. A field written ``[a:b]`` counts bits from 0 at the least significant end.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - frequency
+     - use
+   * - ``clk``
+     - 800 MHz (1.25 ns)
+     - every port except APB, every unit, the four slices
+   * - ``pclk``
+     - 100 MHz (10 ns), asynchronous to ``clk``
+     - the APB port and the configuration registers
+   * - ``rst_n``
+     - active low, asynchronous assertion
+     - resets the ``clk`` domain, the slices and the L2 side of the AXI link
+   * - ``presetn``
+     - active low, asynchronous assertion
+     - resets the ``pclk`` domain
+
+In the scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns. ``scan_en`` is 0 in functional operation.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - GPU clock and its reset
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     - APB clock and its reset
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     - scan chains. Chains 8N to 8N+7 run through slice N, chains 32 to 39 through the top
+   * - ``job_valid``, ``job_ready``, ``job_data``
+     - in, out, in
+     - 1, 1, 64
+     - tile jobs from the binning front end
+   * - ``m_axi_ar*``
+     - out (``arready`` in)
+     - see below
+     - AXI4 read address channel to the L2
+   * - ``m_axi_r*``
+     - in (``rready`` out)
+     - see below
+     - AXI4 read data channel from the L2
+   * - ``apb_*``
+     - see below
+     -
+     - APB configuration port, on ``pclk``
+   * - ``descN_valid``, ``descN_ready``, ``descN_data``
+     - out, in, out
+     - 1, 1, 64
+     - primitive descriptors of slice N (N = 0 to 3)
+   * - ``prmN_req_valid``, ``prmN_req_ready``, ``prmN_req_addr``
+     - in, out, in
+     - 1, 1, 9
+     - parameter read requests of raster pipe N
+   * - ``prmN_rsp_valid``, ``prmN_rsp_data``
+     - out, out
+     - 1, 128
+     - parameter read responses
+   * - ``prmN_free_valid``, ``prmN_free_slot``
+     - in, in
+     - 1, 5
+     - slot release from raster pipe N
+   * - ``pt_in``, ``pt_out``
+     - in, out
+     - 320, 320
+     - pass-through bus, delayed by exactly two ``clk`` cycles
+
+Every valid/ready port transfers on a rising ``clk`` edge at which both are 1. A valid, once raised, stays raised with its data unchanged until the transfer, except in reset. ``prmN_rsp_valid`` and ``prmN_free_valid`` have no ready and transfer whenever they are 1.
+
+AXI4 read manager
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - value
+   * - ``m_axi_araddr``
+     - 40
+     - burst start address, 32-byte aligned (64-byte aligned for a line fill)
+   * - ``m_axi_arid``
+     - 8
+     - ``{source[2:0], tag[4:0]}``. Source 0 to 3 is slice 0 to 3, source 4 is the pointer cache
+   * - ``m_axi_arlen``
+     - 8
+     - beats minus one, 0 to 7 (bits [7:3] are 0)
+   * - ``m_axi_arsize``
+     - 3
+     - constant 5 (32 bytes a beat)
+   * - ``m_axi_arburst``
+     - 2
+     - constant 1 (INCR)
+   * - ``m_axi_rdata``
+     - 256
+     - beat data, byte k of the beat at bits [8k+7:8k]
+   * - ``m_axi_rid``, ``m_axi_rresp``, ``m_axi_rlast``
+     - 8, 2, 1
+     - as AXI4. ``rresp`` of 2 (SLVERR) or 3 (DECERR) marks the beat as failed
+
+No burst crosses a 4 KB boundary. A line fill is two beats at a 64-byte aligned address, with source 4 and tag 0 to 3 (one per miss entry). A vertex read uses tag 0 to ``OUTSTANDING`` - 1 of its slice. The L2 may interleave beats of different IDs in any order and must return the beats of one ID in the order of the requests. The block accepts every beat that it has asked for: no read is issued without room for its data. ``m_axi_rready`` is 1 in every cycle out of reset, except for single cycles in which a pointer-cache response has waited ``RET_WAIT`` cycles for the return bus (see Order where requests meet).
+
+APB port
+~~~~~~~~
+
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in; ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out; AMBA APB with wait states. Accesses are word-wide; ``apb_paddr[1:0]`` is ignored.
+
+Formats
+-------
+
+Tile job (``job_data``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - tile index
+   * - [16]
+     - first of pass: invalidate the pointer cache before this tile's header is read
+   * - [63:17]
+     - reserved, ignored
+
+Region header
+~~~~~~~~~~~~~
+
+The header of tile T is the 32 bytes at ``REGION_BASE + 32 * T``. Bytes 8g to 8g+7 hold the list pointer of geometry core g (g = 0 to 3). Bits [39:4] of the pointer are bits [39:4] of the address of the list's first entry; bits [3:0] and [63:40] are ignored.
+
+Control-stream entry
+~~~~~~~~~~~~~~~~~~~~
+
+A list is a run of 16-byte entries at increasing addresses, ending with an end word. An entry is two 64-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - draw ordinal
+   * - [47:16]
+     - coverage mask, bit i set when primitive i of the block covers the tile
+   * - [50:48]
+     - vertex block length in 32-byte beats, minus one (1 to 8 beats)
+   * - [62:51]
+     - reserved, written as 0
+   * - [63]
+     - end of list. When 1 the entry is an end word and its other fields are ignored
+   * - [103:64]
+     - vertex block address. Bits [68:64] are ignored (32-byte aligned)
+   * - [127:104]
+     - reserved
+
+An entry whose mask is 0 produces nothing and takes no slot. Ordinals within one tile must span less than 2^15: a is older than b when (b - a) mod 2^16 lies in 1 to 2^15 - 1.
+
+Descriptor (``descN_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - tile index
+   * - [17:16]
+     - geometry core (list)
+   * - [33:18]
+     - draw ordinal
+   * - [38:34]
+     - primitive index in the block (the mask bit)
+   * - [43:39]
+     - parameter slot holding the block
+   * - [44]
+     - first of tile
+   * - [45]
+     - last of tile
+   * - [46]
+     - last in block: this slot may be freed once its parameters are read
+   * - [47]
+     - empty tile: the tile has no primitive. Core, ordinal, primitive and slot are 0
+   * - [48]
+     - primitive error: the vertex block read failed, so drop this primitive (the slot is still freed after last in block)
+   * - [49]
+     - tile error: only on last of tile. The header read or a list read of this tile failed, so the tile's primitives may be incomplete
+   * - [63:50]
+     - 0
+
+Parameter address (``prmN_req_addr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``{slot[4:0], word[3:0]}``. Word w of a slot holds bytes 16w to 16w+15 of the vertex block, with byte k of the word at bits [8k+7:8k] of ``prmN_rsp_data``. Words past the block's length return unspecified data.
+
+Operation
+---------
+
+Tile jobs and headers
+~~~~~~~~~~~~~~~~~~~~~
+
+``job_ready`` is 1 when the ``clk`` side holds a configuration copied from the APB registers, ``CTRL.enable`` is 1 in that copy, and the walker has room. The walker reads the job's header and dispatches the tile to the next slice in round-robin order whose tile queue has room. A slice completes its tiles in the order it received them. Tiles on different slices have no order between them.
+
+A job with first of pass set invalidates the whole pointer cache when it is accepted, before its header is read. A read of a header that fails (any failed beat of a fill covering the header) dispatches the tile with four empty lists and tile error set, which gives one descriptor with empty tile, first of tile, last of tile and tile error set.
+
+Lists and primitives
+~~~~~~~~~~~~~~~~~~~~
+
+Each slice reads its tile's four lists and emits one descriptor for every set mask bit of every entry. Among the heads of the four lists the oldest ordinal goes first; equal ordinals go to the lower core. Within an entry the primitives go in ascending bit order. Each slice emits at most one descriptor a cycle. First of tile is set on the tile's first descriptor, last of tile on its last, and last in block on the last primitive of each entry. A tile whose four lists are all empty gives exactly one descriptor, flagged empty tile, first of tile and last of tile.
+
+A list read that fails (a failed fill of a line holding a list entry) ends that list at that entry, as if an end word stood there, and sets tile error on the tile's last descriptor. Entries of the list before the failed one are emitted as usual. A vertex block whose read fails still emits its primitives, each with primitive error set, and its slot is freed as usual.
+
+Parameter buffer and slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has 32 slots of 256 bytes. An entry gets a slot when it is the oldest entry of its list without one, taking the list's reserved slot if that is free, else one from the shared pool of the other 28. The slot number appears in every descriptor of the block. A descriptor is emitted only once its whole block is in the buffer (resident). The raster pipe must pulse ``prmN_free_valid`` with the slot exactly once after it has received the last in block descriptor of that slot and finished reading its words, and never for an empty tile descriptor. A free of a slot that holds no block is ignored. The slot's words keep their values until the slot is given to another block. A slot freed in a cycle can be given to a new block from the next cycle on.
+
+A parameter read is accepted on the edge at which ``prmN_req_valid`` and ``prmN_req_ready`` are 1 (edge 0). Without contention, ``prmN_rsp_valid`` and the data are 1 at the fifth edge after it (edge 5): the latency is 5 cycles. Responses come in request order, one a cycle. A read contends with vertex data when the write staging of its bank is full; the read then waits, and later responses and ``prmN_req_ready`` follow. A slice accepts one read a cycle when there is no contention.
+
+Throughput
+~~~~~~~~~~
+
+With ``descN_ready`` held at 1 and every vertex block of a tile resident, each slice emits one descriptor every cycle from the tile's first descriptor to its last, so the block gives four primitives a cycle. This holds for tiles whose lists have at most eight entries each, whose blocks fit the 32 slots together, and whose entries were read ahead of the first descriptor. Between tiles a slice may leave gaps.
+
+The pointer cache answers one lookup a cycle for the five requesters (the walker and four slices), and each lookup gives one 16-byte entry. At one primitive a cycle in each slice, the slices need 4 / d entries a cycle, where d is the mean number of set mask bits per entry. Each tile also costs two header lookups and four end words, so with P primitives per tile the lookups stay within one a cycle when 4 / d + 24 / P <= 1. With P = 128 this needs d of at least 4.9. The throughput workload uses d = 8 (masks a quarter full) and P of about 128 to 200.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - pointer cache lookup
+     - walker and four slices in one cycle
+     - one lookup a cycle, round robin. The order of responses between requesters is free
+   * - pointer cache line
+     - a lookup on a line whose fill is pending and open
+     - the lookup joins the fill and is answered from its data. It is not looked up again
+   * - pointer cache line
+     - a lookup after an invalidation on a line whose fill was issued before it
+     - the old fill is closed at the invalidation: it answers only the lookups that joined it before, and is not installed. The new lookup starts a new fill
+   * - pointer cache set
+     - a miss on a set whose two ways both have fills pending
+     - the miss waits until one way's fill ends. A way with a fill pending is never replaced
+   * - pointer cache miss entries
+     - a fifth miss while four fills are pending
+     - the miss waits for a free entry
+   * - AR channel
+     - line fills and four slices' vertex reads
+     - round robin over the five sources. Order between sources is free
+   * - return bus
+     - an R beat and a pointer-cache response
+     - the R beat goes first, unless the response has waited ``RET_WAIT`` cycles. Then ``m_axi_rready`` is 0 for one cycle and the response takes the bus, so no response waits longer than ``RET_WAIT`` + 2 cycles
+   * - parameter bank
+     - a raster read and a vertex beat write to the same bank
+     - the read goes first, unless the bank's write staging is full. Then the write goes first and the read waits (contention)
+   * - slot
+     - a free and an allocation of the same slot in one cycle
+     - the allocation takes the slot in the next cycle
+   * - configuration copy
+     - an APB write while a copy to ``clk`` is in flight
+     - the copy in flight lands with the values that it started with, and another copy with the new values follows. Every copy lands whole: the ``clk`` side never sees some fields old and some new
+   * - tile job
+     - a first-of-pass job while earlier tiles are in the slices
+     - earlier tiles keep the data that they have already read; their later lookups see the invalidated cache and read memory again
+
+Registers
+---------
+
+The registers are on the APB port, at the byte addresses below. Configuration registers answer with no wait state. A write to a read-only register, or any access to an address not listed, completes with ``apb_pslverr`` = 1, writes nothing and reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - rw
+     - 0
+     - [0] enable: the walker accepts tile jobs
+   * - 0x004
+     - ``REGION_BASE_LO``
+     - rw
+     - 0
+     - [31:5] region base address bits [31:5]. Bits [4:0] read 0
+   * - 0x008
+     - ``REGION_BASE_HI``
+     - rw
+     - 0
+     - [7:0] region base address bits [39:32]
+   * - 0x00C
+     - ``RET_WAIT``
+     - rw
+     - 8
+     - [3:0] cycles a pointer-cache response may wait for the return bus, 1 to 15 (0 acts as 1)
+   * - 0x010
+     - ``STATUS``
+     - r, ``clk``
+     - 0
+     - [0] configured: the ``clk`` side holds a copy of the configuration. [1] busy: a job, tile or read is in flight
+   * - 0x014
+     - ``TILES_DONE``
+     - r, ``clk``
+     - 0
+     - [31:0] tiles completed since ``rst_n`` (the last-of-tile descriptor accepted), wrapping
+   * - 0x018
+     - ``ERROR_COUNT``
+     - r, ``clk``
+     - 0
+     - [15:0] failed reads since ``rst_n``, saturating at 0xFFFF. A failed read is a vertex block or a line fill with at least one failed beat, counted once
+   * - 0x01C
+     - ``ERROR_ADDR_LO``
+     - r, ``clk``
+     - 0
+     - [31:0] bits [31:0] of the address of the first failed read since ``rst_n`` (the block or line address)
+   * - 0x020
+     - ``ERROR_ADDR_HI``
+     - r, ``clk``
+     - 0
+     - [7:0] bits [39:32] of that address. [31] valid: a read has failed since ``rst_n``
+   * - 0x024
+     - ``ID``
+     - r
+     - 0x54525201
+     - [31:0] block identifier and version
+
+The registers marked ``clk`` live in the ``clk`` domain. A read of one holds ``apb_pready`` at 0 while the value is fetched from ``clk`` through a four-phase handshake, at most 8 ``pclk`` cycles, and returns a value taken during the access. While the ``pclk`` side sees the ``clk`` side in reset (``rst_n`` synchronized into ``pclk``), such a read completes at once with ``apb_pslverr`` = 1 and reads 0.
+
+The configuration (``CTRL``, ``REGION_BASE``, ``RET_WAIT``) is copied to ``clk`` as a whole through a second four-phase handshake. A copy starts whenever the APB values differ from the last copy, and whenever the ``clk`` side asks for one after its reset. A copy lands within 8 ``pclk`` cycles of its start.
+
+Resets
+------
+
+Both resets assert asynchronously and release through a two-stage synchronizer in their own domain. ``rst_n`` reaches the slices through two more pipeline stages. Every other register in ``clk`` and ``pclk`` resets synchronously from the synchronized reset.
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+Edge numbers count rising ``clk`` edges. A0 is the first edge after ``rst_n`` falls, R0 the first edge after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - ports
+   * - as ``rst_n`` falls, before A0
+     - ``job_ready``, ``m_axi_arvalid``, ``m_axi_rready``, every ``descN_valid``, ``prmN_req_ready`` and ``prmN_rsp_valid`` go to 0, without a clock edge
+   * - from A0 until R4
+     - those outputs stay 0. ``prmN_free_valid``, ``descN_ready`` and ``m_axi_rvalid`` are ignored. ``pt_out`` keeps shifting
+   * - R2
+     - the ``clk`` side of the top leaves reset; ``m_axi_rready`` is 1 again from R2
+   * - R4
+     - the slices leave reset; ``prmN_req_ready`` is 1 again from R4
+   * - after the configuration copy lands
+     - ``job_ready`` follows ``CTRL.enable`` again. The ``clk`` side asks for the copy itself, so this holds after ``rst_n`` alone
+
+``rst_n`` clears every job, tile, lookup, read and slot. Reads in flight are lost, so the L2 must reset with ``rst_n`` (AXI4 resets both ends of a link together). Each raster pipe must also reset with ``rst_n``: it discards every descriptor, read and pending free from before the reset, because after it every slot is free and a late free would release a new block's slot. ``TILES_DONE``, ``ERROR_COUNT`` and the error address clear. The APB registers keep their values.
+
+``presetn`` alone
+~~~~~~~~~~~~~~~~~
+
+The APB registers take their reset values and ``apb_pready`` is 0 while ``presetn`` is low. An APB access that the reset cuts is lost. The ``clk`` side keeps working with its last configuration until the copy of the reset values lands, at most 12 ``pclk`` cycles after ``presetn`` rises. ``CTRL.enable`` is then 0, so ``job_ready`` falls. Tiles in flight finish normally.
+
+Both resets
+~~~~~~~~~~~
+
+Each domain behaves as above. The ``clk`` side leaves reset without a configuration and asks for one. ``job_ready`` stays 0 until a copy lands with ``CTRL.enable`` = 1, which needs an APB write after ``presetn``.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 2 ``clk`` cycles (2.5 ns) with ``clk`` running, and ``presetn`` for at least 2 ``pclk`` cycles (20 ns) with ``pclk`` running. Both synchronizers assert at once, so one edge clears every register behind them, and every handshake between the domains resets from its own side: the side that is not reset sees the other's request or acknowledge fall and returns to idle. The synchronizer then holds each domain in reset for two more edges after the release, and the slices for four. The second cycle of the minimum covers the synchronizer flops' reset pulse width with margin.
+
+Slice ports
+-----------
+
+``trr_slice`` is the hardened slice. Its ports are an internal interface between the top and the slices. Every input is registered next to its pin and every output comes from a register next to its pin, so that each top-level route has nearly a whole cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock, and reset (active low, synchronous: already synchronized and pipelined by the top)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+   * - ``tile_valid``, ``tile_ready``
+     - in, out
+     - 1
+     - tile dispatch from the walker
+   * - ``tile_index``, ``tile_error``, ``tile_ptr``
+     - in
+     - 16, 1, 144
+     - the tile, its header error flag, and the four list pointers: bits [36g+35:36g] are bits [39:4] of list g's first entry
+   * - ``tile_done``
+     - out
+     - 1
+     - one-cycle pulse when the tile's last descriptor is accepted
+   * - ``creq_valid``, ``creq_ready``, ``creq_addr``, ``creq_list``
+     - out, in, out, out
+     - 1, 1, 36, 2
+     - pointer-cache lookup of the 16-byte entry at address bits [39:4], for list ``creq_list``. At most one lookup a list is in flight
+   * - ``vreq_valid``, ``vreq_ready``, ``vreq_addr``, ``vreq_len``, ``vreq_tag``
+     - out, in, out, out, out
+     - 1, 1, 35, 3, 5
+     - vertex burst: address bits [39:5], beats minus one, tag. The slice splits a block at a 4 KB boundary into two bursts with one tag
+   * - ``ret_valid``
+     - in
+     - 1
+     - the return bus carries something for this slice
+   * - ``ret_cache``, ``ret_tag``, ``ret_error``, ``ret_data``
+     - in
+     - 1, 5, 1, 256
+     - shared return bus: a lookup response (``ret_cache`` = 1, list in ``ret_tag[1:0]``, entry in ``ret_data[127:0]``) or a vertex beat (``ret_cache`` = 0, tag in ``ret_tag``). ``ret_error`` marks a failed fill or beat
+   * - ``err_valid``, ``err_addr``
+     - out
+     - 1, 35
+     - one-cycle pulse for each failed vertex block, with its address bits [39:5]
+   * - ``desc_*``, ``prm_*``
+     -
+     -
+     - the descriptor and parameter ports, as ``descN_*`` and ``prmN_*`` above
+
+Every valid/ready pair between top and slice has registered valid and ready, so the receiver holds a two-entry skid buffer. The return bus has no ready: the slice reserves room before it issues a lookup or a vertex read.

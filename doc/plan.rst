@@ -1,0 +1,562 @@
+Paracas-TRR plan
+================
+
+Paracas-TRR is the tile region-array and pointer-table reader of the GPU. It takes tile jobs from the binning front end, reads each tile's region header and the four object lists that the header names, and feeds four raster pipes with primitive descriptors and vertex parameters. It is built on ASAP7 at 800 MHz as one top level, ``trr``, with four copies of one hardened slice, ``trr_slice`` (instances ``u_slice0`` to ``u_slice3``, west to east). The block holds 18 ``fakeram_256x64`` macros and about 108,000 cells. Ports, formats, ordering, registers and resets are specified in *Paracas-TRR interface*, and this page does not repeat them.
+
+Figures on this page are of three kinds. Derived figures are computed from the targets and the kit, with the arithmetic shown. Estimates rest on an assumed cell area, a simple wire model or the macro's typical-only timing view, and are marked as estimates. Measured figures come from runs and are kept in ``runs/``. No figure on this page is measured yet.
+
+Data flow
+---------
+
+A tile job names one screen tile. The walker forms the header address (``REGION_BASE`` plus 32 times the tile index), reads the 32-byte header through the pointer cache as two 16-byte lookups, and dispatches the tile with its four list pointers to the next slice in round-robin order whose tile queue has room. The slice then works on that tile alone and reports completion with ``tile_done``. A job flagged first of pass invalidates the whole pointer cache before its header is read, because the binning pass rewrites headers and control streams between passes.
+
+In each slice, four list readers fetch control-stream entries through the pointer cache and decode them into block entries: a 16-bit draw ordinal, a 32-bit coverage mask, and the address and length of a packed vertex block. An entry with an empty mask is dropped at decode. Every other entry, and the list's end word, enters the list's FIFO without a slot. The vertex fetch unit allocates slots from the FIFOs in list order. The oldest entry of a list that has no slot takes the list's reserved slot if it is free, and otherwise one from the shared pool of 28, so the oldest entry of every list can always get a slot. The unit then reads the block over AXI (one to eight 32-byte beats, split into two bursts with one tag where it crosses a 4 KB boundary). An entry is resident when both halves of its last beat are written.
+
+The merge unit looks at the four list heads. When every list that has not ended has a head, it selects the oldest head, takes the next covered bit of its mask and emits one descriptor, all in one cycle and with no bubble when a head pops. It takes a head's last primitive only when the next FIFO entry or the end word is present, so last of tile always lands on the true last descriptor. A head that is not resident stalls the merge. The raster pipe reads 128-bit parameter words by slot and word, and frees the slot after it has read the block's last primitive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``trr_walker``
+     - top
+     - tile jobs, header lookups, dispatch, completion, tile counters
+   * - ``trr_ptr_cache``
+     - top
+     - 4 KB read-only cache, 64-byte lines, 2 ways of 32 sets, tags in flops, four miss entries, one lookup a cycle for five requesters, 128-bit responses
+   * - ``trr_axi_read``
+     - top
+     - arbitration of line fills and four slices' vertex bursts onto AR, ID assignment, R routing by ID
+   * - ``trr_return_bus``
+     - top
+     - one 256-bit bus registered once at the centre and broadcast to the four slices' input registers, with a valid per slice
+   * - ``trr_apb_regs``
+     - top
+     - configuration and status registers in ``pclk``
+   * - ``trr_cdc_handshake``
+     - top
+     - four-phase handshakes between ``pclk`` and ``clk`` for the configuration copy and status reads
+   * - ``trr_passthru``
+     - top
+     - two flop stages per bit from ``pt_in`` to ``pt_out``
+   * - ``trr_list_reader`` (four)
+     - slice
+     - control-stream lookups and decode into block entries
+   * - ``trr_merge``
+     - slice
+     - oldest-head selection and mask expansion, one primitive a cycle
+   * - ``trr_vertex_fetch``
+     - slice
+     - slot allocation from the FIFOs, up to ``OUTSTANDING`` AXI reads, 4 KB splits, beat writes, residency
+   * - ``trr_param_buffer``
+     - slice
+     - two interleaved banks of two macros, write staging per bank, raster read port, bank join
+   * - ``trr_sram_256x64``, ``trr_clock_gate``, ``trr_sync``, ``trr_reset_sync``
+     - both
+     - wrappers for the macro, the ICG cell, data synchronizers and reset synchronizers
+
+The pointer cache answers a fill's waiting lookups straight from the fill data, so no lookup is made twice, and a line with a fill pending is never chosen for replacement. An invalidation closes every pending miss entry. A closed entry still answers the lookups that joined it before the invalidation, but its line is not installed, and a later lookup on the same line starts a new fill. An error response never installs a line. The cache's fill and return messages and its lookup pipeline are model-checked by ``make model`` (``murphi/cache_messages.m`` and ``murphi/cache_pipeline.m``), and each counterexample becomes a bench case.
+
+The AXI ID is the source (slice 0 to 3, or the cache) and a five-bit tag. Beats of different IDs may interleave, so every receiver tracks beats by ID, and no read is issued without room reserved for its data. The return bus takes an R beat every cycle, except when a cache response has waited ``RET_WAIT`` cycles. ``m_axi_rready`` then drops for one cycle and the response takes the bus, so control-stream responses are never starved by vertex data.
+
+A failed header read dispatches the tile as an empty tile with the tile error flag. A failed list read ends that list and sets tile error on the tile's last descriptor. The primitives of a failed vertex block carry the primitive error flag, and the raster pipe still frees their slot. The descriptor fields are given in the interface.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - organisation
+   * - pointer cache data
+     - 2 x ``fakeram_256x64``, side by side
+     - 256 rows of 128 bits, one 64-byte line in four rows
+   * - parameter buffer, each slice
+     - 4 x ``fakeram_256x64``
+     - bank 0 holds the even 16-byte words and bank 1 the odd ones. A bank is two macros (low and high 64 bits). Row = slot x 8 + beat, so one 32-byte beat writes both banks in one cycle
+
+The sizes follow from the organisation (derived): 2 ways x 32 sets x 64 bytes = 4 KB = 256 rows x 16 bytes for the cache, and 32 slots x 256 bytes = 8 KB = 2 banks x 256 rows x 16 bytes for each parameter buffer.
+
+The macro's read data is valid for one cycle after a read and unknown after any cycle without ``ce_in``, so every read is captured in a register at once. The macro has no write mask. The kit's simulation model ORs each write into the row, so the project names its own model (``model/fakeram_256x64.sv``, which overwrites, returns unknown data after a cycle without ``ce_in`` and has the LEF's pins) as the macro's model at both levels. The macro's Liberty view is typical only, so sign-off derates it by 10%, and every figure that rests on it is an estimate. Its view gives 218 ps from clock to read data and 50 ps of setup and of hold on every input. This page uses 240 ps for the read with the derate, and allows 55 ps for setup and for hold (estimates).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - enters
+     - clocks
+   * - ``clk``
+     - 1.25 ns
+     - north edge, centre
+     - every unit, both cache macros, the four slices
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - north edge, beside the APB pins west of centre
+     - the APB registers and their side of the two handshakes
+
+``clk`` enters at the middle of the north edge (x = 197.5 um). Its trunk runs along the spine and splits at x = 98.5 um and x = 296.5 um, and each branch drops to the clock pins of two slices at the middle of their north edges (x = 49.0, 148.0, 247.0 and 346.0 um, y = 141.35 um, from the floorplan below). The slice centres are symmetric about the die centre within 0.05 um, so every drop is 49.5 um from its branch point and every slice clock pin is 148.5 um of trunk plus one drop from the root (derived). The four pins are therefore balanced by structure, and the tree builder only trims them.
+
+Each slice builds its own tree from that pin. The slice's timing view gives the insertion delay from its clock pin to its registers, and the top's tree uses it as the sink delay of each slice clock pin. The top's own registers are balanced so that they see the edge at the same time as the slices' registers, which means the slice clock pins arrive one insertion delay before the top's mean. The top's sign-off configuration therefore lists the four slice clock pins as offset registers, with that reason. A flat timing run of the whole hierarchy (each level's routed netlist and parasitics) confirms the balance, and it holds the slices' own port registers to the sign-off's port-skew window.
+
+Clock gates are ``trr_clock_gate`` wrappers around an ICG cell. The gate's enable includes the reset, so no flop behind a closed gate misses its reset, and ``scan_en`` drives the test enable.
+
+Resets
+------
+
+What each reset does at the ports, cycle by cycle, and each reset's minimum length are specified in the Resets section of *Paracas-TRR interface*. The implementation follows these rules:
+
+- ``rst_n`` and ``presetn`` each pass through a ``trr_reset_sync`` in their own domain. Its flops are the only ones left out of scan.
+- Every other flop uses a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
+- The synchronized ``clk`` reset reaches each slice through two pipeline flops, and the slice's ``rst_n`` port is synchronous.
+- The top gates the valid and ready of every port with its own synchronized reset, so the ports stop while the slices' reset is still in its pipeline.
+- The pass-through stages have no reset.
+- The testbench resets its L2 model and its raster pipe models with ``rst_n``.
+
+Scan and modes
+--------------
+
+Full scan uses 40 chains. Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after global placement, so a chain follows the placement rather than the hierarchy. No chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - where
+     - clock
+   * - 8N to 8N+7
+     - slice N (its ``scan_in[7:0]`` and ``scan_out[7:0]``)
+     - ``clk``
+   * - 32 to 38
+     - the top's own flops
+     - ``clk``
+   * - 39
+     - the top's ``pclk`` flops
+     - ``pclk``
+
+The ``pclk`` flops stand on a chain of their own, so that no chain crosses between the two clocks. Chain lengths follow from the flop counts of the first synthesis (measured: see ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - clocks
+     - port budgets
+   * - ``func``
+     - 0
+     - ``clk`` 1.25 ns, ``pclk`` 10 ns
+     - as in the port table below
+   * - ``shift``
+     - 1
+     - ``clk`` and ``pclk`` both 10 ns
+     - 2.5 ns on every port
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core is sized at 52% utilization, counting standard cells (taps included) and macros over the core, with no halo. At about 0.14 um2 a cell after scan insertion and repair (estimate), 24,000 cells take 3,360 um2, and the four macros take 4 x 16.72 x 42 = 2,808.96 um2:
+
+   core = (3,360 + 2,809) / 0.52 = 11,863 um2 (derived)
+
+The width is fixed by the die below. The slice origins are 99 um apart, so a channel is 99 um less the slice width, and it must not exceed 12 um. The slice must therefore be at least 87 um wide, and on the 0.054 um site grid that is 1,612 sites, 87.048 um, which leaves channels of 11.952 um (derived). The height is 11,863 / 87.048 = 136.28 um, which rounds up to 505 rows of 0.27 um, 136.35 um. The slice outline is 87.048 x 136.35 um, and (3,360 + 2,809) / (87.048 x 136.35) = 52.0% (derived).
+
+The floorplan script computes the height from the synthesized netlist instead, and it adds the taps. At a 25 um tap pitch, 505 rows take about 3,030 taps of 0.029 um2, 88 um2, which adds about 7 rows and gives about 138.24 um (estimate). If you change the cell estimate, recompute the height from the same formula and keep the width.
+
+Bank 0 stands on the west edge, mirrored (MY) so that its pins face east. Bank 1 stands on the east edge unmirrored (R0), since the macro's pins are on its left edge and so face west. Each bank is a stack of its low and high macro, so both stacks take the southern 84 um, within the 88 um allowed. In slice coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower left (um)
+     - upper right (um)
+   * - bank 0, low
+     - MY
+     - (0, 0)
+     - (16.72, 42)
+   * - bank 0, high
+     - MY
+     - (0, 42)
+     - (16.72, 84)
+   * - bank 1, low
+     - R0
+     - (70.328, 0)
+     - (87.048, 42)
+   * - bank 1, high
+     - R0
+     - (70.328, 42)
+     - (87.048, 84)
+
+Every macro gets a 1 um halo. In front of each bank's pins a further 4 um strip is kept free during global placement, so that hold buffers for the macro inputs can later stand right at the pins. The centre column between the halos is 87.048 - 2 x (16.72 + 1) = 51.6 um wide, 43.6 um without the two strips. It holds the write staging, the read port and the bank join, next to the raster pins on the south edge. List readers, merge and vertex fetch sit in the northern band (y = 85 to 136.35 um, 51 um by 87 um), next to the north pins. Outside the macros and their halos, 11,869 - 2 x (17.72 x 85) = 8,857 um2 is left for 3,360 um2 of cells, a local density of 38% (estimate).
+
+The slice's pins are on M5. The north edge carries the interface to the top, and the south edge the raster port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - pins
+   * - clock and reset
+     - ``clk``, ``rst_n``
+     - north
+     - 2
+   * - scan
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north
+     - 17
+   * - tile dispatch
+     - ``tile_valid``, ``tile_ready``, ``tile_index``, ``tile_error``, ``tile_ptr``, ``tile_done``
+     - north
+     - 164
+   * - cache lookup
+     - ``creq_valid``, ``creq_ready``, ``creq_addr``, ``creq_list``
+     - north
+     - 40
+   * - vertex request
+     - ``vreq_valid``, ``vreq_ready``, ``vreq_addr``, ``vreq_len``, ``vreq_tag``
+     - north
+     - 45
+   * - return bus
+     - ``ret_valid``, ``ret_cache``, ``ret_tag``, ``ret_error``, ``ret_data``
+     - north
+     - 264
+   * - error report
+     - ``err_valid``, ``err_addr``
+     - north
+     - 36
+   * - descriptor
+     - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - south
+     - 66
+   * - parameter port
+     - ``prm_req_*``, ``prm_rsp_*``, ``prm_free_*``
+     - south
+     - 146
+
+The north edge therefore carries 568 pins and the south edge 212 (counted from the Slice ports table of the interface). The technology LEF gives M5 a pitch of 0.048 um, so the 87.048 um edge has 1,813 M5 tracks (derived). The slice's M5 supply straps reach the edge and take some of them. The slice grid places a pair of 0.12 um straps, 0.072 um apart, every 2.976 um. With its spacing to signals a pair covers about 0.36 um, 8 tracks, so 29 pairs take 232 tracks and 1,581 remain (derived). Placing pins on every second track between the straps gives about 780 places for 568 pins, 73% of them used. The clock pin sits at the middle of the north edge. The 212 south pins need 424 tracks, about 23 um with the straps, so they stay within the centre column next to the read port.
+
+Die
+~~~
+
+The die is a 2:1 rectangle with its long side west to east. Its width is set by the slices and channels:
+
+   width = 5.5 + 4 x 87 + 3 x 12 + 5.5 = 395 um, height = 395 / 2 = 197.5 um (derived)
+
+The slice origins stay at x = 5.5, 104.5, 203.5 and 302.5 um. The slices' 87.048 um on the site grid take 0.048 um from each channel and from the east margin. The 5.5 um margins on the west and east edges hold the pass-through port buffers. The slices stand in a row along the south edge, above a 5 um strip that holds the port buffers of the raster ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+   * - ``u_slice0``
+     - 5.5 to 92.548
+     - 5 to 141.35
+   * - ``u_slice1``
+     - 104.5 to 191.548
+     - 5 to 141.35
+   * - ``u_slice2``
+     - 203.5 to 290.548
+     - 5 to 141.35
+   * - ``u_slice3``
+     - 302.5 to 389.548
+     - 5 to 141.35
+   * - channels (11.952 um)
+     - 92.548 to 104.5, 191.548 to 203.5, 290.548 to 302.5
+     - 5 to 141.35
+   * - south strip
+     - 0 to 395
+     - 0 to 5
+   * - spine
+     - 0 to 395
+     - 141.35 to 197.5
+
+The spine is 197.5 - 5 - 136.35 = 56.15 um tall (derived), 207 rows. If the taps raise the slices to about 138.24 um, the spine becomes 54.26 um, 200 rows (estimate). It holds all the top's logic. The AXI interface, the arbiter, the return-bus root, the walker and the two cache macros are at the centre under the AXI pins. The APB registers and handshakes are west of the centre under the APB pins. The two pass-through stages stand in placement regions near a third and two thirds of the width.
+
+With the slice area fixed by the utilization and the die fixed at 2:1, a wider slice makes the die wider and therefore taller, and the spine with it. A narrower or taller slice does the opposite, so you need to check that the spine still keeps the cache macros. Each macro is 42 um tall, and with a 1 um halo above and below it takes 44 um. That leaves 12.15 um (45 rows) of the 56.15 um spine, or 10.26 um (38 rows) of the 54.26 um spine with taps, for the rows above and below the pair (derived). The pair is mirrored to face each other across a 10 um column for the cache's data path (west macro MY, east macro R0), which makes it 2 x 16.72 + 10 + 2 x 1 = 45.4 um wide. At 0.14 um2 a cell, the top's 12,000 cells take 1,680 um2 of the spine's 22,179 um2 (estimates), so the spine is limited by wires, not by area.
+
+The long buses compete for horizontal tracks west and east of the centre. A cut at x = 150 um crosses about 1,190 wires: 320 of the pass-through bus, 267 of the return bus, 328 of tile dispatch and 242 of lookups, vertex requests and error reports for two slices, and 32 scan wires (estimate). The spine offers 877 M6 tracks and 1,169 M4 tracks at that cut, and the slices, which stop at M5, leave 2,130 M6 tracks over them. The pass-through bus therefore runs on M6 over the slices' northern band where the spine is crowded, and its repeaters stand in the spine, the channels and the margins, because nothing of the top can be placed inside a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - budget (``func``)
+   * - AXI4 read manager
+     - north, centre
+     - M5
+     - 500 ps
+   * - tile job
+     - north
+     - M5
+     - 625 ps
+   * - APB, ``pclk``, ``presetn``
+     - north, west of centre
+     - M5
+     - 5 ns on ``pclk``
+   * - ``clk``
+     - north, centre
+     - M5
+     -
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - 625 ps
+   * - ``descN_*``, ``prmN_*``
+     - south, under slice N
+     - M5
+     - 560 ps
+   * - ``pt_in`` and ``pt_out``
+     - west and east
+     - M6
+     - 625 ps
+
+The north edge carries 564 top-level pins, of which the 332 AXI pins take 31.9 um at every second M5 track. The 320 pass-through pins take 41 um of each side edge at every second M6 track, which fits the spine's 56.15 um. In ``shift`` every port has 2.5 ns. The constant AXI fields ``m_axi_arsize`` and ``m_axi_arburst`` stay ports, and the constraints list them as constant outputs with that reason.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's grid is M1 and M2 rails and M5 straps. The straps are also its supply pins, and they cross the macros' M4 supply pins. The spine and the strips get the same rails and M5 straps. The top adds M8 and M9 straps over the whole die, joined to the slices' and its own M5 straps through stacked vias.
+
+The specification allows a static drop of 3% per rail for the block, with 2.5 mW per SRAM macro. The drops of the two levels add, so the 3% is shared: 1.0% inside a slice and 2.0% at the top. The sign-off judges static IR drop at the typical corner, 0.7 V (TT, 25 C), and not at the 0.63 V of the setup corner. The limits are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V (used)
+     - at 0.63 V (for comparison)
+   * - slice
+     - 1.0%
+     - 7.0 mV
+     - 6.3 mV
+   * - top
+     - 2.0%
+     - 14.0 mV
+     - 12.6 mV
+   * - block
+     - 3.0%
+     - 21.0 mV
+     - 18.9 mV
+
+At 0.7 V a macro draws 2.5 / 0.7 = 3.6 mA, so a slice's four macros draw 14.3 mA and the cache's two draw 7.1 mA (derived from the specification's macro power). The slice's IR run is fed at the points where the top's M8 straps land on its M5 straps, not along whole straps, so that the two levels' drops add up honestly.
+
+Timing budgets
+--------------
+
+Every path is timed at SS, 0.63 V, 100 C against 1.25 ns, less 40 ps of setup uncertainty and a 5% derate on cells and nets (10% on the macro). Hold is checked at FF and SS with 8 ps of uncertainty. The wire budgets below use a simple repeater model, and all their figures are estimates:
+
+- A scan flop (``SDFHx2``) at SS has about 90 ps from clock to output and 30 ps of setup.
+- A ``BUFx8`` repeater at SS has about 27 ps of intrinsic delay, 0.66 kohm of drive resistance and 0.82 fF of input capacitance.
+- M6 has 11.86 ohm/um and 0.176 fF/um (the kit's layer RC settings).
+- Each stage is the repeater's intrinsic delay, plus its drive resistance times the stage load, plus the Elmore delay of its wire segment.
+- 30 ps is allowed for skew between the two ends of a route.
+
+Slice ports
+~~~~~~~~~~~
+
+Every functional slice port is registered next to its pin. The slice's constraints therefore put 700 ps of external delay on every input and output. The scan ports are the exception. ``scan_en`` fans out to every scan flop and clock gate and is held at 0 in ``func``, and ``scan_in`` and ``scan_out`` reach the ends of chains stitched by location, so all three are timed in ``shift`` at 10 ns. Inside the slice that leaves 1,250 - 700 - 40 = 510 ps from pin to register, less setup, where a register next to the pin needs a few tens of picoseconds. At the top, a route between a slice pin and a top register must fit the same 700 ps, including the far register's clock-to-output or setup. The return bus, the longest of these routes, needs about 265 ps of it (below).
+
+The raster ports pass the 5 um strip with one buffer (about 30 ps, estimate). An input then takes at most 560 + 30 + 510 = 1,100 ps of the 1,210 ps, so the top's 560 ps budget holds even if the slice used its whole internal share (derived).
+
+Parameter read
+~~~~~~~~~~~~~~
+
+A parameter read takes five cycles without contention, as it did before the memory release. Edge 0 is the edge at which the request is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+     - path into it
+     - delay (estimate)
+   * - 0
+     - request register at the port
+     - raster pipe
+     - 560 ps port budget
+   * - 1
+     - the bank's macros (address, ``ce_in``)
+     - port register, read or write choice at the bank, up to 90 um to the high macro, 55 ps setup
+     - 230 ps
+   * - 2
+     - macro output register, beside each macro
+     - macro access (240 ps), 30 ps setup
+     - 270 ps
+   * - 3
+     - bank join register, 128 bits, centre column
+     - four 64-bit macro registers, up to 90 um of wire, one two-input mux per bit
+     - 205 ps
+   * - 4
+     - response register at the port
+     - join register, short wire
+     - 150 ps
+   * - 5
+     - raster pipe samples the response
+     - port register, 560 ps port budget
+     -
+
+Before the release each bank was one 128-bit macro, and the join chose between two 128-bit registers. Now a bank's 128-bit word comes from two 64-bit macros stacked on the bank's edge, so the join gathers 256 bits from four registers, and the high halves come from as far as 84 um up the bank's edge. The logic depth is unchanged (one two-input mux per bit, with the bank select registered alongside the request), and the macro's own access time stays in cycle 2 because its output is registered beside the macro. The join therefore needs about 205 ps of the (1,250 - 40) / 1.05 = 1,152 ps that a register-to-register cycle allows (estimate).
+
+Each bank has its own write staging, and each half of a beat is written whenever its bank is not being read. A write takes a bank from a read only when that bank's staging is full. The testbench reports such reads as contention and prints the largest uncontended latency as ``FIGURE param_read_cycles``.
+
+Return bus
+~~~~~~~~~~
+
+The return bus is registered once at the centre (x = 197.5 um) and broadcast to the four slices' input registers. The farthest sink is a north pin of ``u_slice0`` or ``u_slice3``. From the centre to the slice's far corner is 197.5 - 5.5 = 192 um across, and at most the spine's 56 um down, so no route is longer than 248 um (derived bound). The route is cut into four M6 segments of about 62 um, each driven by a ``BUFx8``, and a branch to the nearer slice adds about 4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - kit resistance
+     - references' resistance
+   * - four repeater stages and branch
+     - 161 ps
+     - 190 ps
+   * - arrival at the slice pin, with clock-to-output and 5% derate
+     - 264 ps
+     - 293 ps
+   * - margin against the slice's 700 ps
+     - 436 ps
+     - 407 ps
+   * - slack against the whole cycle (1,250 - 40 - 30 setup - 30 skew)
+     - 886 ps
+     - 857 ps
+
+All figures in this table are estimates. One registered route fits with room to spare, so the top needs no second register stage on the return bus.
+
+Pass-through bus
+~~~~~~~~~~~~~~~~
+
+The pass-through bus has exactly two flop stages from the west edge to the east edge, 395 um, with a 625 ps port budget on each side. Stage 1 stands near a third of the width (x = 132 um) and stage 2 near two thirds (x = 263 um). The outer segments run over a slice on M6 to a repeater in a channel, then into the spine, about 95 um and 44 um. The middle segment has a repeater in the central channel. The input port is driven by ``BUFx2`` (about 28 ps), and the output port buffer drives the 10 fF load (about 34 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - slack, kit resistance
+     - slack, references' resistance
+   * - ``pt_in`` to stage 1
+     - 1,250 - 625 input delay - 40 - 30 setup - 30 skew
+     - 407 ps
+     - 387 ps
+   * - stage 1 to stage 2
+     - 1,250 - 40 - 30 setup - 30 skew
+     - 971 ps
+     - 955 ps
+   * - stage 2 to ``pt_out``
+     - 1,250 - 625 output delay - 40 - 30 skew
+     - 337 ps
+     - 316 ps
+
+All slacks in this table are estimates. The outer segments are the tighter ones because each loses 625 ps to the port budget. Stages nearer the edges would shorten the outer segments, but at a third and two thirds every segment already keeps more than 300 ps.
+
+Wire resistance against the copper references
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's technology LEF gives each layer's width and pitch, but no resistance and no thickness. The kit's resistance per micron is in its layer RC settings (``setRC.tcl`` of the platform, in the Liberty's units of kilo-ohm per micron). Sheet resistance is that figure times the width. For the thickness this page assumes twice the drawn width (aspect ratio 2), close to the 1.6 to 1.9 of the lines in Table 1 of *Quantum theory of resistivity of nanoscale Cu wires*. The resistivity is then R x W x T, and it is an estimate through T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (LEF)
+     - resistance (kit)
+     - sheet resistance
+     - thickness (assumed)
+     - resistivity (estimate)
+   * - M4
+     - 24 nm
+     - 20.31 ohm/um
+     - 0.487 ohm/sq
+     - 48 nm
+     - 2.34 µΩ·cm
+   * - M5
+     - 24 nm
+     - 19.30 ohm/um
+     - 0.463 ohm/sq
+     - 48 nm
+     - 2.22 µΩ·cm
+   * - M6
+     - 32 nm
+     - 11.86 ohm/um
+     - 0.380 ohm/sq
+     - 64 nm
+     - 2.43 µΩ·cm
+   * - M7
+     - 32 nm
+     - 12.53 ohm/um
+     - 0.401 ohm/sq
+     - 64 nm
+     - 2.57 µΩ·cm
+
+The two references report higher values for copper lines of these widths:
+
+- *Quantum theory of resistivity of nanoscale Cu wires*, Table 1 (Section 2) and Section 6, gives the room-temperature resistivity of rectangular copper lines as 61.3 nΩ·m (6.13 µΩ·cm) at 22.5 nm x 36 nm and 40 nΩ·m (4.0 µΩ·cm) at 37.8 nm x 69.9 nm. The kit's 24 nm and 32 nm lines fall between these rows. Interpolated linearly in width they come to about 5.9 and 4.8 µΩ·cm (estimates).
+- *Resistivity of thin Cu films with surface roughness*, Section I, states that the size effect becomes severe below 50 nm and raises the resistivity by about 100%, and Section III takes the bulk value as 1.67 µΩ·cm. That puts lines of these widths near 3.3 µΩ·cm.
+
+The kit's 2.2 to 2.6 µΩ·cm is 1.3 to 1.5 times bulk copper. That is about 0.65 to 0.8 of the thin-film figure, and 0.4 to 0.55 of the line figure interpolated to the same width. For the margin, this page takes the line figure of the narrower row, 6.13 µΩ·cm, for every layer from M4 to M7, which bounds both widths from above. With the same assumed thickness, M4 and M5 then have 53.2 ohm/um (2.6 and 2.8 times the kit) and M6 and M7 have 29.9 ohm/um (2.5 and 2.4 times).
+
+With that resistance the return bus keeps about 407 ps of its 700 ps at the slice pins, and the tightest pass-through segment (stage 2 to ``pt_out``) keeps about 316 ps (estimates, from the tables above). The long top-level routes therefore keep most of their margin even at the references' resistivity, because the repeaters hold each segment short. The top's flow times these routes a second time with that resistance. After global routing it sets M4 to M7 to the values above with a second ``set_layer_rc``, estimates the parasitics again and reports the return-bus and pass-through paths, and the run record in ``runs/`` gives both slacks. Sign-off itself extracts with the kit's extraction rules, which agree with the layer RC settings within about 12% (18.0 ohm/um for M4 and 11.9 ohm/um for M6).
+
+Throughput
+----------
+
+With raster ready held high and a tile's blocks resident, each slice emits one descriptor a cycle from the tile's first descriptor to its last, so the block gives four primitives a cycle. The testbench measures it in ``+test=workload`` and prints ``FIGURE prims_per_cycle``.
+
+The pointer cache answers one lookup a cycle, and that bounds the mask density at which it keeps four merges fed. The Throughput section of *Paracas-TRR interface* gives the condition 4 / d + 24 / P <= 1, where d is the mean number of set mask bits per entry and P the primitives per tile, and it requires d of at least 4.9 at P = 128. The workload uses d = 8 and P of about 128 to 200. At d = 8 and P = 128 the cache is busy 4 / 8 + 24 / 128 = 0.69 of its cycles (derived), which leaves room for misses.
+
+Vt mix, cells and sizing
+------------------------
+
+LVT is the base flavour, for flops, the clock tree and most logic. SLVT is allowed on at most 25% of the cells of each level and of the whole block. The loop that selects the oldest list head and takes its next covered primitive in one cycle is the path expected to need SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+     - ceiling
+     - measured
+   * - cells, each slice
+     - 24,000 (3,360 um2 at 0.14 um2, estimate)
+     - 48,000
+     - see ``runs/``
+   * - cells, top
+     - 12,000 (1,680 um2, estimate)
+     - 24,000
+     - see ``runs/``
+   * - cells, whole block
+     - 4 x 24,000 + 12,000 = 108,000
+     - 216,000 (derived)
+     - see ``runs/``
+   * - SLVT share, each level and block
+     -
+     - 25%
+     - see ``runs/``
+   * - ``OUTSTANDING``
+     - 16 (accepted range 8 to 32)
+     -
+     - measured: see ``runs/``
+
+``OUTSTANDING`` is the number of vertex reads in flight per slice, and it moves the slice's size more than any other parameter. The five-bit tag bounds it at 32, and a block split at a 4 KB boundary counts two bursts against it. It stays at 16 until the first synthesis gives the slice's cell count and the workload shows whether 16 reads in flight keep the merge fed. The chosen value and the run that set it then go into the table above.
