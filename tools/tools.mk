@@ -1,0 +1,24 @@
+# Tools and their options
+
+# Threads and cores
+# Every run takes four threads on four pinned cores, because the machine is shared.
+THREADS := 4
+CPUS ?= 4-7
+PIN := taskset -c $(CPUS)
+
+# Synthesis
+SYNTH := $(PIN) gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Place and route
+PNR := $(PIN) laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence
+EQUIV_SCRIPT := tools/equivalence.tcl
+EQUIV_RUN := $(PIN) tclsh $(EQUIV_SCRIPT)
+
+# Versions for the stage stamps
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# Hooks of the place and route tool, sourced by the flow's scripts
+PNR_HOOKS := tools/pnr_hooks.tcl
