@@ -1,0 +1,187 @@
+# Paracas-TRR build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(BUILD)/kit/asap7
+SLICE := $(BUILD)/trr_slice
+TOP := $(BUILD)/trr
+
+export KIT THREADS PNR_HOOKS
+export FLOW := flow
+
+.PHONY: all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
+        ci-flow equivalence-slice check-floorplan check-floorplan-top model bench signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place-top
+
+# Sources
+# The RTL files are those of designs/LEVEL.json when it exists, else all of rtl/.
+design_files = $(or $(shell test -f designs/$(1).json && python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' designs/$(1).json),$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL := $(call design_files,trr_slice)
+TOP_RTL := $(call design_files,trr)
+
+# Content stamps
+# A stamp is rewritten only when the contents of its inputs or its settings change, so stages follow contents, not dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Run one layout stage: level, stage, input database or netlist, constraints
+define run_stage
+	@echo "flow: $(1) $(2)"
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	@DESIGN=$(1) OUT=$(BUILD)/$(1)/$(2) INPUT=$(3) SDC=$(4) CORNER=$(or $(5),SS) \
+	  BLOCK_LEFS="$(if $(filter trr,$(1)),$(SLICE_LEF))" BLOCK_LIBS="$(if $(filter trr,$(1)),$(SLICE_LIB))" \
+	  $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2)$(5).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(5).log; exit 1; }
+	@grep -h '^\(floorplan\|scan\|place\|check\|stage\):' $(BUILD)/$(1)/$(2)/$(2)$(5).log || true
+endef
+
+# Kit
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+$(BUILD)/kit/inputs.sum: flow/kit.tcl $(shell find $(KIT_SOURCE) -type f) FORCE
+	$(call stamp,$(KIT_SOURCE))
+$(KIT)/kit.done: $(BUILD)/kit/inputs.sum
+	tclsh flow/kit.tcl $(KIT_SOURCE) $(KIT)
+	@cp $< $@
+kit: $(KIT)/kit.done
+KIT_DONE := $(KIT)/kit.done
+
+# Slice synthesis
+$(SLICE)/synth/inputs.sum: $(SLICE_RTL) $(SYNTH_SCRIPT) constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(SLICE_RTL))
+$(SLICE)/synth/synth.v: $(SLICE)/synth/inputs.sum
+	@echo "synthesis: trr_slice"
+	@TOP=trr_slice OUT=$(SLICE)/synth SDC=constraints/trr_slice_func.sdc RTL="$(SLICE_RTL)" BLOCK_LIBS= BLACKBOXES= RESETS=rst_n \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(SLICE)/synth/synth.log 2>&1 || { tail -30 $(SLICE)/synth/synth.log; exit 1; }
+	@cat $(SLICE)/synth/results.txt
+synth-slice: $(SLICE)/synth/synth.v
+
+# Slice floorplan
+$(SLICE)/floorplan/inputs.sum: $(SLICE)/synth/synth.v flow/common.tcl $(PNR_HOOKS) flow/trr_slice/floorplan.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/floorplan/floorplan.odb: $(SLICE)/floorplan/inputs.sum
+	$(call run_stage,trr_slice,floorplan,$(SLICE)/synth/synth.v,constraints/trr_slice_func.sdc)
+floorplan-slice: $(SLICE)/floorplan/floorplan.odb
+
+# Slice placement: scan swap, global placement, scan stitch, detailed placement
+$(SLICE)/scan_swap/inputs.sum: $(SLICE)/floorplan/floorplan.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr_slice/scan_swap.tcl flow/trr_slice/settings.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/scan_swap/scan_swap.odb: $(SLICE)/scan_swap/inputs.sum
+	$(call run_stage,trr_slice,scan_swap,$(SLICE)/floorplan/floorplan.odb,constraints/trr_slice_func.sdc)
+
+$(SLICE)/global_place/inputs.sum: $(SLICE)/scan_swap/scan_swap.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/global_place.tcl flow/trr_slice/settings.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/global_place/global_place.odb: $(SLICE)/global_place/inputs.sum
+	$(call run_stage,trr_slice,global_place,$(SLICE)/scan_swap/scan_swap.odb,constraints/trr_slice_func.sdc)
+
+$(SLICE)/scan_stitch/inputs.sum: $(SLICE)/global_place/global_place.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr_slice/scan_stitch.tcl flow/trr_slice/settings.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/scan_stitch/scan_stitch.odb: $(SLICE)/scan_stitch/inputs.sum
+	$(call run_stage,trr_slice,scan_stitch,$(SLICE)/global_place/global_place.odb,constraints/trr_slice_func.sdc)
+
+$(SLICE)/detail_place/inputs.sum: $(SLICE)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/detail_place.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/detail_place/detail_place.odb: $(SLICE)/detail_place/inputs.sum
+	$(call run_stage,trr_slice,detail_place,$(SLICE)/scan_stitch/scan_stitch.odb,constraints/trr_slice_func.sdc)
+place-slice: $(SLICE)/detail_place/detail_place.odb
+
+# Slice views for the top
+SLICE_LEF := $(SLICE)/abstract/trr_slice.lef
+SLICE_LIB := $(SLICE)/abstract/trr_slice_ss.lib
+$(SLICE)/abstract/inputs.sum: $(SLICE)/detail_place/detail_place.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/abstract.tcl constraints/trr_slice_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS) SS TT FF)
+$(SLICE_LIB): $(SLICE)/abstract/inputs.sum
+	$(call run_stage,trr_slice,abstract,$(SLICE)/detail_place/detail_place.odb,constraints/trr_slice_func.sdc,SS)
+	$(call run_stage,trr_slice,abstract,$(SLICE)/detail_place/detail_place.odb,constraints/trr_slice_func.sdc,TT)
+	$(call run_stage,trr_slice,abstract,$(SLICE)/detail_place/detail_place.odb,constraints/trr_slice_func.sdc,FF)
+$(SLICE_LEF): $(SLICE_LIB)
+abstract-slice: $(SLICE_LIB)
+
+# Top synthesis
+$(TOP)/synth/inputs.sum: $(TOP_RTL) $(SYNTH_SCRIPT) constraints/trr_func.sdc $(SLICE_LIB) $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(TOP_RTL))
+$(TOP)/synth/synth.v: $(TOP)/synth/inputs.sum
+	@echo "synthesis: trr"
+	@TOP=trr OUT=$(TOP)/synth SDC=constraints/trr_func.sdc RTL="$(TOP_RTL)" BLOCK_LIBS=$(SLICE_LIB) BLACKBOXES=trr_slice RESETS="rst_n presetn" \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(TOP)/synth/synth.log 2>&1 || { tail -30 $(TOP)/synth/synth.log; exit 1; }
+	@cat $(TOP)/synth/results.txt
+synth-top: $(TOP)/synth/synth.v
+
+# Top floorplan and placement
+$(TOP)/floorplan/inputs.sum: $(TOP)/synth/synth.v $(SLICE_LEF) $(SLICE_LIB) flow/common.tcl $(PNR_HOOKS) flow/trr/floorplan.tcl flow/trr/settings.tcl constraints/trr_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sum
+	$(call run_stage,trr,floorplan,$(TOP)/synth/synth.v,constraints/trr_func.sdc)
+floorplan-top: $(TOP)/floorplan/floorplan.odb
+
+$(TOP)/scan_swap/inputs.sum: $(TOP)/floorplan/floorplan.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr/scan_swap.tcl flow/trr/settings.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/scan_swap/scan_swap.odb: $(TOP)/scan_swap/inputs.sum
+	$(call run_stage,trr,scan_swap,$(TOP)/floorplan/floorplan.odb,constraints/trr_func.sdc)
+
+$(TOP)/global_place/inputs.sum: $(TOP)/scan_swap/scan_swap.odb flow/common.tcl $(PNR_HOOKS) flow/trr/global_place.tcl flow/trr/settings.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/global_place/global_place.odb: $(TOP)/global_place/inputs.sum
+	$(call run_stage,trr,global_place,$(TOP)/scan_swap/scan_swap.odb,constraints/trr_func.sdc)
+
+$(TOP)/scan_stitch/inputs.sum: $(TOP)/global_place/global_place.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr/scan_stitch.tcl flow/trr/settings.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/scan_stitch/scan_stitch.odb: $(TOP)/scan_stitch/inputs.sum
+	$(call run_stage,trr,scan_stitch,$(TOP)/global_place/global_place.odb,constraints/trr_func.sdc)
+
+$(TOP)/detail_place/inputs.sum: $(TOP)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr/detail_place.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/detail_place/detail_place.odb: $(TOP)/detail_place/inputs.sum
+	$(call run_stage,trr,detail_place,$(TOP)/scan_stitch/scan_stitch.odb,constraints/trr_func.sdc)
+place-top: $(TOP)/detail_place/detail_place.odb
+
+# Continuous integration
+# The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.
+$(SLICE)/ci/inputs.sum: $(SLICE)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/ci.tcl constraints/trr_slice_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/ci/ci.pass: $(SLICE)/ci/inputs.sum
+	$(call run_stage,trr_slice,ci,$(SLICE)/scan_stitch/scan_stitch.odb,constraints/trr_slice_func.sdc)
+	@touch $@
+ci-flow: $(SLICE)/ci/ci.pass
+
+$(SLICE)/equivalence/inputs.sum: $(SLICE)/scan_stitch/scan_stitch.odb $(SLICE_RTL) $(EQUIV_SCRIPT) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(SLICE_RTL))
+$(SLICE)/equivalence/equivalence.pass: $(SLICE)/equivalence/inputs.sum
+	@echo "equivalence: trr_slice"
+	@TOP=trr_slice OUT=$(SLICE)/equivalence NETLIST=$(SLICE)/scan_stitch/scan_stitch.v STAGES=$(SLICE)/synth/stages RTL="$(SLICE_RTL)" \
+	  $(EQUIV_RUN)
+	@touch $@
+equivalence-slice: $(SLICE)/equivalence/equivalence.pass
+
+# Floorplan and scan check: level, settings, layout, block views, folder
+# CHECK_SETTINGS and CHECK_DEF may name other inputs, such as a case under tests/cases.
+define check_floorplan
+	@mkdir -p $(5)
+	@CHECK_LEVEL=$(1) CHECK_SETTINGS=$(2) CHECK_DEF=$(3) BLOCK_LEFS="$(4)" \
+	  $(PIN) openroad -no_splash -exit scripts/check_floorplan.tcl > $(5)/check.log 2>&1; status=$$?; \
+	  grep '^check:' $(5)/check.log; \
+	  if [ $$status -ne 0 ]; then grep -q '^check: .* checks,' $(5)/check.log || tail -5 $(5)/check.log; exit 1; fi
+endef
+CHECK_SETTINGS ?= flow/trr_slice/settings.tcl
+CHECK_DEF ?= $(SLICE)/scan_stitch/scan_stitch.def
+check-floorplan: $(SLICE)/scan_stitch/scan_stitch.odb
+	$(call check_floorplan,trr_slice,$(CHECK_SETTINGS),$(CHECK_DEF),,$(SLICE)/check)
+
+check-floorplan-top: $(TOP)/detail_place/detail_place.odb
+	$(call check_floorplan,trr,flow/trr/settings.tcl,$(TOP)/detail_place/detail_place.def,$(SLICE_LEF),$(TOP)/check)
+
+model:
+
+bench:
+
+signoff:
+
+clean:
+	rm -rf $(SLICE) $(TOP) $(BUILD)/kit

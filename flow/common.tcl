@@ -1,0 +1,130 @@
+# Shared steps of the flow
+
+set kit $::env(KIT)
+set design $::env(DESIGN)
+set out $::env(OUT)
+file mkdir $out
+set_thread_count $::env(THREADS)
+
+# Source the tool's own settings for a step, if the build names any
+proc source_hooks {step} {
+  if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+    if {[info commands ::hooks::$step] ne ""} {
+      ::hooks::$step
+    }
+  }
+}
+
+# Read the technology and cell views
+proc read_lefs {} {
+  global kit
+  read_lef $kit/lef/asap7_tech_1x_201209.lef
+  read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  read_lef $kit/lef/fakeram_256x64.lef
+  foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
+    read_lef $lef
+  }
+}
+
+# Read one corner, the slow one unless CORNER names another
+proc read_libs {} {
+  global kit
+  set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+  foreach flavour {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+    read_liberty $lib
+  }
+}
+
+# Read constraints, wire values and cells left out
+# DFFHQx4 has no scan twin, and the platform's narrow cells crowd the pins.
+proc setup_timing {} {
+  global kit
+  read_sdc $::env(SDC)
+  source $kit/setRC.tcl
+  source_hooks timing
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+}
+
+# Open the previous stage's database
+proc open_stage {odb} {
+  read_libs
+  read_db $odb
+  setup_timing
+}
+
+# Save this stage's database
+proc save_stage {name {def 0}} {
+  global out
+  write_db $out/$name.odb
+  if {$def} {
+    write_def $out/$name.def
+  }
+  puts "stage: saved $out/$name.odb"
+}
+
+# Count cells by kind
+proc count_cells {} {
+  set counts [dict create all 0 slvt 0 flops 0 scan 0 macros 0 taps 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      continue
+    }
+    if {[string match TAPCELL* $name]} {
+      dict incr counts taps
+      continue
+    }
+    dict incr counts all
+    if {[string match *_SL $name]} { dict incr counts slvt }
+    if {[regexp {^(DFF|SDF)} $name]} { dict incr counts flops }
+    if {[string match SDF* $name]} { dict incr counts scan }
+  }
+  return $counts
+}
+
+# Measure cells, taps and macros over the core
+proc utilization {} {
+  set block [ord::get_db_block]
+  set used 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+  }
+  set core [$block getCoreArea]
+  expr {100.0 * $used / (double([$core dx]) * [$core dy])}
+}
+
+# Report timing and cell counts of a stage
+proc report_stage {name} {
+  global out
+  set counts [count_cells]
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  set report $out/$name.summary
+  set file [open $report w]
+  puts $file "stage $name"
+  puts $file [format "cells %d (macros %d, taps %d)" [dict get $counts all] [dict get $counts macros] [dict get $counts taps]]
+  puts $file [format "flops %d, scan flops %d" [dict get $counts flops] [dict get $counts scan]]
+  puts $file [format "slvt %.1f%%" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts all])}]]
+  puts $file [format "utilization %.1f%%" [utilization]]
+  puts $file [format "setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $wns $tns $hold]
+  close $file
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 5 > $out/$name.hold.rpt
+  set file [open $report]
+  foreach line [split [string trim [read $file]] \n] {
+    puts "stage: $line"
+  }
+  close $file
+}

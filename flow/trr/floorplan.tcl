@@ -1,0 +1,173 @@
+# Top floorplan
+
+source $::env(FLOW)/common.tcl
+source $::env(FLOW)/$design/settings.tcl
+read_lefs
+read_libs
+read_verilog $::env(INPUT)
+link_design $design
+setup_timing
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.270
+set track 0.048
+
+# Snap a length to a grid
+proc snap {value grid {how round}} {
+  expr [format {%s(%.9g / %.9g) * %.9g} $how $value $grid $grid]
+}
+
+# Size the die from the slices
+# The slices stand in a row along the south edge, and the die is twice as wide as it is tall.
+set slice [$db findMaster trr_slice]
+set slice_width [expr {[$slice getWidth] / double($dbu)}]
+set slice_height [expr {[$slice getHeight] / double($dbu)}]
+set die_width [snap [expr {$slice_count * $slice_width + ($slice_count - 1) * $slice_channel + 2 * $side_margin}] 0.108 ceil]
+set die_height [expr {$die_width / $aspect_ratio}]
+set slice_y [snap $south_strip $track]
+set spine_y [expr {$slice_y + $slice_height + $macro_halo}]
+set spine [expr {$die_height - $spine_y}]
+puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um" $slice_width $slice_height $die_width $die_height]
+puts [format "floorplan: south strip %.3f um, spine %.3f um from y = %.3f" $slice_y $spine $spine_y]
+if {$spine < 42.0 + 2 * $macro_halo + 4 * $row_height} {
+  puts stderr "floorplan: the spine is too low for the cache macros"
+  exit 1
+}
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $kit/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Place the slices west to east
+# Each origin lies on the M5 track grid, so the slices' pins stay on the top's tracks, and no channel exceeds its width.
+set slices [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "trr_slice" ? [$inst getName] : [continue]}}]]
+set x [snap $side_margin $track ceil]
+set slice_x {}
+foreach name $slices {
+  place_macro -macro_name $name -location [list $x $slice_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus LOCKED
+  lappend slice_x $x
+  puts [format "floorplan: %s at (%.3f, %.3f)" $name $x $slice_y]
+  set x [snap [expr {$x + $slice_width + $slice_channel}] $track floor]
+}
+for {set index 1} {$index < [llength $slice_x]} {incr index} {
+  puts [format "floorplan: channel %d is %.3f um" $index [expr {[lindex $slice_x $index] - [lindex $slice_x $index-1] - $slice_width}]]
+}
+puts [format "floorplan: east margin %.3f um" [expr {$die_width - [lindex $slice_x end] - $slice_width}]]
+
+# Place the cache macros back to back in the spine's centre
+# The pins of the low half face west and those of the high half east, towards the cache logic on either side.
+set centre [snap [expr {$die_width / 2}] $track]
+set cache_y [snap [expr {$spine_y + ($spine - 42.0) / 2}] [expr {8 * $row_height}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set half [expr {[string match *lo* [$inst getName]] ? "lo" : "hi"}]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set x [expr {$half eq "lo" ? $centre - $width : $centre}]
+  place_macro -macro_name [$inst getName] -location [list $x $cache_y] -orientation [dict get $cache_orientation $half] -exact
+  $inst setPlacementStatus LOCKED
+  puts [format "floorplan: %s at (%.3f, %.3f) %s" [$inst getName] $x $cache_y [dict get $cache_orientation $half]]
+}
+
+# Leave the slice band without rows
+# The channels stay plain, and the pass-through buffers stand at their pins in the spine, so no row is needed beside the slices.
+set band_low [expr {int(($slice_y - $macro_halo) * $dbu)}]
+set band_high [expr {int($spine_y * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: removed $removed rows beside the slices"
+
+# Fence the pass-through stages
+# Stage 1 stands near a third of the width and stage 2 near two thirds, so each half of the bus spans a third of the die.
+foreach stage {1 2} {
+  set middle [expr {$die_width * $stage / 3.0}]
+  set region [odb::dbRegion_create $block passthru_stage$stage]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {int(($middle - $stage_region_width / 2) * $dbu)}] [expr {int(($spine_y + $macro_halo) * $dbu)}] \
+    [expr {int(($middle + $stage_region_width / 2) * $dbu)}] [expr {int($die_height * $dbu) - 1}]
+  set group [odb::dbGroup_create $region passthru_stage$stage]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_passthru.stage${stage}_q*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "floorplan: pass-through stage %d, %d flops in x %.1f to %.1f" $stage $members [expr {$middle - $stage_region_width / 2}] [expr {$middle + $stage_region_width / 2}]]
+}
+
+# Insert taps and end caps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the power grid
+# Rails and M5 straps in the spine and the strip, M8 and M9 straps over the whole die, joined to the slices' M5 straps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# Space the M8 to M9 cuts, since the stock pitch breaks the deck's via spacing.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name slices -macro -cells trr_slice -halo $macro_halo
+add_pdn_connect -grid slices -layers {M5 M8}
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo $macro_halo
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# Place the pins
+# The AXI port stands over the spine's centre with the job port, APB west of centre, the raster ports under their slices,
+# and the pass-through bus at the spine's height on the west and east edges.
+set sides [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {$name eq "clk"} continue
+  if {[regexp {^(desc|prm)([0-3])_} $name -> kind index]} {
+    dict lappend sides "south$index" $name
+  } elseif {[string match pt_in* $name]} {
+    dict lappend sides west $name
+  } elseif {[string match pt_out* $name]} {
+    dict lappend sides east $name
+  } elseif {[regexp {^(apb_|pclk|presetn)} $name]} {
+    dict lappend sides apb $name
+  } elseif {[regexp {^(m_axi_|job_)} $name]} {
+    dict lappend sides axi $name
+  } else {
+    dict lappend sides north $name
+  }
+}
+set spine_pins [format "%.3f-%.3f" [expr {$spine_y + 1}] [expr {$die_height - 1}]]
+set_io_pin_constraint -pin_names [dict get $sides west] -region left:$spine_pins
+set_io_pin_constraint -pin_names [dict get $sides east] -region right:$spine_pins
+set_io_pin_constraint -pin_names [dict get $sides axi] -region [format "top:%.3f-%.3f" [expr {$centre - $axi_span / 2}] [expr {$centre + $axi_span / 2}]]
+set_io_pin_constraint -pin_names [dict get $sides apb] -region [format "top:%.3f-%.3f" [expr {$centre + $apb_offset - $apb_span / 2}] [expr {$centre + $apb_offset + $apb_span / 2}]]
+set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
+foreach index {0 1 2 3} {
+  set x [lindex $slice_x $index]
+  set_io_pin_constraint -pin_names [dict get $sides south$index] -region [format "bottom:%.3f-%.3f" $x [expr {$x + $slice_width}]]
+}
+dict for {side names} $sides {
+  puts "floorplan: [llength $names] pins for $side"
+}
+place_pin -pin_name clk -layer [dict get $pin_layers north] -location [list $centre $die_height] -force_to_die_boundary
+place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north] -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+report_stage floorplan
+save_stage floorplan 1
