@@ -13,7 +13,7 @@ export KIT THREADS PNR_HOOKS
 export FLOW := flow
 
 .PHONY: all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
-        ci-flow equivalence-slice check-floorplan check-floorplan-top model bench signoff clean FORCE
+        ci-flow equivalence-slice check-floorplan check-floorplan-top check-withdrawn model bench ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -177,11 +177,28 @@ check-floorplan: $(SLICE)/scan_stitch/scan_stitch.odb
 check-floorplan-top: $(TOP)/detail_place/detail_place.odb
 	$(call check_floorplan,trr,flow/trr/settings.tcl,$(TOP)/detail_place/detail_place.def,$(SLICE_LEF),$(TOP)/check)
 
+# Withdrawn shape check on every netlist that the flow signs off from
+check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.odb
+	tclsh scripts/check_withdrawn_shape.tcl $(SLICE)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.v $(TOP)/synth/synth.v \
+	  $(wildcard $(TOP)/detail_place/detail_place.v $(SLICE)/detail_place/detail_place.v)
+
+# Cache models, outside CI
 model:
+	$(MAKE) -C murphi
 
+# Function checks of both levels
 bench:
+	signoff run signoff/trr_slice.toml --only lock,design,bench --out $(BUILD)/signoff/trr_slice.bench
+	signoff run signoff/trr.toml --only lock,design,bench --out $(BUILD)/signoff/trr.bench
 
-signoff:
+# Continuous integration, the README's test command
+ci:
+	bash scripts/ci.sh
+
+# Whole sign-off of every level
+signoff: place-top check-withdrawn
+	signoff run signoff/trr_slice.toml
+	signoff run signoff/trr.toml
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/kit

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+# Run one step, log it and count the verdict
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci: $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines:"
+        tail -25 "$out/$name.log" | sed 's/^/    /'
+    fi
+    grep -h '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/    /' || true
+}
+
+# Build the kit copy first, since every later step reads it
+step kit make kit
+
+# Specification lock, design rules and testbench at both levels
+step slice_function signoff run signoff/trr_slice.toml --only lock,design,bench,mutants --out "$out/trr_slice.function"
+step top_function signoff run signoff/trr.toml --only lock,design,bench,mutants --out "$out/trr.function"
+
+# Slice flow through global placement, with its structural checks
+step slice_flow make ci-flow
+step slice_equivalence make equivalence-slice
+step slice_floorplan make check-floorplan
+
+# Slice views and the top's synthesis
+step slice_views make abstract-slice
+step top_synthesis make synth-top
+step withdrawn_shape make check-withdrawn
+
+# Constraints and taps at both levels
+step slice_early signoff run signoff/trr_slice.toml --early build/trr_slice/scan_stitch/scan_stitch.def --out "$out/trr_slice.early"
+step top_early signoff run signoff/trr.toml --early build/trr/synth/synth.v --out "$out/trr.early"
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
