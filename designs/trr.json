@@ -79,7 +79,8 @@
   "spec": "doc/plan.rst",
   "model": "model/trr_ref_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "trr_slice"
   ],
   "platform": "asap7",
   "flow": {
