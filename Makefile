@@ -13,7 +13,7 @@ export KIT THREADS PNR_HOOKS
 export FLOW := flow
 
 .PHONY: all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
-        ci-flow equivalence-slice check-floorplan check-floorplan-top check-withdrawn model bench ci signoff clean FORCE
+        ci-flow equivalence-slice check-floorplan check-floorplan-top check-withdrawn picture model bench ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -181,6 +181,12 @@ check-floorplan-top: $(TOP)/detail_place/detail_place.odb
 check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.odb
 	tclsh scripts/check_withdrawn_shape.tcl $(SLICE)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.v $(TOP)/synth/synth.v \
 	  $(wildcard $(TOP)/detail_place/detail_place.v $(SLICE)/detail_place/detail_place.v)
+
+# Layout picture of the placed top for the README
+picture: $(TOP)/detail_place/detail_place.odb
+	@mkdir -p doc/images
+	KIT=$(KIT) PICTURE_DEF=$(TOP)/detail_place/detail_place.def PICTURE_PNG=doc/images/trr_placed.png BLOCK_LEFS=$(SLICE_LEF) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Cache models, outside CI
 model:

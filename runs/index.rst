@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow or of the testbench that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup uncertainty. Placement-stage timing uses ideal clocks and estimated parasitics, so hold figures are before any clock tree or hold repair. Overflow and DRC columns stay empty until a run reaches global or detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+     - cells
+   * - r01
+     - 4764046
+     - trr_slice, OUTSTANDING 16
+     - detailed placement
+     - +157.6
+     - 0
+     - +10.2
+     -
+     -
+     - core 89.7 x 142.0 um
+     - 19,162
+   * - r01
+     - 4764046
+     - trr
+     - detailed placement
+     - +228.1
+     - 0
+     - -8.8
+     -
+     -
+     - die 406.3 x 203.1 um
+     - 19,960
+   * - r02
+     - ee32625
+     - trr_slice, OUTSTANDING 32
+     - detailed placement
+     - +121.0
+     - 0
+     - +6.7
+     -
+     -
+     - core 91.9 x 146.3 um
+     - 20,707
+   * - r03
+     - fbb6095
+     - trr
+     - detailed placement
+     - +125.8
+     - 0
+     - -9.6
+     -
+     -
+     - die 415.2 x 207.6 um
+     - 21,085
+
+Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top). The records below give the cause and the figures of each decision.
+
+.. toctree::
+
+   r01_outstanding
+   r02_first_bench
+   r03_placed_trial
