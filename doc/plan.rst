@@ -3,7 +3,7 @@ Paracas-TRR plan
 
 Paracas-TRR is the tile region-array and pointer-table reader of the GPU. It takes tile jobs from the binning front end, reads each tile's region header and the four object lists that the header names, and feeds four raster pipes with primitive descriptors and vertex parameters. It is built on ASAP7 at 800 MHz as one top level, ``trr``, with four copies of one hardened slice, ``trr_slice`` (instances ``u_slice0`` to ``u_slice3``, west to east). The block holds 18 ``fakeram_256x64`` macros and about 108,000 cells. Ports, formats, ordering, registers and resets are specified in *Paracas-TRR interface*, and this page does not repeat them.
 
-Figures on this page are of three kinds. Derived figures are computed from the targets and the kit, with the arithmetic shown. Estimates rest on an assumed cell area, a simple wire model or the macro's typical-only timing view, and are marked as estimates. Measured figures come from runs and are kept in ``runs/``. No figure on this page is measured yet.
+Figures on this page are of three kinds. Derived figures are computed from the targets and the kit, with the arithmetic shown. Estimates rest on an assumed cell area, a simple wire model or the macro's typical-only timing view, and are marked as estimates. Measured figures come from runs and name their run in ``runs/``.
 
 Data flow
 ---------
@@ -141,7 +141,7 @@ Full scan uses 40 chains. Flops are swapped for scan flops after the floorplan, 
      - the top's ``pclk`` flops
      - ``pclk``
 
-The ``pclk`` flops stand on a chain of their own, so that no chain crosses between the two clocks. Chain lengths follow from the flop counts of the first synthesis (measured: see ``runs/``).
+The ``pclk`` flops stand on a chain of their own, so that no chain crosses between the two clocks. Chain lengths follow from the flop counts of the first synthesis: about 1,014 flops on each slice chain, 1,003 to 1,007 on top chains 32 to 38 and 133 on chain 39 (run r03).
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +329,44 @@ The long buses compete for horizontal tracks west and east of the centre. A cut 
      - 625 ps
 
 The north edge carries 564 top-level pins, of which the 332 AXI pins take 31.9 um at every second M5 track. The 320 pass-through pins take 41 um of each side edge at every second M6 track, which fits the spine's 56.15 um. In ``shift`` every port has 2.5 ns. The constant AXI fields ``m_axi_arsize`` and ``m_axi_arburst`` stay ports, and the constraints list them as constant outputs with that reason.
+
+Floorplan from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan scripts recompute the outlines from the synthesized netlists by the formulas above. The first synthesis with ``OUTSTANDING`` at 32 (run r01) gave 19,230 slice cells, which take 4,120.8 um2 after the scan swap, 0.21 um2 a cell rather than the 0.14 um2 assumed above. The measured outlines therefore exceed the first estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first estimate
+     - from the synthesized netlist
+   * - slice core
+     - 87.048 x 136.35 um
+     - 91.908 x 146.340 um (52.7% after placement, run r02)
+   * - die
+     - 395 x 197.5 um
+     - 415.152 x 207.576 um (2:1)
+   * - slice origins (x)
+     - 5.5, 104.5, 203.5, 302.5 um
+     - 5.520, 109.536, 213.552, 317.520 um
+   * - channels
+     - 11.952 um
+     - 12.000, 12.000 and 11.952 um
+   * - south strip
+     - 5 um
+     - 4.992 um
+   * - spine
+     - 56.15 um
+     - 55.244 um, from y = 152.332 um
+   * - cache macros (lower left)
+     - centre of the spine
+     - (190.880, 159.840) R0 and (207.600, 159.840) MY
+   * - pass-through regions
+     - near a third and two thirds
+     - x = 132.4 to 144.4 um and 270.8 to 282.8 um
+
+The spine keeps the two 42 um cache macros with their 1 um halos and 11.2 um of rows. The clock trunk and the wire budgets above keep their method, and their distances grow by the ratio of the widths, 415.2 / 395 = 1.05 (estimate).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -541,22 +579,22 @@ LVT is the base flavour, for flops, the clock tree and most logic. SLVT is allow
    * - cells, each slice
      - 24,000 (3,360 um2 at 0.14 um2, estimate)
      - 48,000
-     - see ``runs/``
+     - 20,707 placed (run r02)
    * - cells, top
      - 12,000 (1,680 um2, estimate)
      - 24,000
-     - see ``runs/``
+     - 21,085 placed (run r03)
    * - cells, whole block
      - 4 x 24,000 + 12,000 = 108,000
      - 216,000 (derived)
-     - see ``runs/``
+     - 103,913 placed (runs r02 and r03)
    * - SLVT share, each level and block
      -
      - 25%
-     - see ``runs/``
+     - slice 0.9%, top 2.4% (runs r02 and r03)
    * - ``OUTSTANDING``
      - 16 (accepted range 8 to 32)
      -
-     - measured: see ``runs/``
+     - 32 (run r01)
 
-``OUTSTANDING`` is the number of vertex reads in flight per slice, and it moves the slice's size more than any other parameter. The five-bit tag bounds it at 32, and a block split at a 4 KB boundary counts two bursts against it. It stays at 16 until the first synthesis gives the slice's cell count and the workload shows whether 16 reads in flight keep the merge fed. The chosen value and the run that set it then go into the table above.
+``OUTSTANDING`` is the number of vertex reads in flight per slice, and it moves the slice's size more than any other parameter. The five-bit tag bounds it at 32, and a block split at a 4 KB boundary counts two bursts against it. The first synthesis gave 17,865 cells at 16 and 19,562 at 32 (run r01), about 1,700 cells for each 16 reads, so no legal value reaches 24,000 cells and 32 comes nearest. ``OUTSTANDING`` is therefore 32.
