@@ -33,6 +33,7 @@ Two neighbours must reset with ``rst_n``:
 * Each raster pipe, which must discard every descriptor, parameter read and pending slot free from before the reset. A free sent after the reset would release the slot of a new block.
 
 The binning front end needs no reset of its own. ``job_ready`` falls with ``rst_n``, and jobs are accepted again once the configuration copy lands after the reset.
+
 The APB registers keep their values over ``rst_n``, and the block copies them into ``clk`` again by itself.
 
 Raster pipe obligations
