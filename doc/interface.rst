@@ -403,7 +403,7 @@ Each domain behaves as above. The ``clk`` side leaves reset without a configurat
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 2 ``clk`` cycles (2.5 ns) with ``clk`` running, and ``presetn`` for at least 2 ``pclk`` cycles (20 ns) with ``pclk`` running. Both synchronizers assert at once, so one edge clears every register behind them, and every handshake between the domains resets from its own side: the side that is not reset sees the other's request or acknowledge fall and returns to idle. The synchronizer then holds each domain in reset for two more edges after the release, and the slices for four. The second cycle of the minimum covers the synchronizer flops' reset pulse width with margin.
+``rst_n`` must stay low for at least 2 ``clk`` cycles (2.5 ns) with ``clk`` running, and ``presetn`` for at least 2 ``pclk`` cycles (20 ns) with ``pclk`` running. Both synchronizers assert at once, so one edge clears every register behind them, and every handshake between the domains resets from its own side: the side that is not reset sees the other's request or acknowledge fall and returns to idle. The synchronizer then holds each domain in reset for two more edges after the release, and the slices for four. The second cycle of the minimum covers the synchronizer flops' reset pulse width with margin. Each side also ignores the other's request or acknowledge while it sees the other domain in reset, so a register that has not yet had a reset edge cannot start a handshake.
 
 Slice ports
 -----------
