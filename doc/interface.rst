@@ -228,7 +228,7 @@ Tile jobs and headers
 
 ``job_ready`` is 1 when the ``clk`` side holds a configuration copied from the APB registers, ``CTRL.enable`` is 1 in that copy, and the walker has room. The header address is computed when the job is accepted, from the configuration that the ``clk`` side holds in that cycle, so a later configuration copy never moves a job that is already accepted. The walker reads the job's header and dispatches the tile to the next slice in round-robin order whose tile queue has room. A slice completes its tiles in the order it received them. Tiles on different slices have no order between them.
 
-A job with first of pass set invalidates the whole pointer cache when it is accepted, before its header is read. A read of a header that fails (any failed beat of a fill covering the header) dispatches the tile with four empty lists and tile error set, which gives one descriptor with empty tile, first of tile, last of tile and tile error set.
+A job with first of pass set invalidates the whole pointer cache when the walker takes it up, after the header reads of the jobs before it and before its own header is read. Lookups made before that point, including those of earlier tiles, may still hit lines from before the invalidation. A read of a header that fails (any failed beat of a fill covering the header) dispatches the tile with four empty lists and tile error set, which gives one descriptor with empty tile, first of tile, last of tile and tile error set.
 
 Lists and primitives
 ~~~~~~~~~~~~~~~~~~~~
