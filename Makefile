@@ -13,6 +13,7 @@ export KIT THREADS PNR_HOOKS
 export FLOW := flow
 
 .PHONY: all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
+        cts-slice global-route-slice route-slice final-slice cts-top global-route-top route-top final-top \
         ci-flow equivalence-slice check-floorplan check-floorplan-top check-withdrawn picture model bench ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -40,7 +41,7 @@ define run_stage
 	  BLOCK_LEFS="$(if $(filter trr,$(1)),$(SLICE_LEF))" BLOCK_LIBS="$(if $(filter trr,$(1)),$(SLICE_LIB))" \
 	  $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2)$(5).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(5).log; exit 1; }
-	@grep -h '^\(floorplan\|scan\|place\|check\|stage\):' $(BUILD)/$(1)/$(2)/$(2)$(5).log || true
+	@grep -h '^\(floorplan\|scan\|place\|check\|clock\|route\|stage\):' $(BUILD)/$(1)/$(2)/$(2)$(5).log || true
 endef
 
 # Kit
@@ -92,15 +93,59 @@ $(SLICE)/detail_place/detail_place.odb: $(SLICE)/detail_place/inputs.sum
 	$(call run_stage,trr_slice,detail_place,$(SLICE)/scan_stitch/scan_stitch.odb,constraints/trr_slice_func.sdc)
 place-slice: $(SLICE)/detail_place/detail_place.odb
 
+# Stream a final DEF with the cells' layouts: level, folder, block LEFs, block GDS
+# KLayout reads the technology file's LEF paths relative to the DEF's folder, so its copy lists them from there.
+# fakeram_256x64 has no layout in the kit and stays an empty cell.
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef
+KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+define stream_gds
+	@echo "gds: $(1)"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(2)/$(1).lyt \
+	  --lef-files $(KIT_LEFS) $(3) --reference-dir $(2)
+	@GDS_ALLOW_EMPTY=fakeram_256x64 $(PIN) klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def -rd in_files="$(KIT_GDS) $(4)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(2)/$(1).lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 \
+	  || { tail -20 $(2)/gds.log; exit 1; }
+	@grep -h 'ERROR\|WARNING' $(2)/gds.log || true
+endef
+
+# Slice clock tree
+$(SLICE)/cts/inputs.sum: $(SLICE)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr_slice/cts.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/cts/cts.odb: $(SLICE)/cts/inputs.sum
+	$(call run_stage,trr_slice,cts,$(SLICE)/detail_place/detail_place.odb,constraints/trr_slice_func.sdc)
+cts-slice: $(SLICE)/cts/cts.odb
+
+# Slice routing: global route, detailed route, fill and final views
+$(SLICE)/global_route/inputs.sum: $(SLICE)/cts/cts.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/global_route.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/global_route/global_route.odb: $(SLICE)/global_route/inputs.sum
+	$(call run_stage,trr_slice,global_route,$(SLICE)/cts/cts.odb,constraints/trr_slice_func.sdc)
+global-route-slice: $(SLICE)/global_route/global_route.odb
+
+$(SLICE)/detail_route/inputs.sum: $(SLICE)/global_route/global_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/detail_route.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/detail_route/detail_route.odb: $(SLICE)/detail_route/inputs.sum
+	$(call run_stage,trr_slice,detail_route,$(SLICE)/global_route/global_route.odb,constraints/trr_slice_func.sdc)
+route-slice: $(SLICE)/detail_route/detail_route.odb
+
+$(SLICE)/final/inputs.sum: $(SLICE)/detail_route/detail_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/final.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SLICE)/final/final.odb: $(SLICE)/final/inputs.sum
+	$(call run_stage,trr_slice,final,$(SLICE)/detail_route/detail_route.odb,constraints/trr_slice_func.sdc)
+$(SLICE)/final/trr_slice.gds: $(SLICE)/final/final.odb
+	$(call stream_gds,trr_slice,$(SLICE)/final)
+final-slice: $(SLICE)/final/trr_slice.gds
+
 # Slice views for the top
 SLICE_LEF := $(SLICE)/abstract/trr_slice.lef
 SLICE_LIB := $(SLICE)/abstract/trr_slice_ss.lib
-$(SLICE)/abstract/inputs.sum: $(SLICE)/detail_place/detail_place.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/abstract.tcl constraints/trr_slice_func.sdc FORCE
+# They are written from the routed slice, so the top is balanced against the slice's final clock latency.
+$(SLICE)/abstract/inputs.sum: $(SLICE)/final/final.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/abstract.tcl constraints/trr_slice_func.sdc FORCE
 	$(call stamp,$(TOOL_VERSIONS) SS TT FF)
 $(SLICE_LIB): $(SLICE)/abstract/inputs.sum
-	$(call run_stage,trr_slice,abstract,$(SLICE)/detail_place/detail_place.odb,constraints/trr_slice_func.sdc,SS)
-	$(call run_stage,trr_slice,abstract,$(SLICE)/detail_place/detail_place.odb,constraints/trr_slice_func.sdc,TT)
-	$(call run_stage,trr_slice,abstract,$(SLICE)/detail_place/detail_place.odb,constraints/trr_slice_func.sdc,FF)
+	$(call run_stage,trr_slice,abstract,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,SS)
+	$(call run_stage,trr_slice,abstract,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,TT)
+	$(call run_stage,trr_slice,abstract,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,FF)
 $(SLICE_LEF): $(SLICE_LIB)
 abstract-slice: $(SLICE_LIB)
 
@@ -142,6 +187,33 @@ $(TOP)/detail_place/detail_place.odb: $(TOP)/detail_place/inputs.sum
 	$(call run_stage,trr,detail_place,$(TOP)/scan_stitch/scan_stitch.odb,constraints/trr_func.sdc)
 place-top: $(TOP)/detail_place/detail_place.odb
 
+# Top clock tree, routing, fill and final views
+$(TOP)/cts/inputs.sum: $(TOP)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr/cts.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sum
+	$(call run_stage,trr,cts,$(TOP)/detail_place/detail_place.odb,constraints/trr_func.sdc)
+cts-top: $(TOP)/cts/cts.odb
+
+$(TOP)/global_route/inputs.sum: $(TOP)/cts/cts.odb flow/common.tcl $(PNR_HOOKS) flow/trr/global_route.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/global_route/global_route.odb: $(TOP)/global_route/inputs.sum
+	$(call run_stage,trr,global_route,$(TOP)/cts/cts.odb,constraints/trr_func.sdc)
+global-route-top: $(TOP)/global_route/global_route.odb
+
+$(TOP)/detail_route/inputs.sum: $(TOP)/global_route/global_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr/detail_route.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/detail_route/detail_route.odb: $(TOP)/detail_route/inputs.sum
+	$(call run_stage,trr,detail_route,$(TOP)/global_route/global_route.odb,constraints/trr_func.sdc)
+route-top: $(TOP)/detail_route/detail_route.odb
+
+$(TOP)/final/inputs.sum: $(TOP)/detail_route/detail_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr/final.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/final/final.odb: $(TOP)/final/inputs.sum
+	$(call run_stage,trr,final,$(TOP)/detail_route/detail_route.odb,constraints/trr_func.sdc)
+$(TOP)/final/trr.gds: $(TOP)/final/final.odb $(SLICE)/final/trr_slice.gds
+	$(call stream_gds,trr,$(TOP)/final,$(SLICE_LEF),$(SLICE)/final/trr_slice.gds)
+final-top: $(TOP)/final/trr.gds
+
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.
 $(SLICE)/ci/inputs.sum: $(SLICE)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/ci.tcl constraints/trr_slice_func.sdc FORCE
@@ -180,7 +252,7 @@ check-floorplan-top: $(TOP)/detail_place/detail_place.odb
 # Withdrawn shape check on every netlist that the flow signs off from
 check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.odb
 	tclsh scripts/check_withdrawn_shape.tcl $(SLICE)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.v $(TOP)/synth/synth.v \
-	  $(wildcard $(TOP)/detail_place/detail_place.v $(SLICE)/detail_place/detail_place.v)
+	  $(wildcard $(TOP)/detail_place/detail_place.v $(SLICE)/detail_place/detail_place.v $(SLICE)/final/final.v $(TOP)/final/final.v)
 
 # Layout picture of the placed top for the README
 picture: $(TOP)/detail_place/detail_place.odb
@@ -203,7 +275,7 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off of every level
-signoff: place-top check-withdrawn
+signoff: final-top check-withdrawn
 	signoff run signoff/trr_slice.toml
 	signoff run signoff/trr.toml
 

@@ -16,6 +16,17 @@ proc source_hooks {step} {
   }
 }
 
+# Give a command the tool's own options for a step, if the build names any
+proc hook_options {step} {
+  if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+    if {[info commands ::hooks::${step}_options] ne ""} {
+      return [::hooks::${step}_options]
+    }
+  }
+  return {}
+}
+
 # Read the technology and cell views
 proc read_lefs {} {
   global kit
@@ -43,6 +54,26 @@ proc read_libs {} {
   }
 }
 
+# Read the slow and the fast corner
+# Stages behind the clock tree repair setup and hold at both, because the SRAM's hold and the short paths bind at the fast one.
+# A block's fast view lies beside its slow one, named with _ff for _ss.
+proc read_corner_libs {} {
+  global kit
+  set ::corners {slow fast}
+  define_corners {*}$::corners
+  foreach {corner tag suffix} {slow SS _ss fast FF _ff} {
+    foreach flavour {LVT SLVT} {
+      foreach group {INVBUF SIMPLE AO OA SEQ} {
+        read_liberty -corner $corner [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib*]] 0]
+      }
+    }
+    read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x64.lib
+    foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+      read_liberty -corner $corner [regsub {_ss\.lib$} $lib "$suffix.lib"]
+    }
+  }
+}
+
 # Read constraints, wire values and cells left out
 # DFFHQx4 has no scan twin, and the platform's narrow cells crowd the pins.
 proc setup_timing {} {
@@ -58,6 +89,16 @@ proc open_stage {odb} {
   read_libs
   read_db $odb
   setup_timing
+}
+
+# Open a stage behind the clock tree at both corners
+# The constraints are read with the tree marked as built, so the port delays count from the registers' mean clock arrival.
+proc open_clocked_stage {odb} {
+  read_corner_libs
+  read_db $odb
+  set ::clock_tree_built 1
+  setup_timing
+  set_propagated_clock [all_clocks]
 }
 
 # Save this stage's database
@@ -84,6 +125,7 @@ proc count_cells {} {
       dict incr counts taps
       continue
     }
+    if {[regexp {^(FILLER|DECAP)} $name]} continue
     dict incr counts all
     if {[string match *_SL $name]} { dict incr counts slvt }
     if {[regexp {^(DFF|SDF)} $name]} { dict incr counts flops }
@@ -124,6 +166,20 @@ proc report_stage {name} {
   report_checks -path_delay min -group_path_count 5 > $out/$name.hold.rpt
   set file [open $report]
   foreach line [split [string trim [read $file]] \n] {
+    puts "stage: $line"
+  }
+  close $file
+}
+
+# Report setup and hold at each corner
+proc report_corners {name} {
+  global out
+  set file [open $out/$name.corners w]
+  foreach corner $::corners {
+    set line [format "%s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    puts $file $line
     puts "stage: $line"
   }
   close $file

@@ -144,3 +144,158 @@ proc stitch_scan_chains {flops chains first_stage} {
   }
   return $lengths
 }
+
+# Find the scan input that a net feeds, through buffers
+proc scan_input_behind {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Find the part of a scan output's path that serves the port alone
+# Walks back from the port through buffers whose outputs drive nothing else, and returns the pin or port at the far end.
+# Only that part may move to another flop, because the nets before it can feed functional loads too.
+proc port_path_start {port} {
+  set load [[ord::get_db_block] findBTerm $port]
+  set net [$load getNet]
+  while {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set load [$driver findITerm A]
+    set net [$load getNet]
+  }
+  return $load
+}
+
+# Remove buffers that drive nothing
+proc remove_idle_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads} continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# Order each chain by clock leaf
+# Flops on one leaf net see nearly the same clock edge, so a chain that visits a leaf's flops in a row needs hold buffers only
+# where it steps from one leaf to the next. Each chain keeps its flops, and leaves follow their mean place in the old order.
+proc order_chains_by_clock {chains first_stage} {
+  set block [ord::get_db_block]
+  set steps_before 0
+  set steps_after 0
+  foreach chain $chains {
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set net $head
+    while {[set si [scan_input_behind $net]] ne ""} {
+      lappend flops [$si getInst]
+      set net [[[$si getInst] findITerm QN] getNet]
+    }
+    set tail [port_path_start "scan_out\[$chain\]"]
+    set reached 0
+    set behind [list $net]
+    while {[llength $behind] && !$reached} {
+      set behind [lassign $behind next]
+      if {$next eq [$tail getNet]} {
+        set reached 1
+        break
+      }
+      foreach iterm [$next getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend behind [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {![llength $flops] || !$reached} {
+      puts stderr "scan: chain $chain cannot be traced from scan_in to scan_out"
+      exit 1
+    }
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+
+    # Group the flops by leaf in their old order
+    set leaves [dict create]
+    set index 0
+    foreach flop $flops {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+      incr index
+    }
+    set ranked {}
+    dict for {leaf members} $leaves {
+      set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+      lappend ranked [list $mean [lmap member $members {lindex $member 1}]]
+    }
+    set order [concat {*}[lmap group [lsort -real -index 0 $ranked] {lindex $group 1}]]
+    set last [lindex $order end]
+    if {[llength $order] > 1 && [string match $first_stage [$last getName]]} {
+      set order [lreplace $order end-1 end $last [lindex $order end-1]]
+    }
+
+    # Count the steps between leaves
+    foreach list [list $flops $order] counter {steps_before steps_after} {
+      set previous ""
+      foreach flop $list {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr $counter
+        }
+        set previous $leaf
+      }
+    }
+
+    # Stitch anew
+    set net $head
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    if {[$tail getNet] ne $net} {
+      $tail disconnect
+      $tail connect $net
+    }
+  }
+  set removed [remove_idle_buffers]
+  puts "scan: chains step between clock leaves $steps_after times, $steps_before before, $removed idle buffers removed"
+}

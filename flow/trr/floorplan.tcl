@@ -76,9 +76,11 @@ foreach inst [$block getInsts] {
 set band_low [expr {int(($slice_y - $macro_halo) * $dbu)}]
 set band_high [expr {int($spine_y * $dbu)}]
 set removed 0
+set band_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
+    lappend band_rows [list [$row getName] [$box yMin] [$row getOrient]]
     odb::dbRow_destroy $row
     incr removed
   }
@@ -130,6 +132,27 @@ add_pdn_connect -grid slices -layers {M5 M8}
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+
+# Put a short row under the first slice at each height of the band
+# The legality check indexes rows by height and fails on a gap, so every height needs a row. Under the slice no cell
+# fits, and since the taps and the grid are already in place, the rows get neither. Rows in the slice's halo are blocked.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set first [[$block findInst [lindex $slices 0]] getBBox]
+set row_x [expr {(([$first xMin] + int($macro_halo * $dbu)) / $site_width + 1) * $site_width}]
+set row_sites [expr {([$first xMax] - int($macro_halo * $dbu) - $row_x) / $site_width}]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set blocked 0
+foreach band_row $band_rows {
+  lassign $band_row name y orient
+  odb::dbRow_create $block $name $site $row_x $y $orient HORIZONTAL $row_sites $site_width
+  if {$y < [$first yMin] || $y + $row_height > [$first yMax]} {
+    odb::dbBlockage_create $block $row_x $y [expr {$row_x + $row_sites * $site_width}] [expr {$y + $row_height}]
+    incr blocked
+  }
+}
+puts "floorplan: put [llength $band_rows] rows of $row_sites sites under [lindex $slices 0], $blocked of them blocked in its halo"
 
 # Place the pins
 # The AXI port stands over the spine's centre with the job port, APB west of centre, the raster ports under their slices,

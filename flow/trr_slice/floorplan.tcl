@@ -68,6 +68,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Place the parameter banks
 # Bank 0 stands on the west edge mirrored, so its pins face east, and bank 1 on the east edge with its pins facing west.
 # Each bank is two macros stacked from the south edge, low half below, leaving the centre column for staging and the join.
+# The halves stand a few M4 tracks apart, since wires to the low half's top pins broke the spacing to the high half's edge.
 set banks {0 {} 1 {}}
 foreach inst $macros {
   if {![regexp {bank\[?_?([01])} [$inst getName] -> bank]} {
@@ -90,7 +91,7 @@ foreach {bank orientation} $bank_orientation {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus LOCKED
     puts [format "floorplan: %s at (%.3f, %.3f) %s" [$inst getName] $x $y $orientation]
-    set y [expr {$y + [$master getHeight] / double($dbu)}]
+    set y [expr {$y + [$master getHeight] / double($dbu) + $bank_gap}]
   }
 }
 
@@ -115,8 +116,10 @@ foreach bank {0 1} {
   puts [format "floorplan: bank %d buffer strip x %.3f to %.3f" $bank [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
 }
 
-# Gather the parameter buffer in the centre column
-# Write staging, the read port and the bank join stand in the centre column between the banks, near the raster pins.
+# Gather the read side of the parameter buffer in the centre column
+# The read capture, the bank join and the response stand between the banks, near the raster pins. The write staging stays
+# out of the fence: the fence is closed to other cells, and with the staging inside, the nets to the logic above it crowded
+# the fence's top edge beyond what the router can fill.
 set west_bank [[lindex [dict get $banks 0] 0] getBBox]
 set east_bank [[lindex [dict get $banks 1] 0] getBBox]
 set column_low [expr {[$west_bank xMax] + int(($macro_halo + $buffer_strip) * $dbu)}]
@@ -126,8 +129,12 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region $column_low 0 $column_high [expr {int($param_buffer_height * $dbu)}]
 set group [odb::dbGroup_create $region param_buffer]
 foreach inst [$block getInsts] {
-  if {[string match u_param_buffer.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $group addInst $inst
+  if {[[$inst getMaster] isBlock]} continue
+  foreach pattern $param_buffer_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      break
+    }
   }
 }
 puts [format "floorplan: parameter buffer, %d cells in x %.3f to %.3f, y 0 to %.1f" [llength [$group getInsts]] \
