@@ -22,3 +22,6 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1
 
 # Hooks of the place and route tool, sourced by the flow's scripts
 PNR_HOOKS := tools/pnr_hooks.tcl
+
+# Simulator for the check scripts
+SIMULATE := tools/simulate.sh
