@@ -12,7 +12,7 @@ TOP := $(BUILD)/trr
 export KIT THREADS PNR_HOOKS
 export FLOW := flow
 
-.PHONY: all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
+.PHONY: scan-shift four-state flat-timing check-targets own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
         cts-slice global-route-slice route-slice final-slice cts-top global-route-top route-top final-top \
         ci-flow equivalence-slice check-floorplan check-floorplan-top check-withdrawn picture model bench ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -260,6 +260,29 @@ picture: $(TOP)/detail_place/detail_place.odb
 	KIT=$(KIT) PICTURE_DEF=$(TOP)/detail_place/detail_place.def PICTURE_PNG=doc/images/trr_placed.png BLOCK_LEFS=$(SLICE_LEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
+# Own checks: scan shift, four-state reset, flat timing, targets
+latest = $(firstword $(wildcard $(1)))
+SLICE_NETLIST = $(call latest,$(SLICE)/final/final.v $(SLICE)/detail_place/detail_place.v)
+TOP_NETLIST = $(call latest,$(TOP)/final/final.v $(TOP)/detail_place/detail_place.v)
+
+scan-shift:
+	SCAN_LEVEL=trr_slice SCAN_NETLIST=$(SLICE_NETLIST) SCAN_WORK=$(SLICE)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+	SCAN_LEVEL=trr SCAN_NETLIST=$(TOP_NETLIST) SCAN_BLOCK_NETLISTS=$(SLICE_NETLIST) SCAN_WORK=$(TOP)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+
+four-state: $(TOP)/synth/synth.v
+	FOUR_STATE_TOP=$(TOP)/synth/synth.v FOUR_STATE_WORK=$(TOP)/four_state SIMULATE=$(SIMULATE) $(PIN) tclsh scripts/four_state_reset.tcl
+
+flat-timing:
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(TOP)/final/final.v FLAT_TOP_SPEF=$(TOP)/final/final.spef \
+	  FLAT_SLICE_NETLIST=$(SLICE)/final/final.v FLAT_SLICE_SPEF=$(SLICE)/final/final.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(TOP)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(TOP)/flat_$$corner$$mode.log; done; done; exit $$status
+
+check-targets:
+	TARGET_NETLIST=$(TOP_NETLIST) TARGET_SLICE_NETLIST=$(SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+
+own-checks: scan-shift four-state flat-timing check-targets
+
 # Cache models, outside CI
 model:
 	@command -v rumur >/dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
@@ -278,6 +301,7 @@ ci:
 signoff: final-top check-withdrawn
 	signoff run signoff/trr_slice.toml
 	signoff run signoff/trr.toml
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/kit
