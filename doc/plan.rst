@@ -368,6 +368,16 @@ The floorplan scripts recompute the outlines from the synthesized netlists by th
 
 The spine keeps the two 42 um cache macros with their 1 um halos and 11.2 um of rows. The clock trunk and the wire budgets above keep their method, and their distances grow by the ratio of the widths, 415.2 / 395 = 1.05 (estimate).
 
+Changes from the layout runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Routing both levels changed four details of the floorplan above (runs r10 to r12):
+
+* The slice's placement region holds only the read side of the parameter buffer (read capture, bank join, response and request queue, 544 cells) in the lowest 24 um, next to the raster pins. With the whole buffer fenced, global routing overflowed along the fence's top edge.
+* The high macro of each bank stands 0.48 um (ten M4 tracks) above the low one, because a wire to the low macro's top pins broke M4 spacing at the high macro's edge.
+* The top's M8 and M9 straps stand 10 um apart instead of 20 um, which brought the top's static drop from 2.39% (VDD) and 2.88% (VSS) to 0.42% and 0.29%.
+* The slice's scan chains are ordered by clock leaf after the tree, which cut the hold buffers from 4,582 to 3,056.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 

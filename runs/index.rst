@@ -61,11 +61,48 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      -
      - die 415.2 x 207.6 um
      - 21,085
+   * - r10
+     - 1c43198
+     - trr_slice
+     - GDS, whole sign-off
+     - +124.6
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - core 91.9 x 146.3 um
+     - 24,806
+   * - r11
+     - 1c43198
+     - trr
+     - GDS, partial sign-off
+     - +198.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 (router); deck see r12
+     - die 415.2 x 207.6 um
+     - 28,178
+   * - r13
+     - dafb403
+     - both, flat
+     - flat timing of the routed levels
+     - -175.0
+     - -18,416.8
+     - -312.0 (SS)
+     -
+     -
+     -
+     -
 
-Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top). The records below give the cause and the figures of each decision.
+Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. The records below give the cause and the figures of each decision.
 
 .. toctree::
 
    r01_outstanding
    r02_first_bench
    r03_placed_trial
+   r10_slice_routing
+   r11_top_routing
+   r12_signoff
+   r13_flat_timing

@@ -63,3 +63,10 @@ The second whole run failed gatesim on the synthesized and the final netlist ali
 The assertion on ``credits_used`` fires at 1 ns, before any reset has reached the slices through the top's reset pipeline. The slice is simulated as its RTL there, and its own gatesim passes, so the layout is not the cause.
 
 Not finished on the final top: the KLayout DRC deck. Bench, coverage, gatesim, crossings, sdc, constrained and exceptions were judged by the second whole run on the layout before the abstract was mended. Mutants, levels, record and flat timing of both levels together were not run on the top.
+
+Gate-level runs after the assertion fix
+---------------------------------------
+
+The slice's internal assertions now arm at the first reset they see, in simulation only (commit c7344cb). The top's gate-level runs then pass on the same netlists::
+
+   PASS  gatesim      22 of 22 items passed, 102 s

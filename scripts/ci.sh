@@ -31,8 +31,8 @@ step() {
 step kit make kit
 
 # Specification lock, design rules and testbench at both levels
-step slice_function signoff run signoff/trr_slice.toml --only lock,design,bench,mutants --out "$out/trr_slice.function"
-step top_function signoff run signoff/trr.toml --only lock,design,bench,mutants --out "$out/trr.function"
+step slice_function signoff run signoff/trr_slice.toml --only lock,design,bench,mutants,coverage --out "$out/trr_slice.function"
+step top_function signoff run signoff/trr.toml --only lock,design,bench,mutants,coverage --out "$out/trr.function"
 
 # Slice flow through global placement, with its structural checks
 step slice_flow make ci-flow

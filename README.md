@@ -6,29 +6,32 @@ Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. I
 
 The picture is the top after detailed placement in run r03 (commit fbb6095), drawn by `make picture`.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size with positive setup slack. Clock trees, routing and the sign-off runs are still to come. The table says which target is met and which is open.
+**Status: not signed off.** Both levels are routed to GDS at full size with no router violations. The slice's last whole sign-off run passed every check but `record` (run r12). The top has passed every check that has run on its final layout, with its DRC deck, `levels` and `record` still open, and flat timing of both levels together fails (run r13). RTL freeze is declared at commit c7344cb: coverage and mutants pass at both levels, and later changes are to the layout, constraints and documents.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 800 MHz at SS, 0.63 V, 100 C, 40 ps setup uncertainty, 5% OCV | placed, ideal clock: slice +121.0 ps, top +125.8 ps | r02, r03 (ee32625, fbb6095) |
-| hold | 8 ps uncertainty, at FF and SS | top -9.6 ps at SS before any hold repair; open | r03 |
-| parameter read | at most 5 cycles without contention | 5 cycles in every bench run | bench at fbb6095 |
-| throughput | four primitives a cycle | 4.000 | `+test=workload` at fbb6095 |
-| cells | 24,000 a slice, 12,000 at the top (ceilings 48,000 and 24,000) | slice 20,707, top 21,085 placed | r02, r03 |
-| SLVT share | at most 25% | slice 0.9%, top 2.4% | r02, r03 |
-| outline | 2:1, long side west to east | die 415.2 x 207.6 um | r03 |
-| slice utilization | 52% | 52.7% (slice core 91.9 x 146.3 um) | r02 |
+| clock | 800 MHz at SS, 0.63 V, 100 C, 40 ps setup uncertainty, 5% OCV | sign-off setup slack: slice +124.6 ps, top +198.0 ps | r12 (1c43198) |
+| hold | 8 ps uncertainty, at FF and SS | sign-off hold slack: slice +8.1 ps, top +10.0 ps (FF) | r12 |
+| flat timing | both levels together | fails: setup -175.0 ps, hold -312.0 ps at SS; open | r13 (dafb403) |
+| parameter read | at most 5 cycles without contention | 5 cycles in every bench run | bench at be885fa |
+| throughput | four primitives a cycle | 4.000 | `+test=workload` at be885fa |
+| cells | 24,000 a slice, 12,000 at the top (ceilings 48,000 and 24,000) | routed: slice 24,806, top 28,178 (synthesis 19,226 and 15,554); top over its ceiling, open | r10, r11 |
+| SLVT share | at most 25% | slice 0.8%, top 0.7%, block 0.8% | `make check-targets` at dafb403 |
+| outline | 2:1, long side west to east | die 415.152 x 207.576 um | r11 |
+| slice utilization | 52% | sized at 52%, placed 52.7%, routed 56.4%; open | r02, r10 |
 | channels | at most 12 um | 12.000, 12.000, 11.952 um | r03 |
 | edges and layers | pass-through west to east, AXI, job and APB north, raster ports south; slices M1 to M5, top M1 to M7, M8 and M9 power | floorplan check passes at both levels | r03 |
-| pass-through | exactly two flop stages | two stages in the RTL and in two placement regions of 320 flops; the own check on every bit is open | r03 |
-| static IR drop | 3% a rail (1% slice, 2% top) | not measured; open | |
-| withdrawn shape | no `fakeram_256x128` in any sign-off netlist | none in the synthesized and placed netlists | r03 |
-| mutants | 85% of 30 drawn, 70% of 20 in control | top 21 of 30; open | fbb6095 |
-| coverage, gate-level, equivalence, timing, layout and decks | the sign-off command | not run yet; open | |
+| pass-through | exactly two flop stages | all 320 bits cross exactly two flops | `make check-targets` |
+| static IR drop | 3% a rail: 1% slice, 2% top | slice 0.44%, top VDD 0.42% and VSS 0.29% | r12 |
+| withdrawn shape | no `fakeram_256x128` in any sign-off netlist | none in the synthesized, placed and routed netlists | `make check-withdrawn` |
+| function | testbench, gate level, coverage, mutants | bench 11 of 11 runs, gate level 22 of 22, coverage slice 100% lines and 99.35% branches, top 99.05% and 98.14%, mutants slice 27 of 30, top 26 of 30 | be885fa, c7344cb |
+| scan | full scan, every chain shifts | all 8 slice chains and 40 top chains shift | `make scan-shift` |
+| reset | no control output unknown after reset | passes, 3 seeds (40 seeds in the fix's run) | `make four-state` |
+| DRC, LVS | the sign-off command | slice DRC and LVS pass; top LVS passes, top DRC open | r12 |
 
-The runs and their records are in [runs/](runs/index.rst). Open items with their figures are listed in `signoff/pending`.
+The runs and their records are in [runs/](runs/index.rst). Every open item stands in `signoff/pending` with its figure.
 
 ## Documents
 
@@ -44,10 +47,11 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | command | what it does |
 |---|---|
 | `make ci` | the test command, as CI runs it |
-| `make place-top` | every stage of both levels through detailed placement |
+| `make final-top` | every stage of both levels through routing, fill and GDS |
 | `make model` | the two cache models (installs the Debian package `rumur`) |
 | `make bench` | the testbench through the sign-off command at both levels |
 | `make picture` | the layout picture above |
-| `make signoff` | the whole sign-off of both levels (not yet meaningful: no routed layout) |
+| `make signoff` | every stage of both levels to GDS, then the whole sign-off of each level and the own checks |
+| `make own-checks` | scan shift, four-state reset, flat timing and target checks |
 
 Build results go under `build/`, which can be a link to a larger disk.
