@@ -254,10 +254,12 @@ check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitc
 	tclsh scripts/check_withdrawn_shape.tcl $(SLICE)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.v $(TOP)/synth/synth.v \
 	  $(wildcard $(TOP)/detail_place/detail_place.v $(SLICE)/detail_place/detail_place.v $(SLICE)/final/final.v $(TOP)/final/final.v)
 
-# Layout picture of the placed top for the README
+# Layout pictures of the placed top and slice for the README
 picture: $(TOP)/detail_place/detail_place.odb
 	@mkdir -p doc/images
 	KIT=$(KIT) PICTURE_DEF=$(TOP)/detail_place/detail_place.def PICTURE_PNG=doc/images/trr_placed.png BLOCK_LEFS=$(SLICE_LEF) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	KIT=$(KIT) PICTURE_DEF=$(SLICE)/detail_place/detail_place.def PICTURE_PNG=doc/images/trr_slice_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Own checks: scan shift, four-state reset, flat timing, targets

@@ -4,7 +4,7 @@ Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. I
 
 ![Placed top level: four slices along the south edge, the spine with the two cache macros and the two pass-through regions along the north edge](doc/images/trr_placed.png)
 
-The picture is the top after detailed placement in run r03 (commit fbb6095), drawn by `make picture`.
+The picture is the top after detailed placement in run r03 (commit fbb6095), drawn by `make picture`, which also draws the placed slice of run r10 ([doc/images/trr_slice_placed.png](doc/images/trr_slice_placed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
 **Status: not signed off.** Both levels are routed to GDS at full size with no router violations. The slice's last whole sign-off run passed every check but `record` (run r12). The top has passed every check that has run on its final layout, with its DRC deck, `levels` and `record` still open, and flat timing of both levels together fails (run r13). RTL freeze is declared at commit c7344cb: coverage and mutants pass at both levels, and later changes are to the layout, constraints and documents.
 
