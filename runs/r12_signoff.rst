@@ -70,3 +70,15 @@ Gate-level runs after the assertion fix
 The slice's internal assertions now arm at the first reset they see, in simulation only (commit c7344cb). The top's gate-level runs then pass on the same netlists::
 
    PASS  gatesim      22 of 22 items passed, 102 s
+
+DRC of the final top
+--------------------
+
+The deck on the final top (commit e22db1b, 177 of the die's 882 windows) fails four rules that stock blocks do not break::
+
+   fail rule/M6.W.2: 1269 of 'Max. vertical width of M6 : 640nm' at (239.76, 197.60) in trr ...
+   fail rule/M6.W.3: 89 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (52.21, 1.40) ...
+   fail rule/V4.S.1-2-3: 149 of 'Min. spacing between V4 : 33nm' at (226.00, 151.28) ...
+   fail rule/V6.S.1-2-3: 77159 of 'Min. spacing between V6 : 45nm' at (245.55, 205.53) ... (in the grid's via arrays)
+
+The V6 markers sit in the M6 to M7 via arrays of the top's grid, which need a wider cut pitch. The V4 markers stand at the slices' north pins (y = 151.28 um), and the M6 width markers at the north and south edges. None of these was mended in this run; the item is open under ``trr:drc``.

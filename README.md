@@ -6,7 +6,7 @@ Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. I
 
 The picture is the top after detailed placement in run r03 (commit fbb6095), drawn by `make picture`, which also draws the placed slice of run r10 ([doc/images/trr_slice_placed.png](doc/images/trr_slice_placed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
-**Status: not signed off.** Both levels are routed to GDS at full size with no router violations. The slice's last whole sign-off run passed every check but `record` (run r12). The top has passed every check that has run on its final layout, with its DRC deck, `levels` and `record` still open, and flat timing of both levels together fails (run r13). RTL freeze is declared at commit c7344cb: coverage and mutants pass at both levels, and later changes are to the layout, constraints and documents.
+**Status: not signed off.** Both levels are routed to GDS at full size with no router violations. The slice's last whole sign-off run passed every check but `record` (run r12). The top has passed every check that has run on its final layout but DRC, which fails on four rules, with `levels` and `record` still open, and flat timing of both levels together fails (run r13). RTL freeze is declared at commit c7344cb: coverage and mutants pass at both levels, and later changes are to the layout, constraints and documents.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ The picture is the top after detailed placement in run r03 (commit fbb6095), dra
 | function | testbench, gate level, coverage, mutants | bench 11 of 11 runs, gate level 22 of 22, coverage slice 100% lines and 99.35% branches, top 99.05% and 98.14%, mutants slice 27 of 30, top 26 of 30 | be885fa, c7344cb |
 | scan | full scan, every chain shifts | all 8 slice chains and 40 top chains shift | `make scan-shift` |
 | reset | no control output unknown after reset | passes, 3 seeds (40 seeds in the fix's run) | `make four-state` |
-| DRC, LVS | the sign-off command | slice DRC and LVS pass; top LVS passes, top DRC open | r12 |
+| DRC, LVS | the sign-off command | slice DRC and LVS pass; top LVS passes, top DRC fails on 4 rules (77,159 V6 spacing markers in the grid's via arrays, M6 width and V4 spacing at the edges); open | r12 |
 
 The runs and their records are in [runs/](runs/index.rst). Every open item stands in `signoff/pending` with its figure.
 
