@@ -81,7 +81,10 @@ foreach slice $slices {
   }
 }
 
-# Constrain the mode
+# Constrain the mode with the clock tree built
+# The port budgets count from the mean clock arrival only when the SDC is read with the tree marked as built;
+# without it they count from the ideal edge, one insertion delay early.
+set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -186,6 +189,8 @@ foreach slice $slices {
   set worst_register none
   set count 0
   foreach register [dict keys $registers] {
+    # Clock gates are no sinks of the tree: the registers behind them are counted instead.
+    if {[string match ICG* [get_property [get_cells $register] ref_name]]} continue
     foreach pin [get_pins -quiet $register/CLK] {
       set clocks [get_property $pin clocks]
       if {[llength $clocks] != 1} continue
