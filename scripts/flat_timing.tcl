@@ -131,6 +131,20 @@ foreach {kind delay} {setup max hold min} {
   }
 }
 
+# Report the paths across the slice boundary
+# Each level is timed alone against its own port budgets, so these paths show whether the budgets add up.
+set boundary [get_pins -quiet [lmap slice $slices {string cat $slice /*}]]
+set boundary [lsearch -all -inline -not -regexp [lmap pin $boundary {get_full_name $pin}] {/(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$}]
+foreach {kind delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -through [get_pins $boundary]] 0]
+  if {$path eq ""} {
+    give_up "no $kind path across the slice boundary"
+  }
+  set slack [expr {[get_property $path slack]}]
+  check [expr {$slack >= 0}] [format "%s across the slice boundary %.1f ps, from %s to %s" $kind $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # Find each clock's mean arrival at its registers
 # Macros and clock gates are left out, as they are no sinks of the tree.
 proc clock_arrival {pin} {
