@@ -12,7 +12,7 @@ TOP := $(BUILD)/trr
 export KIT THREADS PNR_HOOKS
 export FLOW := flow
 
-.PHONY: scan-shift four-state flat-timing check-targets own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
+.PHONY: scan-shift four-state flat-timing check-targets check-utilization own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
         cts-slice global-route-slice route-slice final-slice cts-top global-route-top route-top final-top \
         ci-flow equivalence-slice check-floorplan check-floorplan-top check-withdrawn picture model bench ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -262,7 +262,7 @@ picture: $(TOP)/detail_place/detail_place.odb
 	KIT=$(KIT) PICTURE_DEF=$(SLICE)/detail_place/detail_place.def PICTURE_PNG=doc/images/trr_slice_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
-# Own checks: scan shift, four-state reset, flat timing, targets
+# Own checks: scan shift, four-state reset, flat timing, targets, slice utilization
 latest = $(firstword $(wildcard $(1)))
 SLICE_NETLIST = $(call latest,$(SLICE)/final/final.v $(SLICE)/detail_place/detail_place.v)
 TOP_NETLIST = $(call latest,$(TOP)/final/final.v $(TOP)/detail_place/detail_place.v)
@@ -283,7 +283,10 @@ flat-timing:
 check-targets:
 	TARGET_NETLIST=$(TOP_NETLIST) TARGET_SLICE_NETLIST=$(SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
 
-own-checks: scan-shift four-state flat-timing check-targets
+check-utilization: $(SLICE)/detail_route/detail_route.odb
+	tclsh scripts/check_utilization.tcl $(SLICE)/detail_place/detail_place.summary $(SLICE)/detail_route/detail_route.summary
+
+own-checks: scan-shift four-state flat-timing check-targets check-utilization
 
 # Cache models, outside CI
 model:
