@@ -3,9 +3,11 @@
 namespace eval hooks {}
 
 # Estimate wires by the kit's extraction rules
-# Without the rules file the estimates follow set_wire_rc and set_layer_rc alone.
+# Without the rules file the estimates follow set_wire_rc and set_layer_rc alone. Nets into and over the slices get
+# no buffers against crosstalk, which sign-off does not time and no limit asks for.
 proc hooks::timing {} {
   set_extraction_rules_file $::kit/rcx_patterns.rules
+  set_signoff_parts -noise_cures 0
 }
 
 # Bound the clock tree's skew and build it of buffers alone
@@ -28,7 +30,7 @@ proc hooks::abstract_options {} {
 
 # Repair timing on the routed design and check its wiring
 proc hooks::routed {} {
-  repair_routed_timing -setup_margin 0 -hold_margin $::routed_hold_margin \
+  repair_routed_timing -setup_margin 0 -hold_margin $::routed_hold_margin -hold_args [hooks::hold_repair_options] \
     -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] -route_args [list -output_drc $::out/route_drc.rpt]
   puts "route: [check_wiring] wiring faults after routing"
 }
@@ -36,4 +38,10 @@ proc hooks::routed {} {
 # Check the final wiring
 proc hooks::final {} {
   puts "route: [check_wiring] wiring faults"
+}
+
+# Pad only the ends that miss the hold margin
+# Without it, hold repair also pads ends that meet the margin, against crosstalk that sign-off does not time.
+proc hooks::hold_repair_options {} {
+  list -hold_missed_only
 }
