@@ -84,6 +84,16 @@ proc setup_timing {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 }
 
+# Repair hold with the kit's delay cells
+# The delay cells fall under the narrow-cell bar of setup_timing, so they are freed for hold repair alone. Ends that
+# already meet the margin get no padding, since sign-off times no crosstalk.
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin {*}[hook_options hold_repair]
+  set_dont_use $hold_cells
+}
+
 # Open the previous stage's database
 proc open_stage {odb} {
   read_libs

@@ -57,7 +57,7 @@ puts "clock: $kept scan enable buffers set to $scan_enable_buffer and kept"
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -16,7 +16,7 @@ report_corners global_route_first
 # that no limit asks for, and the spine then overflows. The limits were repaired at placement.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

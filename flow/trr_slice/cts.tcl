@@ -37,7 +37,7 @@ report_clock_skew > $out/cts.skew.rpt
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

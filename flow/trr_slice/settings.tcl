@@ -47,6 +47,7 @@ set bare_gate_registers 10
 set setup_margin 15
 set hold_margin 10
 set routed_hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing capacity
 # Signals stay off M1, whose pins fill it, so the router works on M2 to M5.
