@@ -57,6 +57,18 @@ for {set index 1} {$index < [llength $slice_x]} {incr index} {
 }
 puts [format "floorplan: east margin %.3f um" [expr {$die_width - [lindex $slice_x end] - $slice_width}]]
 
+# Keep the top's M4 off the slices' pin edges
+# A slice's own vias onto its edge pins stand a few tens of nanometres inside the edge, and a top via dropped onto a pin
+# next to one breaks the V4 spacing. With M4 blocked along both edges, the top reaches the pins on M5 from outside.
+set m4 [[$db getTech] findLayer M4]
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  set band [expr {int($pin_edge_band * $dbu)}]
+  odb::dbObstruction_create $block $m4 [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]
+  odb::dbObstruction_create $block $m4 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $band}]
+}
+puts "floorplan: blocked M4 within $pin_edge_band um of the slices' pin edges"
+
 # Place the cache macros back to back in the spine's centre
 # The pins of the low half face west and those of the high half east, towards the cache logic on either side.
 set centre [snap [expr {$die_width / 2}] $track]
@@ -110,8 +122,30 @@ foreach stage {1 2} {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Draw M6 and M7 straps at the pitch of the M8 and M9 straps
+proc add_middle_straps {grid} {
+  global upper_strap_width upper_strap_spacing upper_strap_pitch middle_strap_widths
+  set centre_gap [expr {$upper_strap_width + $upper_strap_spacing}]
+  foreach layer {M6 M7} {
+    set width [dict get $middle_strap_widths $layer]
+    set offset [expr {$upper_strap_pitch / 2 + ($upper_strap_width - $width) / 2}]
+    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing [expr {$centre_gap - $width}] -pitch $upper_strap_pitch -offset $offset
+  }
+}
+
+# Join M5 to M8 through the middle straps
+# The M6 to M7 cuts are spaced out, since the stock pitch breaks the deck's V6 spacing.
+proc add_middle_connects {grid} {
+  global middle_cut_pitch
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $middle_cut_pitch
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
+
 # Build the power grid
-# Rails and M5 straps in the spine and the strip, M8 and M9 straps over the whole die, joined to the slices' M5 straps.
+# Rails and M5 straps in the spine and the strip; M6 and M7 straps under the M8 and M9 straps over the whole die, joined
+# to the slices' M5 straps. Each connection joins neighbouring layers only, since a stacked via from M5 to M8 leaves
+# M6 and M7 pads as tall as the M8 strap, which break the M6 width rules.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -120,15 +154,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_middle_straps core
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_middle_connects core
 # Space the M8 to M9 cuts, since the stock pitch breaks the deck's via spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells trr_slice -halo $macro_halo
-add_pdn_connect -grid slices -layers {M5 M8}
+add_middle_straps slices
+add_middle_connects slices
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen

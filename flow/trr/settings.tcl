@@ -8,6 +8,8 @@ set side_margin 5.5
 set south_strip 5.0
 set cache_orientation {lo R0 hi MY}
 set macro_halo 1.0
+# The slices' abstracts show their shapes within a micron of the edge.
+set pin_edge_band 1.0
 set stage_region_width 12.0
 set pin_layers {north M5 south M5 west M6 east M6}
 set axi_span 120.0
@@ -23,6 +25,10 @@ set upper_strap_width 1.6
 set upper_strap_spacing 1.0
 # The upper straps stand 10 um apart: at 20 um each slice's 33 mA dropped 2.4% on VDD and 2.9% on VSS through them.
 set upper_strap_pitch 10.0
+# M6 and M7 straps join the M5 straps to the M8 straps; both widths are odd multiples of the minimum width and under
+# the widest M6 that the rules allow.
+set middle_strap_widths {M6 0.288 M7 0.544}
+set middle_cut_pitch 0.078
 set supply_pin_layer M9
 
 # Placement
