@@ -14,7 +14,7 @@ export FLOW := flow
 
 .PHONY: scan-shift four-state flat-timing check-targets check-utilization own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
         cts-slice global-route-slice route-slice final-slice cts-top global-route-top route-top final-top \
-        ci-flow equivalence-slice check-floorplan check-floorplan-top check-withdrawn picture model bench ci signoff clean FORCE
+        ci-flow equivalence-slice check-floorplan check-floorplan-top pin-table check-pins-top check-withdrawn picture model bench ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -160,7 +160,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sum
 synth-top: $(TOP)/synth/synth.v
 
 # Top floorplan and placement
-$(TOP)/floorplan/inputs.sum: $(TOP)/synth/synth.v $(SLICE_LEF) $(SLICE_LIB) flow/common.tcl $(PNR_HOOKS) flow/trr/floorplan.tcl flow/trr/settings.tcl constraints/trr_func.sdc $(KIT_DONE) FORCE
+$(TOP)/floorplan/inputs.sum: $(TOP)/synth/synth.v $(SLICE_LEF) $(SLICE_LIB) flow/common.tcl $(PNR_HOOKS) flow/trr/floorplan.tcl flow/trr/pins.tcl flow/trr/settings.tcl constraints/trr_pins.csv constraints/trr_func.sdc $(KIT_DONE) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sum
 	$(call run_stage,trr,floorplan,$(TOP)/synth/synth.v,constraints/trr_func.sdc)
@@ -248,6 +248,25 @@ check-floorplan: $(SLICE)/scan_stitch/scan_stitch.odb
 
 check-floorplan-top: $(TOP)/detail_place/detail_place.odb
 	$(call check_floorplan,trr,flow/trr/settings.tcl,$(TOP)/detail_place/detail_place.def,$(SLICE_LEF),$(TOP)/check)
+
+# Top pin table
+# The table is a committed source of the floorplan. Rewrite it only on purpose, from a floorplan DEF whose grid and slices
+# are final, and check the next floorplan against it. PIN_TABLE and PIN_SETTINGS may name other files, such as cases
+# under tests/cases.
+PIN_TABLE ?= constraints/trr_pins.csv
+PIN_SETTINGS ?= flow/trr/settings.tcl
+PIN_FLOORPLAN ?= $(TOP)/floorplan/floorplan.def
+pin-table:
+	KIT=$(KIT) BLOCK_LEFS=$(SLICE_LEF) PIN_FLOORPLAN=$(PIN_FLOORPLAN) PIN_SETTINGS=$(PIN_SETTINGS) PIN_TABLE=$(PIN_TABLE) \
+	  $(PIN) openroad -no_splash -exit constraints/write_trr_pins.tcl
+
+check-pins-top: $(TOP)/floorplan/floorplan.odb
+	@mkdir -p $(TOP)/check_pins
+	@KIT=$(KIT) BLOCK_LEFS=$(SLICE_LEF) CHECK_DEF=$(TOP)/floorplan/floorplan.def PIN_TABLE=$(PIN_TABLE) \
+	  $(PIN) openroad -no_splash -exit scripts/check_pins.tcl > $(TOP)/check_pins/check.log 2>&1; status=$$?; \
+	  grep '^check:' $(TOP)/check_pins/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^check: [0-9]* checks, 0 failed$$' $(TOP)/check_pins/check.log; then \
+	    grep -q '^check: .* checks,' $(TOP)/check_pins/check.log || tail -5 $(TOP)/check_pins/check.log; exit 1; fi
 
 # Withdrawn shape check on every netlist that the flow signs off from
 check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.odb

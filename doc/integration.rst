@@ -20,7 +20,29 @@ Placement and pins
    * - east
      - ``pt_out[319:0]``
 
-Signals use M1 to M7. M8 and M9 carry the supply straps, and your grid lands on the M9 straps. The die size, the pin order and the abstract come from the layout of the current run (``make place-top`` writes them under ``build/trr/``). Until the block is routed and signed off, use them as a trial only.
+Signals use M1 to M7. M8 and M9 carry the supply straps, and your grid lands on the M9 straps.
+
+Every signal pin stands where the pin table ``constraints/trr_pins.csv`` puts it, and the floorplan places the pins from that table, so you can build against the table directly. Each row gives the pin's edge, layer, order along the edge, position and size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pin size (um)
+     - order and position
+   * - north, south
+     - M5
+     - 0.024 wide, 0.084 deep
+     - from the west end, x of the pin's centre line
+   * - west, east
+     - M6
+     - 0.032 wide, 0.070 deep
+     - from the south end, y of the pin's centre line
+
+Each pin is on a routing track of its layer, at least two tracks from its neighbours (0.096 um on M5, 0.128 um on M6). Bus bits ascend west to east on the north and south edges and south to north on the west and east edges, and bit n of ``pt_out`` stands at the height of bit n of ``pt_in``. ``scan_in[8N+7:8N]`` and ``scan_out[8N+7:8N]`` stand over slice N, and the top's chains 32 to 39 follow those of slice 3. The raster pins keep the bus order rather than the order of the slice's own pins, and the top's wires in the 5 um strip below the slices reorder them.
+
+The die size and the abstract come from the layout of the current run (``make place-top`` writes them under ``build/trr/``). Until the block is routed and signed off, use them and the pin table as a trial only.
 
 Clocks and resets
 -----------------

@@ -44,6 +44,9 @@ step slice_views make abstract-slice
 step top_synthesis make synth-top
 step withdrawn_shape make check-withdrawn
 
+# Top floorplan against the pin table
+step top_pins make check-pins-top
+
 # Constraints and taps at both levels
 step slice_early signoff run signoff/trr_slice.toml --early build/trr_slice/scan_stitch/scan_stitch.def --out "$out/trr_slice.early"
 step top_early signoff run signoff/trr.toml --early build/trr/synth/synth.v --out "$out/trr.early"

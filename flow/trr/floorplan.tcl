@@ -190,43 +190,10 @@ foreach band_row $band_rows {
 }
 puts "floorplan: put [llength $band_rows] rows of $row_sites sites under [lindex $slices 0], $blocked of them blocked in its halo"
 
-# Place the pins
-# The AXI port stands over the spine's centre with the job port, APB west of centre, the raster ports under their slices,
-# and the pass-through bus at the spine's height on the west and east edges.
-set sides [dict create]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set name [$bterm getName]
-  if {$name eq "clk"} continue
-  if {[regexp {^(desc|prm)([0-3])_} $name -> kind index]} {
-    dict lappend sides "south$index" $name
-  } elseif {[string match pt_in* $name]} {
-    dict lappend sides west $name
-  } elseif {[string match pt_out* $name]} {
-    dict lappend sides east $name
-  } elseif {[regexp {^(apb_|pclk|presetn)} $name]} {
-    dict lappend sides apb $name
-  } elseif {[regexp {^(m_axi_|job_)} $name]} {
-    dict lappend sides axi $name
-  } else {
-    dict lappend sides north $name
-  }
-}
-set spine_pins [format "%.3f-%.3f" [expr {$spine_y + 1}] [expr {$die_height - 1}]]
-set_io_pin_constraint -pin_names [dict get $sides west] -region left:$spine_pins
-set_io_pin_constraint -pin_names [dict get $sides east] -region right:$spine_pins
-set_io_pin_constraint -pin_names [dict get $sides axi] -region [format "top:%.3f-%.3f" [expr {$centre - $axi_span / 2}] [expr {$centre + $axi_span / 2}]]
-set_io_pin_constraint -pin_names [dict get $sides apb] -region [format "top:%.3f-%.3f" [expr {$centre + $apb_offset - $apb_span / 2}] [expr {$centre + $apb_offset + $apb_span / 2}]]
-set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
-foreach index {0 1 2 3} {
-  set x [lindex $slice_x $index]
-  set_io_pin_constraint -pin_names [dict get $sides south$index] -region [format "bottom:%.3f-%.3f" $x [expr {$x + $slice_width}]]
-}
-dict for {side names} $sides {
-  puts "floorplan: [llength $names] pins for $side"
-}
-place_pin -pin_name clk -layer [dict get $pin_layers north] -location [list $centre $die_height] -force_to_die_boundary
-place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north] -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+# Place the pins from the pin table
+# Integration builds against the table's order, so every pin goes exactly where the table puts it.
+source $::env(FLOW)/$design/pins.tcl
+place_pin_table constraints/trr_pins.csv
 
 report_stage floorplan
 save_stage floorplan 1
