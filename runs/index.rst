@@ -94,8 +94,41 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      -
      -
      -
+   * - r14
+     - bca0b98
+     - both, flat
+     - flat timing with the tree built
+     - +118.5
+     - 0
+     - +1.5 (FF)
+     -
+     -
+     -
+     -
+   * - r16
+     - b645014
+     - trr_slice
+     - detailed routing, hold repair with delay cells
+     - +111.9
+     - 0
+     - +6.7 (FF)
+     -
+     - 0
+     - 55.1% routed
+     - 22,857
+   * - r16, r17
+     - b645014
+     - trr
+     - detailed routing, new grid, pin table
+     - +208.5
+     - 0
+     - +6.0 (FF)
+     - 99 edges (global)
+     - 0
+     - die 415.152 x 207.576 um
+     - 23,003
 
-Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. The records below give the cause and the figures of each decision.
+Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
 .. toctree::
 
@@ -106,3 +139,6 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r11_top_routing
    r12_signoff
    r13_flat_timing
+   r14_flat_timing_fix
+   r16_hold_and_cells
+   r17_grid_and_pins
