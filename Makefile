@@ -5,6 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 KIT := $(BUILD)/kit/asap7
 SLICE := $(BUILD)/trr_slice
 TOP := $(BUILD)/trr
@@ -273,13 +274,13 @@ check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitc
 	tclsh scripts/check_withdrawn_shape.tcl $(SLICE)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.v $(TOP)/synth/synth.v \
 	  $(wildcard $(TOP)/detail_place/detail_place.v $(SLICE)/detail_place/detail_place.v $(SLICE)/final/final.v $(TOP)/final/final.v)
 
-# Layout pictures of the placed top and slice for the README
-picture: $(TOP)/detail_place/detail_place.odb
+# Layout pictures of the routed top and slice for the README
+# Standard cells are shaded by density; macros, slices and fenced regions are drawn as boxes, and the grid is left out.
+PICTURE_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef
+picture: $(TOP)/final/final.odb $(SLICE)/final/final.odb
 	@mkdir -p doc/images
-	KIT=$(KIT) PICTURE_DEF=$(TOP)/detail_place/detail_place.def PICTURE_PNG=doc/images/trr_placed.png BLOCK_LEFS=$(SLICE_LEF) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
-	KIT=$(KIT) PICTURE_DEF=$(SLICE)/detail_place/detail_place.def PICTURE_PNG=doc/images/trr_slice_placed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(TOP)/final/final.def --lef $(PICTURE_LEFS) $(SLICE_LEF) --png doc/images/trr_routed.png
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(SLICE)/final/final.def --lef $(PICTURE_LEFS) --png doc/images/trr_slice_routed.png --width 400
 
 # Own checks: scan shift, four-state reset, flat timing, targets, slice utilization
 latest = $(firstword $(wildcard $(1)))
