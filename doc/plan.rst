@@ -171,6 +171,8 @@ The slice core is sized at 52% utilization, counting standard cells (taps includ
 
 The width is fixed by the die below. The slice origins are 99 um apart, so a channel is 99 um less the slice width, and it must not exceed 12 um. The slice must therefore be at least 87 um wide, and on the 0.054 um site grid that is 1,612 sites, 87.048 um, which leaves channels of 11.952 um (derived). The height is 11,863 / 87.048 = 136.28 um, which rounds up to 505 rows of 0.27 um, 136.35 um. The slice outline is 87.048 x 136.35 um, and (3,360 + 2,809) / (87.048 x 136.35) = 52.0% (derived).
 
+The 52% is the slice's floorplan utilization. The placed slice, after design repair and before the clock tree, must stay within one point of it, and ``make check-utilization`` checks that figure and reports the routed one beside it. The clock tree and hold repair add the rest: the slice is placed at 53.0% and routed at 55.1% (run r16).
+
 The floorplan script computes the height from the synthesized netlist instead, and it adds the taps. At a 25 um tap pitch, 505 rows take about 3,030 taps of 0.029 um2, 88 um2, which adds about 7 rows and gives about 138.24 um (estimate). If you change the cell estimate, recompute the height from the same formula and keep the width.
 
 Bank 0 stands on the west edge, mirrored (MY) so that its pins face east. Bank 1 stands on the east edge unmirrored (R0), since the macro's pins are on its left edge and so face west. Each bank is a stack of its low and high macro, so both stacks take the southern 84 um, within the 88 um allowed. In slice coordinates:
@@ -377,11 +379,14 @@ Routing both levels changed four details of the floorplan above (runs r10 to r12
 * The high macro of each bank stands 0.48 um (ten M4 tracks) above the low one, because a wire to the low macro's top pins broke M4 spacing at the high macro's edge.
 * The top's M8 and M9 straps stand 10 um apart instead of 20 um, which brought the top's static drop from 2.39% (VDD) and 2.88% (VSS) to 0.42% and 0.29%.
 * The slice's scan chains are ordered by clock leaf after the tree, which cut the hold buffers from 4,582 to 3,056.
+* Hold repair uses the kit's delay cells and pads only the ends that miss its margin, and the router buffers no nets against crosstalk, which sign-off does not time (run r16). The routed top fell from 28,178 to 23,003 cells and the routed slice from 24,806 to 22,857.
+* The top's grid joins M5 to M8 through M6 and M7 straps, layer by layer, and the top's M4 keeps 1 um off the slices' pin edges, which cleared the M6 width, V6 and V4 spacing markers of the first top (run r17).
+* The top's pins stand where the pin table ``constraints/trr_pins.csv`` puts them (run r17).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The slice's grid is M1 and M2 rails and M5 straps. The straps are also its supply pins, and they cross the macros' M4 supply pins. The spine and the strips get the same rails and M5 straps. The top adds M8 and M9 straps over the whole die, joined to the slices' and its own M5 straps through stacked vias.
+The slice's grid is M1 and M2 rails and M5 straps. The straps are also its supply pins, and they cross the macros' M4 supply pins. The spine and the strips get the same rails and M5 straps. The top adds M6, M7, M8 and M9 straps over the whole die at a 10 um pitch (0.288, 0.544, 1.6 and 1.6 um wide), joined layer by layer to the slices' and its own M5 straps. A stacked via from M5 to M8 would leave M6 pads as tall as the M8 strap, which the M6 width rules forbid.
 
 The specification allows a static drop of 3% per rail for the block, with 2.5 mW per SRAM macro. The drops of the two levels add, so the 3% is shared: 1.0% inside a slice and 2.0% at the top. The sign-off judges static IR drop at the typical corner, 0.7 V (TT, 25 C), and not at the 0.63 V of the setup corner. The limits are therefore:
 
@@ -405,7 +410,7 @@ The specification allows a static drop of 3% per rail for the block, with 2.5 mW
      - 21.0 mV
      - 18.9 mV
 
-At 0.7 V a macro draws 2.5 / 0.7 = 3.6 mA, so a slice's four macros draw 14.3 mA and the cache's two draw 7.1 mA (derived from the specification's macro power). The slice's IR run is fed at the points where the top's M8 straps land on its M5 straps, not along whole straps, so that the two levels' drops add up honestly.
+At 0.7 V a macro draws 2.5 / 0.7 = 3.6 mA, so a slice's four macros draw 14.3 mA and the cache's two draw 7.1 mA (derived from the specification's macro power). The slice's IR run is fed at the points where the top's M6 straps land on its M5 straps, not along whole straps, so that the two levels' drops add up honestly. ``scripts/slice_power_sources.py`` writes these points into the slice's sign-off configuration from the top's final DEF.
 
 Timing budgets
 --------------
@@ -565,7 +570,21 @@ The two references report higher values for copper lines of these widths:
 
 The kit's 2.2 to 2.6 µΩ·cm is 1.3 to 1.5 times bulk copper. That is about 0.65 to 0.8 of the thin-film figure, and 0.4 to 0.55 of the line figure interpolated to the same width. For the margin, this page takes the line figure of the narrower row, 6.13 µΩ·cm, for every layer from M4 to M7, which bounds both widths from above. With the same assumed thickness, M4 and M5 then have 53.2 ohm/um (2.6 and 2.8 times the kit) and M6 and M7 have 29.9 ohm/um (2.5 and 2.4 times).
 
-With that resistance the return bus keeps about 407 ps of its 700 ps at the slice pins, and the tightest pass-through segment (stage 2 to ``pt_out``) keeps about 316 ps (estimates, from the tables above). The long top-level routes therefore keep most of their margin even at the references' resistivity, because the repeaters hold each segment short. The top's flow times these routes a second time with that resistance. After global routing it sets M4 to M7 to the values above with a second ``set_layer_rc``, estimates the parasitics again and reports the return-bus and pass-through paths, and the run record in ``runs/`` gives both slacks. Sign-off itself extracts with the kit's extraction rules, which agree with the layer RC settings within about 12% (18.0 ohm/um for M4 and 11.9 ohm/um for M6).
+With that resistance the return bus keeps about 407 ps of its 700 ps at the slice pins, and the tightest pass-through segment (stage 2 to ``pt_out``) keeps about 316 ps (estimates, from the tables above). On the final top the flow measured, after global routing at SS (runs r16 and r17, commit b645014):
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - setup slack, kit resistance
+     - setup slack, references' resistivity
+   * - return bus, register to the farthest slice pin
+     - +324.9 ps
+     - +221.2 ps
+   * - pass-through, stage 2 to ``pt_out``
+     - +200.1 ps
+     - +159.6 ps
+ The long top-level routes therefore keep most of their margin even at the references' resistivity, because the repeaters hold each segment short. The top's flow times these routes a second time with that resistance. After global routing it sets M4 to M7 to the values above with a second ``set_layer_rc``, estimates the parasitics again and reports the return-bus and pass-through paths, and the run record in ``runs/`` gives both slacks. Sign-off itself extracts with the kit's extraction rules, which agree with the layer RC settings within about 12% (18.0 ohm/um for M4 and 11.9 ohm/um for M6).
 
 Throughput
 ----------
@@ -589,15 +608,15 @@ LVT is the base flavour, for flops, the clock tree and most logic. SLVT is allow
    * - cells, each slice
      - 24,000 (3,360 um2 at 0.14 um2, estimate)
      - 48,000
-     - 20,707 placed (run r02)
+     - 20,774 placed, 22,857 routed (run r16)
    * - cells, top
      - 12,000 (1,680 um2, estimate)
      - 24,000
-     - 21,085 placed (run r03)
+     - 20,897 placed, 23,003 routed (runs r16 and r17)
    * - cells, whole block
      - 4 x 24,000 + 12,000 = 108,000
      - 216,000 (derived)
-     - 103,913 placed (runs r02 and r03)
+     - 103,993 placed, 114,431 routed (runs r16 and r17)
    * - SLVT share, each level and block
      -
      - 25%
