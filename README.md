@@ -2,9 +2,9 @@
 
 Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. It takes tile jobs from the binning front end, reads each tile's region header and its four object lists through a shared pointer cache, and feeds four raster pipes with one primitive descriptor a cycle each, together with the vertex parameters of those primitives. The block is a top level `trr` with four copies of the hardened slice `trr_slice` and 18 `fakeram_256x64` macros, built on ASAP7 for 800 MHz.
 
-![Placed top level: four slices along the south edge, the spine with the two cache macros and the two pass-through regions along the north edge](doc/images/trr_placed.png)
+![Routed top level: four slices (grey) along the south edge, the two cache macros (red) in the spine, the two fenced pass-through regions (green), standard cells shaded by density](doc/images/trr_routed.png)
 
-The picture is the top after detailed placement in run r03 (commit fbb6095), drawn by `make picture`, which also draws the placed slice of run r10 ([doc/images/trr_slice_placed.png](doc/images/trr_slice_placed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
+The picture is the routed top of run r17 (commit b645014), drawn by `make picture`, which also draws the routed slice ([doc/images/trr_slice_routed.png](doc/images/trr_slice_routed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
 **Status: not signed off.** Both levels are routed to GDS at full size with no router violations. The slice's last whole sign-off run passed every check but `record` (run r12). The top has passed every check that has run on its final layout but DRC, which fails on four rules, with `levels` and `record` still open, and flat timing of both levels together fails (run r13). RTL freeze is declared at commit c7344cb: coverage and mutants pass at both levels, and later changes are to the layout, constraints and documents.
 
