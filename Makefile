@@ -15,7 +15,8 @@ export FLOW := flow
 
 .PHONY: scan-shift four-state flat-timing check-targets check-utilization own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
         cts-slice global-route-slice route-slice final-slice cts-top global-route-top route-top final-top \
-        ci-flow equivalence-slice check-floorplan check-floorplan-top pin-table check-pins-top check-withdrawn picture model bench ci signoff clean FORCE
+        abstract-top views check-views ci-flow equivalence-slice check-floorplan check-floorplan-top pin-table check-pins-top check-withdrawn \
+        check-withdrawn-signoff picture model bench ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -34,15 +35,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# Run one layout stage: level, stage, input database or netlist, constraints
+# Run one layout stage: level, stage, input database or netlist, constraints, corner, mode
 define run_stage
-	@echo "flow: $(1) $(2)"
+	@echo "flow: $(1) $(2)$(if $(5), $(5))$(if $(6), $(6))"
 	@mkdir -p $(BUILD)/$(1)/$(2)
-	@DESIGN=$(1) OUT=$(BUILD)/$(1)/$(2) INPUT=$(3) SDC=$(4) CORNER=$(or $(5),SS) \
+	@DESIGN=$(1) OUT=$(BUILD)/$(1)/$(2) INPUT=$(3) SDC=$(4) CORNER=$(or $(5),SS) MODE=$(6) \
 	  BLOCK_LEFS="$(if $(filter trr,$(1)),$(SLICE_LEF))" BLOCK_LIBS="$(if $(filter trr,$(1)),$(SLICE_LIB))" \
-	  $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2)$(5).log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(5).log; exit 1; }
-	@grep -h '^\(floorplan\|scan\|place\|check\|clock\|route\|stage\):' $(BUILD)/$(1)/$(2)/$(2)$(5).log || true
+	  $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log; exit 1; }
+	@grep -h '^\(floorplan\|scan\|place\|check\|clock\|route\|stage\):' $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log || true
 endef
 
 # Kit
@@ -140,6 +141,7 @@ final-slice: $(SLICE)/final/trr_slice.gds
 # Slice views for the top
 SLICE_LEF := $(SLICE)/abstract/trr_slice.lef
 SLICE_LIB := $(SLICE)/abstract/trr_slice_ss.lib
+SLICE_CORNER_LIBS := $(SLICE)/abstract/trr_slice_tt.lib $(SLICE)/abstract/trr_slice_ff.lib
 # They are written from the routed slice, so the top is balanced against the slice's final clock latency.
 $(SLICE)/abstract/inputs.sum: $(SLICE)/final/final.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/abstract.tcl constraints/trr_slice_func.sdc FORCE
 	$(call stamp,$(TOOL_VERSIONS) SS TT FF)
@@ -147,7 +149,7 @@ $(SLICE_LIB): $(SLICE)/abstract/inputs.sum
 	$(call run_stage,trr_slice,abstract,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,SS)
 	$(call run_stage,trr_slice,abstract,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,TT)
 	$(call run_stage,trr_slice,abstract,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,FF)
-$(SLICE_LEF): $(SLICE_LIB)
+$(SLICE_LEF) $(SLICE_CORNER_LIBS): $(SLICE_LIB)
 abstract-slice: $(SLICE_LIB)
 
 # Top synthesis
@@ -215,6 +217,70 @@ $(TOP)/final/trr.gds: $(TOP)/final/final.odb $(SLICE)/final/trr_slice.gds
 	$(call stream_gds,trr,$(TOP)/final,$(SLICE_LEF),$(SLICE)/final/trr_slice.gds)
 final-top: $(TOP)/final/trr.gds
 
+# Top views for the chip
+# Like the slice's, they are written from the routed layout, one corner a session.
+TOP_LEF := $(TOP)/abstract/trr.lef
+TOP_LIB := $(TOP)/abstract/trr_ss.lib
+TOP_CORNER_LIBS := $(TOP)/abstract/trr_tt.lib $(TOP)/abstract/trr_ff.lib
+$(TOP)/abstract/inputs.sum: $(TOP)/final/final.odb $(SLICE_LIB) $(SLICE_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) flow/trr/abstract.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS) SS TT FF)
+$(TOP_LIB): $(TOP)/abstract/inputs.sum
+	$(call run_stage,trr,abstract,$(TOP)/final/final.odb,constraints/trr_func.sdc,SS)
+	$(call run_stage,trr,abstract,$(TOP)/final/final.odb,constraints/trr_func.sdc,TT)
+	$(call run_stage,trr,abstract,$(TOP)/final/final.odb,constraints/trr_func.sdc,FF)
+$(TOP_LEF) $(TOP_CORNER_LIBS): $(TOP_LIB)
+abstract-top: $(TOP_LIB)
+
+# Hand-off views of both levels
+# Each level's views folder gets the final GDS and netlist, the abstract and Liberty views, the SDC of each mode
+# and the SPEF of each corner.
+define copy_views
+	@cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).gds
+	@cp $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/views/$(1).v
+	@cp $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(BUILD)/$(1)/views/
+	@echo "views: $(1) GDS, netlist, abstract and Liberty copied"
+endef
+
+$(SLICE)/views/inputs.sum: $(SLICE)/final/final.odb $(SLICE)/final/trr_slice.gds $(SLICE_LEF) $(SLICE_LIB) $(SLICE_CORNER_LIBS) \
+  flow/common.tcl $(PNR_HOOKS) flow/trr_slice/views.tcl constraints/trr_slice_func.sdc constraints/trr_slice_shift.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS) SS TT FF func shift)
+$(SLICE)/views/views.done: $(SLICE)/views/inputs.sum
+	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,SS)
+	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,TT)
+	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,FF)
+	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,,func)
+	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_shift.sdc,,shift)
+	$(call copy_views,trr_slice)
+	@cp $< $@
+
+$(TOP)/views/inputs.sum: $(TOP)/final/final.odb $(TOP)/final/trr.gds $(TOP_LEF) $(TOP_LIB) $(TOP_CORNER_LIBS) $(SLICE_LIB) $(SLICE_CORNER_LIBS) \
+  flow/common.tcl $(PNR_HOOKS) flow/trr/views.tcl flow/trr/settings.tcl constraints/trr_func.sdc constraints/trr_shift.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS) SS TT FF func shift)
+$(TOP)/views/views.done: $(TOP)/views/inputs.sum
+	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_func.sdc,SS)
+	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_func.sdc,TT)
+	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_func.sdc,FF)
+	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_func.sdc,,func)
+	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_shift.sdc,,shift)
+	$(call copy_views,trr)
+	@cp $< $@
+views: $(SLICE)/views/views.done $(TOP)/views/views.done
+
+# Read every view back in the timer: level, block level
+# VIEWS_LEF may name another abstract, such as a case under tests/cases.
+define check_views
+	@mkdir -p $(BUILD)/$(1)/views_check
+	@status=0; for part in block func shift; do \
+	  VIEWS_LEVEL=$(1) VIEWS_DIR=$(BUILD)/$(1)/views VIEWS_PART=$$part VIEWS_WORK=$(BUILD)/$(1)/views_check VIEWS_LEF=$(VIEWS_LEF) \
+	  VIEWS_BLOCK=$(2) VIEWS_BLOCK_DIR=$(if $(2),$(BUILD)/$(2)/views) \
+	  $(PIN) openroad -no_splash -exit scripts/check_views.tcl > $(BUILD)/$(1)/views_check/$$part.log 2>&1 || status=1; \
+	  grep '^views:' $(BUILD)/$(1)/views_check/$$part.log || tail -5 $(BUILD)/$(1)/views_check/$$part.log; \
+	done; exit $$status
+endef
+check-views: views
+	$(call check_views,trr_slice,)
+	$(call check_views,trr,trr_slice)
+
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.
 $(SLICE)/ci/inputs.sum: $(SLICE)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/ci.tcl constraints/trr_slice_func.sdc FORCE
@@ -269,10 +335,20 @@ check-pins-top: $(TOP)/floorplan/floorplan.odb
 	  if [ $$status -ne 0 ] || ! grep -q '^check: [0-9]* checks, 0 failed$$' $(TOP)/check_pins/check.log; then \
 	    grep -q '^check: .* checks,' $(TOP)/check_pins/check.log || tail -5 $(TOP)/check_pins/check.log; exit 1; fi
 
-# Withdrawn shape check on every netlist that the flow signs off from
+# Withdrawn shape check on the flow's netlists, as far as they are built
 check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.odb
 	tclsh scripts/check_withdrawn_shape.tcl $(SLICE)/synth/synth.v $(SLICE)/scan_stitch/scan_stitch.v $(TOP)/synth/synth.v \
 	  $(wildcard $(TOP)/detail_place/detail_place.v $(SLICE)/detail_place/detail_place.v $(SLICE)/final/final.v $(TOP)/final/final.v)
+
+# Withdrawn shape check on every netlist that sign-off reads
+# These are each level's synthesized and final netlists, and those that the sign-off command writes from the final
+# layout and for gate-level simulation. No netlist is optional here: a missing one fails the check.
+WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr
+SIGNOFF_WRITTEN_NETLISTS := layout/final.v layout/final.pg.v gatesim/synth/flat.sv gatesim/final/flat.sv
+SIGNOFF_NETLISTS = $(SLICE)/synth/synth.v $(SLICE)/final/final.v $(TOP)/synth/synth.v $(TOP)/final/final.v \
+  $(foreach folder,$(WITHDRAWN_SIGNOFF_DIRS),$(addprefix $(folder)/,$(SIGNOFF_WRITTEN_NETLISTS)))
+check-withdrawn-signoff:
+	tclsh scripts/check_withdrawn_shape.tcl $(SIGNOFF_NETLISTS)
 
 # Layout pictures of the routed top and slice for the README
 # Standard cells are shaded by density; macros, slices and fenced regions are drawn as boxes, and the grid is left out.
@@ -323,9 +399,12 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off of every level
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: final-top check-withdrawn
-	signoff run signoff/trr_slice.toml
-	signoff run signoff/trr.toml
+	signoff run signoff/trr_slice.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trr.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-withdrawn-signoff
 	$(MAKE) own-checks
 
 clean:

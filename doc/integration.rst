@@ -1,26 +1,38 @@
 Paracas-TRR integration notes
 =============================
 
-Paracas-TRR is delivered as one hardened block, ``trr``, that holds four hardened copies of ``trr_slice``. You place it as a 2:1 rectangle with its long side west to east, and you connect its ports as *Paracas-TRR interface* specifies. This page lists what the block expects from the chip around it.
+Paracas-TRR is delivered as one hardened block, ``trr``, that holds four hardened copies of ``trr_slice``. You place it as a 2:1 rectangle with its long side west to east, and you connect its ports as *Paracas-TRR interface* specifies. This page lists what the block expects from the chip around it and which of its views serves each step of your flow.
 
 Placement and pins
 ------------------
+
+The block is 415.152 um wide and 207.576 um tall. Every signal pin stands on the edge below:
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - layer
+     - pins
    * - north
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``, the AXI4 read manager (centre), tile jobs, APB (west of centre), scan
+     - M5
+     - 564
    * - south
      - ``descN_*`` and ``prmN_*`` of slice N, directly under slice N, slice 0 in the west
+     - M5
+     - 848
    * - west
      - ``pt_in[319:0]``
+     - M6
+     - 320
    * - east
      - ``pt_out[319:0]``
+     - M6
+     - 320
 
-Signals use M1 to M7. M8 and M9 carry the supply straps, and your grid lands on the M9 straps.
+Signals inside the block use M1 to M7. In the abstract each pin is a stub at the edge, 24 nm wide on M5 and 32 nm wide on M6, together with the block's own wire that reaches it within 1 um of the edge. No obstruction overlaps a pin on its layer, so your router can reach every pin along its own track.
 
 Every signal pin stands where the pin table ``constraints/trr_pins.csv`` puts it, and the floorplan places the pins from that table, so you can build against the table directly. Each row gives the pin's edge, layer, order along the edge, position and size:
 
@@ -42,7 +54,34 @@ Every signal pin stands where the pin table ``constraints/trr_pins.csv`` puts it
 
 Each pin is on a routing track of its layer, at least two tracks from its neighbours (0.096 um on M5, 0.128 um on M6). Bus bits ascend west to east on the north and south edges and south to north on the west and east edges, and bit n of ``pt_out`` stands at the height of bit n of ``pt_in``. ``scan_in[8N+7:8N]`` and ``scan_out[8N+7:8N]`` stand over slice N, and the top's chains 32 to 39 follow those of slice 3. The raster pins keep the bus order rather than the order of the slice's own pins, and the top's wires in the 5 um strip below the slices reorder them.
 
-The die size and the abstract come from the layout of the current run (``make place-top`` writes them under ``build/trr/``). Until the block is routed and signed off, use them and the pin table as a trial only.
+The supply pins ``VDD`` and ``VSS`` are on M9 only. Each is 41 straps of 1.6 um, running south to north at a 10 um pitch, with every ``VSS`` strap 2.6 um west of a ``VDD`` strap (the first ones at x = 4.2 um and 6.8 um). Your grid lands on these straps.
+
+Treat M1 to M8 as blocked over the whole block. Within 1 um of the edge the abstract keeps their shapes as drawn, and further in it closes each layer that the block uses. On M9 only the supply straps are obstructions, so M9 between them is open to your routes. The abstract also marks the threshold-voltage implant layers (LVTN, LVTP, SLVTN and SLVTP) as obstructed.
+
+Power grid and IR drop
+----------------------
+
+The top's floorplan script builds M1 and M2 rails along the rows, M5 straps in the spine and the south strip, and M6, M7, M8 and M9 straps at a 10 um pitch over the whole die (0.288, 0.544, 1.6 and 1.6 um wide; M6 and M8 west to east, M7 and M9 south to north). Vias join each layer to the next, from M5 up to M9, so the M6 straps land on the M5 straps of each slice, which are the slice's supply pins.
+
+The block may take 3% of the supply as static drop on each rail: 2% in the top's grid, from the M9 straps down to the slices, and 1% inside each slice. The drop of your grid up to the M9 straps comes on top of these shares, so your budget must leave them to the block. Sign-off judges the drop at TT (0.7 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+     - measured (sign-off of commit d00f659)
+   * - top
+     - 2%
+     - 14.0 mV
+     - 1.30%, 9.1 mV (estimate)
+   * - slice
+     - 1%
+     - 7.0 mV
+     - 0.25%, 1.7 mV (estimate)
+
+The measured drops are estimates, because each macro's current is the power of its typical-only view plus the specification's 2.5 mW a macro. The top was fed at its M9 straps, and the slice at the vias where the top's M6 straps land on its M5 straps.
 
 Clocks and resets
 -----------------
@@ -76,4 +115,86 @@ Scan shift runs both clocks at 10 ns with ``scan_en`` at 1. Chains 8N to 8N+7 ru
 Memories
 --------
 
-The block uses only the ``fakeram_256x64`` macro: two in the pointer cache and four in each slice. The withdrawn ``fakeram_256x128`` is not in the build's copy of the kit, and ``make check-withdrawn`` shows that no netlist instantiates it. The macro's Liberty view is typical only, so sign-off derates it by 10% and every timing figure through it is an estimate.
+The block uses only the ``fakeram_256x64`` macro: two in the pointer cache and four in each slice. The withdrawn ``fakeram_256x128`` is not in the build's copy of the kit. ``make check-withdrawn`` shows that no netlist of the flow instantiates it, and after the sign-off runs ``make check-withdrawn-signoff`` checks every netlist that sign-off reads at both levels, a missing one included. The macro's Liberty view is typical only, so sign-off derates it by 10% and every timing figure through it is an estimate.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels from their final routed layouts into ``build/trr/views`` and ``build/trr_slice/views``, and ``make check-views`` reads each of them back in the timer. They are build results and are not committed. Each step of your flow takes the files below, where ``CORNER`` is ``ss``, ``tt`` or ``ff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - files
+   * - floorplanning and routing of the chip
+     - ``trr.lef``
+   * - top-level timing at each corner, with the block as one cell
+     - ``trr_CORNER.lib``
+   * - timing of the block's own netlist
+     - ``trr.v`` and ``trr_slice.v``, with ``trr_func.sdc`` or ``trr_shift.sdc``
+   * - parasitics for that timing
+     - ``trr_CORNER.spef``, and ``trr_slice_CORNER.spef`` for each slice
+   * - GDS merge
+     - ``trr.gds``
+   * - netlist simulation
+     - ``trr.v`` and ``trr_slice.v``
+   * - equivalence
+     - ``trr.v`` and ``trr_slice.v``, against the RTL
+
+The corners are those of the kit's libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply
+     - temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+Timing at each corner
+~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view was written in a session with its own corner alone, from the committed constraints without their ``set_driving_cell`` lines, so your drivers are not counted twice. No data path from or to a port passes a macro, so the views' port timing does not rest on the macro's typical-only view. The timer leaves the clock-to-clock exceptions between ``clk`` and ``pclk`` out of the top's views, so arcs between the two clocks' ports can be tighter than the constraints allow.
+
+Inside the block, sign-off measured the slacks below. They are estimates, because paths into and out of the macros are timed from the macro's typical view with a 10% derate. Note also that flat timing of both levels together does not pass yet (run r13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, SS / TT / FF
+     - hold, SS / TT / FF
+   * - slice
+     - +124.6 / +239.6 / +290.7 ps (estimates)
+     - +25.3 / +15.0 / +8.1 ps (estimates)
+   * - top
+     - +198.0 / +316.5 / +378.7 ps (estimates)
+     - +24.5 / +16.2 / +10.0 ps (estimates)
+
+The SDC files are the committed constraints of each mode as the timer writes them, after extraction and with the clock tree built. Their port delays count from the register clock pin nearest the mean clock arrival (``-reference_pin``). Their ``set_driving_cell`` lines name the slow corner's library (``asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``), so a session that reads them must load that library, even at TT or FF.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF files are extracted with the kit's rules, which hold one process corner. The three files of a level, each written in its own corner's session, therefore carry the same wire values to within about 0.1%. The top's files cover its own nets up to the slice pins. To time the whole block, read the slice's file once for each copy with ``read_spef -path u_sliceN``.
+
+GDS merge
+~~~~~~~~~
+
+``trr.gds`` holds the top with the four slice layouts merged into it. ``fakeram_256x64`` has no layout in the kit and stays an empty cell, so you must merge the macro's layout from its provider. The top's DRC passes sign-off on the drawn windows (run r18).
+
+Netlist simulation and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Simulate ``trr.v`` with ``trr_slice.v``, the kit's cell models and the project's macro model ``model/fakeram_256x64.sv``. The kit's own model ORs each write into the row, where the macro overwrites it. Hold ``scan_en`` at 0 in functional runs.
+
+Sign-off proves each level's final netlist equal to its synthesized one. To prove a netlist against the RTL yourself, hold ``scan_en`` at 0 and take the scan outputs off both designs, because the RTL ties them off and the chains are stitched after synthesis.

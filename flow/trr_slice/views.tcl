@@ -1,0 +1,33 @@
+# Slice hand-off views
+
+source $::env(FLOW)/common.tcl
+set corner [string tolower $::env(CORNER)]
+set mode $::env(MODE)
+
+# Read the slow and fast corners for a mode, else this corner alone
+if {$mode ne ""} {
+  read_corner_libs
+} else {
+  read_libs
+}
+read_db $::env(INPUT)
+
+# Extract the wires
+source $kit/setRC.tcl
+source_hooks timing
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules {*}[hook_options extraction]
+
+# Write the corner's parasitics
+if {$mode eq ""} {
+  write_spef $out/${design}_$corner.spef
+  puts "stage: wrote $out/${design}_$corner.spef"
+  exit
+}
+
+# Write the mode's constraints as the timer reads them
+# They are read after extraction, so the port budgets count from the clock arrival of the routed tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+write_sdc $out/${design}_$mode.sdc
+puts "stage: wrote $out/${design}_$mode.sdc"

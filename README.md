@@ -25,7 +25,7 @@ The picture is the routed top of run r17 (commit b645014), drawn by `make pictur
 | edges and layers | pass-through west to east, AXI, job and APB north, raster ports south; slices M1 to M5, top M1 to M7, M8 and M9 power | floorplan check passes at both levels | r03 |
 | pass-through | exactly two flop stages | all 320 bits cross exactly two flops | `make check-targets` |
 | static IR drop | 3% a rail: 1% slice, 2% top | slice 0.44%, top VDD 0.42% and VSS 0.29% | r12 |
-| withdrawn shape | no `fakeram_256x128` in any sign-off netlist | none in the synthesized, placed and routed netlists | `make check-withdrawn` |
+| withdrawn shape | no `fakeram_256x128` in any sign-off netlist | none in the synthesized, placed and routed netlists | `make check-withdrawn`, and `make check-withdrawn-signoff` after sign-off |
 | function | testbench, gate level, coverage, mutants | bench 11 of 11 runs, gate level 22 of 22, coverage slice 100% lines and 99.35% branches, top 99.05% and 98.14%, mutants slice 27 of 30, top 26 of 30 | be885fa, c7344cb |
 | scan | full scan, every chain shifts | all 8 slice chains and 40 top chains shift | `make scan-shift` |
 | reset | no control output unknown after reset | passes, 3 seeds (40 seeds in the fix's run) | `make four-state` |
@@ -37,6 +37,7 @@ The runs and their records are in [runs/](runs/index.rst). Every open item stand
 
 - [doc/interface.rst](doc/interface.rst): ports, formats, ordering, registers and resets.
 - [doc/plan.rst](doc/plan.rst): the plan, with the floorplan, clocking and the derived sizes and budgets.
+- [doc/integration.rst](doc/integration.rst): placement, pins, power, clocks, resets and the hand-off views, for the chip that takes the block.
 - [doc/design_review.rst](doc/design_review.rst): the review cases and what covers each.
 - [doc/model_checking.rst](doc/model_checking.rst): the two Murphi models of the pointer cache and the rules they fixed.
 
@@ -51,6 +52,7 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make model` | the two cache models (installs the Debian package `rumur`) |
 | `make bench` | the testbench through the sign-off command at both levels |
 | `make picture` | the layout picture above |
+| `make views` | the hand-off views of both levels under `build/LEVEL/views`, and `make check-views` reads them back |
 | `make signoff` | every stage of both levels to GDS, then the whole sign-off of each level and the own checks |
 | `make own-checks` | scan shift, four-state reset, flat timing and target checks |
 
