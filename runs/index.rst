@@ -140,5 +140,6 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r12_signoff
    r13_flat_timing
    r14_flat_timing_fix
+   r15_mutants
    r16_hold_and_cells
    r17_grid_and_pins
