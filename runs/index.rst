@@ -127,6 +127,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - die 415.152 x 207.576 um
      - 23,003
+   * - r18
+     - 331bbd1
+     - both, sign-off
+     - SIGNOFF PASS at both levels, recorded
+     - +120.0 / +231.0
+     - 0
+     - +4.3 / +1.3 (FF)
+     -
+     - 0
+     - 13,465.6 / 86,175.6 um2
+     - 22,857 / 23,003
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -143,3 +154,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r15_mutants
    r16_hold_and_cells
    r17_grid_and_pins
+   r18_signoff

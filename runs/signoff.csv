@@ -1,0 +1,38 @@
+name,figure,value
+trr,bench_cycles,3483
+trr,bench_param_read_contended_max,5
+trr,bench_param_read_contended_min,5
+trr,bench_param_read_cycles,5
+trr,bench_param_read_min_cycles,5
+trr,bench_prims_per_cycle,4
+trr,cell_area_um2,4250.84
+trr,core_area_um2,86085.9
+trr,die_area_um2,86175.6
+trr,excepted_endpoints,444
+trr,exceptions,10
+trr,hold_slack_ns,0.001314
+trr,max_delays_ns,1.25
+trr,period_ns,1.25
+trr,power_mw,111.122
+trr,setup_slack_ns,0.231
+trr,synth_cells,15610
+trr,timed_endpoints,35150
+trr,wire_length_um,581014
+trr_slice,bench_cycles,3483
+trr_slice,bench_param_read_contended_max,5
+trr_slice,bench_param_read_contended_min,5
+trr_slice,bench_param_read_cycles,5
+trr_slice,bench_param_read_min_cycles,5
+trr_slice,bench_prims_per_cycle,4
+trr_slice,cell_area_um2,4547.25
+trr_slice,core_area_um2,13449.8
+trr_slice,die_area_um2,13465.6
+trr_slice,excepted_endpoints,0
+trr_slice,exceptions,2
+trr_slice,hold_slack_ns,0.004251
+trr_slice,period_ns,1.25
+trr_slice,power_mw,22.89
+trr_slice,setup_slack_ns,0.120049
+trr_slice,synth_cells,19226
+trr_slice,timed_endpoints,33806
+trr_slice,wire_length_um,201367
