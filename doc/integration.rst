@@ -102,6 +102,39 @@ Raster pipe obligations
 
 A raster pipe must free each slot exactly once, after it has received the block's last-in-block descriptor and read the words it needs, and never for an empty-tile descriptor. It must drop primitives flagged with primitive error and still free their slot. Tile error arrives only on a tile's last descriptor and means that the tile's primitive list may be incomplete. A parameter read returns in exactly 5 cycles when no vertex data contends for its bank.
 
+The testbench measures the parameter read latency from request to data at each level, on the RTL and on the final netlists (run r15, testbench of commit 745c542; the netlist rows are the layouts signed off in run r18). "Contended" counts a read whose slice took a vertex beat in the 16 cycles before the response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - design
+     - without contention, min and max (cycles)
+     - workload's contention, min and max (cycles)
+     - worst contended read in any test (cycles)
+   * - slice
+     - RTL
+     - 5 and 5
+     - 5 and 5
+     - 16
+   * - slice
+     - synthesized and final netlists
+     - 5 and 5
+     - 5 and 5
+     - 16 and 16
+   * - top
+     - RTL
+     - 5 and 5
+     - 5 and 5
+     - 16
+   * - top
+     - synthesized and final netlists
+     - 5 and 5
+     - 5 and 5
+     - 16 and 20
+
+The worst contended reads come from ``+test=contention``, which keeps a bank busy with vertex data on purpose. The SRAM's view is typical only, so these cycle counts hold for the RTL's behaviour and are not timing estimates.
+
 Timing at the ports
 -------------------
 
