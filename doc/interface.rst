@@ -341,26 +341,54 @@ The registers are on the APB port, at the byte addresses below. Configuration re
      - ``ERROR_COUNT``
      - r, ``clk``
      - 0
-     - [15:0] failed reads since ``rst_n``, saturating at 0xFFFF. A failed read is a vertex block or a line fill with at least one failed beat, counted once
+     - [15:0] failed reads since ``rst_n`` or the last count clear of ``ERROR_CLEAR``, saturating at 0xFFFF. A failed read is a vertex block or a line fill with at least one failed beat, counted once
    * - 0x01C
      - ``ERROR_ADDR_LO``
      - r, ``clk``
      - 0
-     - [31:0] bits [31:0] of the address of the first failed read since ``rst_n`` (the block or line address)
+     - [31:0] bits [31:0] of the address of the first failed read since ``rst_n`` or the last address clear of ``ERROR_CLEAR`` (the block or line address)
    * - 0x020
      - ``ERROR_ADDR_HI``
      - r, ``clk``
      - 0
-     - [7:0] bits [39:32] of that address. [31] valid: a read has failed since ``rst_n``
+     - [7:0] bits [39:32] of that address. [31] valid: a read has failed since then
    * - 0x024
      - ``ID``
      - r
-     - 0x54525201
-     - [31:0] block identifier and version
+     - 0x54525202
+     - [31:0] block identifier and version. Release 1.0 reads 0x54525201
+   * - 0x028
+     - ``ERROR_CLEAR``
+     - w, ``clk``
+     - 
+     - release 1.1. [0] count: sets ``ERROR_COUNT`` to 0. [1] address: sets ``ERROR_ADDR_LO`` and ``ERROR_ADDR_HI`` to 0, valid included, so that the next failed read is captured again. Other bits are ignored. Reads 0
 
 The registers marked ``clk`` live in the ``clk`` domain. A read of one holds ``apb_pready`` at 0 while the value is fetched from ``clk`` through a four-phase handshake, at most 8 ``pclk`` cycles, and returns a value taken during the access. While the ``pclk`` side sees the ``clk`` side in reset (``rst_n`` synchronized into ``pclk``), such a read completes at once with ``apb_pslverr`` = 1 and reads 0.
 
+A write to ``ERROR_CLEAR`` with bit 0 or 1 set uses the same handshake. It holds ``apb_pready`` at 0 until the clear has taken effect in ``clk``, at most 8 ``pclk`` cycles, and then completes with ``apb_pslverr`` = 0. While the ``pclk`` side sees the ``clk`` side in reset, it completes at once with ``apb_pslverr`` = 1 and clears nothing. A write with bits [1:0] both 0 and a read of ``ERROR_CLEAR`` complete with no wait state and ``apb_pslverr`` = 0, whatever state ``clk`` is in, and change nothing.
+
 The configuration (``CTRL``, ``REGION_BASE``, ``RET_WAIT``) is copied to ``clk`` as a whole through a second four-phase handshake. A copy starts whenever the APB values differ from the last copy, and whenever the ``clk`` side asks for one after its reset. A copy lands within 8 ``pclk`` cycles of its start.
+
+Error clear and failed reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A failed read is dated at the ports by the ``clk`` edge that accepts its last beat (the last beat of the vertex block, or of the line fill). It reaches the error counter 5 or 6 ``clk`` edges later for a vertex block, and 6 to 15 edges later for a line fill, because a fill's error is known only when the fill buffer, which drains one beat every two cycles, has written the fill's last beat. The clear takes effect on the third or fourth ``clk`` edge after the request edge, depending on the synchronizer. The request edge is the ``pclk`` edge at which the write's request to ``clk`` rises. It is the setup edge when the handshake is idle. Directly after another access to a ``clk`` register, that access's acknowledge must first fall in ``pclk``, which moves the request edge one ``pclk`` edge later, and after an access cut by ``rst_n`` it can be up to three edges later. A failed read that reaches the counter on that same edge counts after the clear, and is captured if the address is cleared.
+
+For a write that completes with ``apb_pslverr`` = 0, this gives three outcomes at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - last beat of the failed read accepted
+     - after the write completes
+   * - 16 or more ``clk`` cycles (20 ns) before the setup edge
+     - cleared: not in ``ERROR_COUNT`` if bit 0 was set, and not captured in ``ERROR_ADDR`` if bit 1 was set
+   * - later, up to the completion of the write (the ``pclk`` edge at which ``apb_pready`` is 1)
+     - either
+   * - after the completion of the write
+     - counted, and captured if it is the first failed read since ``rst_n`` or the last address clear
+
+A clear of the count alone leaves the captured address as it was, and a clear of the address alone leaves the count.
 
 Resets
 ------
@@ -390,15 +418,33 @@ Edge numbers count rising ``clk`` edges. A0 is the first edge after ``rst_n`` fa
 
 ``rst_n`` clears every job, tile, lookup, read and slot. Reads in flight are lost, so the L2 must reset with ``rst_n`` (AXI4 resets both ends of a link together). Each raster pipe must also reset with ``rst_n``: it discards every descriptor, read and pending free from before the reset, because after it every slot is free and a late free would release a new block's slot. ``TILES_DONE``, ``ERROR_COUNT`` and the error address clear. The APB registers keep their values.
 
+A write to ``ERROR_CLEAR`` whose setup edge comes before ``rst_n`` falls, and which has not completed by then, completes within 8 ``pclk`` cycles after ``rst_n`` rises. It completes with ``apb_pslverr`` = 0 if the ``pclk`` side saw the clear take effect, or did not see the ``clk`` side in reset at all, and with ``apb_pslverr`` = 1 otherwise. Either way ``ERROR_COUNT`` and the error address are 0 after the reset. A failed read whose last beat is accepted after ``rst_n`` rises and before the write completes may or may not be cleared.
+
 ``presetn`` alone
 ~~~~~~~~~~~~~~~~~
 
 The APB registers take their reset values and ``apb_pready`` is 0 while ``presetn`` is low. An APB access that the reset cuts is lost. The ``clk`` side keeps working with its last configuration until the copy of the reset values lands, at most 12 ``pclk`` cycles after ``presetn`` rises. ``CTRL.enable`` is then 0, so ``job_ready`` falls. Tiles in flight finish normally.
 
+A write to ``ERROR_CLEAR`` that ``presetn`` cuts never completes, like any other access. Whether its clear takes effect depends on when ``presetn`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``presetn`` falls
+     - outcome in ``clk``
+   * - at or before the request edge
+     - no clear
+   * - less than 2.5 ns (2 ``clk`` cycles) after the request edge
+     - the clear may or may not take effect, decided by the synchronizers
+   * - 2.5 ns or more after the request edge
+     - the clear takes effect
+
+After ``presetn`` rises, the ``pclk`` side needs four ``pclk`` edges to leave reset and see the ``clk`` side running again. Counting from the first rising ``pclk`` edge after ``presetn`` rises as edge 1, a write to ``ERROR_CLEAR`` with bit 0 or 1 set whose setup edge is one of edges 1 to 4 completes with ``apb_pslverr`` = 1 and clears nothing. One whose setup edge is edge 5 may do either, because ``presetn`` can rise inside the synchronizer's sampling window. From edge 6 on, the write is carried out.
+
 Both resets
 ~~~~~~~~~~~
 
-Each domain behaves as above. The ``clk`` side leaves reset without a configuration and asks for one. ``job_ready`` stays 0 until a copy lands with ``CTRL.enable`` = 1, which needs an APB write after ``presetn``.
+Each domain behaves as above. The ``clk`` side leaves reset without a configuration and asks for one. A write to ``ERROR_CLEAR`` that the resets cut never completes, and ``ERROR_COUNT`` and the error address are 0 after them. ``job_ready`` stays 0 until a copy lands with ``CTRL.enable`` = 1, which needs an APB write after ``presetn``.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
