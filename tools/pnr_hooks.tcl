@@ -45,3 +45,12 @@ proc hooks::final {} {
 proc hooks::hold_repair_options {} {
   list -hold_missed_only
 }
+
+# Repair the change's nets on the routed top
+# Only cells and nets that are not kept move, and long nets are not moved to other layers, since that would reroute
+# nets of the released top.
+proc hooks::eco_routed {} {
+  repair_routed_timing -setup_margin 0 -hold_margin $::eco_hold_margin -hold_args [hooks::hold_repair_options] -skip_layers \
+    -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] -route_args [list -output_drc $::out/route_drc.rpt]
+  puts "route: [check_wiring] wiring faults after routing"
+}

@@ -25,3 +25,7 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Simulator for the check scripts
 SIMULATE := tools/simulate.sh
+
+# Registers that a functional change alters, by comparing two netlists
+CHANGED_SCRIPT := tools/changed_registers.tcl
+CHANGED_RUN := $(PIN) tclsh $(CHANGED_SCRIPT)
