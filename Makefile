@@ -13,7 +13,7 @@ TOP := $(BUILD)/trr
 export KIT THREADS PNR_HOOKS
 export FLOW := flow
 
-.PHONY: scan-shift four-state flat-timing check-targets check-utilization own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
+.PHONY: eco-sources synth-eco final-eco abstract-eco frozen-except scan-shift four-state flat-timing check-targets check-utilization own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
         cts-slice global-route-slice route-slice final-slice cts-top global-route-top route-top final-top \
         abstract-top views check-views ci-flow equivalence-slice check-floorplan check-floorplan-top pin-table check-pins-top check-withdrawn \
         check-withdrawn-signoff picture model bench ci signoff clean FORCE
@@ -40,7 +40,7 @@ define run_stage
 	@echo "flow: $(1) $(2)$(if $(5), $(5))$(if $(6), $(6))"
 	@mkdir -p $(BUILD)/$(1)/$(2)
 	@DESIGN=$(1) OUT=$(BUILD)/$(1)/$(2) INPUT=$(3) SDC=$(4) CORNER=$(or $(5),SS) MODE=$(6) \
-	  BLOCK_LEFS="$(if $(filter trr,$(1)),$(SLICE_LEF))" BLOCK_LIBS="$(if $(filter trr,$(1)),$(SLICE_LIB))" \
+	  BLOCK_LEFS="$(if $(filter trr trr_error_clear,$(1)),$(SLICE_LEF))" BLOCK_LIBS="$(if $(filter trr trr_error_clear,$(1)),$(SLICE_LIB))" \
 	  $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log; exit 1; }
 	@grep -h '^\(floorplan\|scan\|place\|check\|clock\|route\|stage\):' $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log || true
@@ -264,7 +264,7 @@ $(TOP)/views/views.done: $(TOP)/views/inputs.sum
 	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_shift.sdc,,shift)
 	$(call copy_views,trr)
 	@cp $< $@
-views: $(SLICE)/views/views.done $(TOP)/views/views.done
+views: $(SLICE)/views/views.done $(TOP)/views/views.done $(ECO)/views/views.done
 
 # Read every view back in the timer: level, block level
 # VIEWS_LEF may name another abstract, such as a case under tests/cases.
@@ -280,6 +280,93 @@ endef
 check-views: views
 	$(call check_views,trr_slice,)
 	$(call check_views,trr,trr_slice)
+
+# Release 1.1: the error-clear change on the released top
+# The patches of eco/ are applied to a copy of the released RTL, bench and model, which the change's synthesis and
+# sign-off read. The released top's routed database is its start, so the 1.0 stages above stay as they are.
+ECO := $(BUILD)/trr_error_clear
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
+ECO_RTL := $(addprefix $(ECO)/src/,$(TOP_RTL))
+
+$(ECO)/src/inputs.sum: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	$(call stamp,)
+$(ECO)/src/patched.done: $(ECO)/src/inputs.sum
+	@rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model
+	@cp -r rtl tb model $(ECO)/src/
+	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
+	@cp $< $@
+eco-sources: $(ECO)/src/patched.done
+
+$(ECO)/synth/inputs.sum: $(ECO)/src/patched.done $(SYNTH_SCRIPT) constraints/trr_func.sdc $(SLICE_LIB) $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(ECO_RTL))
+$(ECO)/synth/synth.v: $(ECO)/synth/inputs.sum
+	@echo "synthesis: trr with the error-clear change"
+	@TOP=trr OUT=$(ECO)/synth SDC=constraints/trr_func.sdc RTL="$(ECO_RTL)" BLOCK_LIBS=$(SLICE_LIB) BLACKBOXES=trr_slice RESETS="rst_n presetn" \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(ECO)/synth/synth.log 2>&1 || { tail -30 $(ECO)/synth/synth.log; exit 1; }
+	@cat $(ECO)/synth/results.txt
+synth-eco: $(ECO)/synth/synth.v
+
+# Registers whose next state the change alters, by comparing the two synthesized netlists
+$(ECO)/changed/inputs.sum: $(TOP)/synth/synth.v $(ECO)/synth/synth.v $(CHANGED_SCRIPT) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(ECO)/changed/registers.txt: $(ECO)/changed/inputs.sum
+	@echo "eco: registers that the change alters"
+	@OUT=$(ECO)/changed OLD=$(TOP)/synth/synth.v NEW=$(ECO)/synth/synth.v RTL="$(ECO_RTL)" $(CHANGED_RUN) > $(ECO)/changed/changed.log 2>&1 \
+	  || { tail -20 $(ECO)/changed/changed.log; exit 1; }
+	@grep '^changed:' $(ECO)/changed/changed.log
+
+# Their input cones in the new netlist
+$(ECO)/cones/inputs.sum: $(ECO)/synth/synth.v $(ECO)/changed/registers.txt $(SLICE_LEF) flow/trr_error_clear/cones.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(ECO)/cones/cones.txt: $(ECO)/cones/inputs.sum
+	@mkdir -p $(ECO)/cones
+	@OUT=$(ECO)/cones NETLIST=$(ECO)/synth/synth.v REGISTERS=$(ECO)/changed/registers.txt BLOCK_LEFS=$(SLICE_LEF) \
+	  $(PNR) flow/trr_error_clear/cones.tcl > $(ECO)/cones/cones.log 2>&1 || { tail -20 $(ECO)/cones/cones.log; exit 1; }
+	@grep '^cones:' $(ECO)/cones/cones.log
+
+# The change on the released top's routed database, through routing, fill and GDS
+$(ECO)/eco/inputs.sum: $(TOP)/final/final.odb $(ECO)/cones/cones.txt flow/common.tcl $(PNR_HOOKS) flow/trr_error_clear/eco.tcl \
+  flow/trr_error_clear/settings.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(ECO)/eco/final.odb: export CONES := $(ECO)/cones/cones.txt
+$(ECO)/eco/final.odb: $(ECO)/eco/inputs.sum
+	$(call run_stage,trr_error_clear,eco,$(TOP)/final/final.odb,constraints/trr_func.sdc)
+	@grep -h '^eco:' $(ECO)/eco/eco.log
+$(ECO)/eco/trr.gds: $(ECO)/eco/final.odb $(SLICE)/final/trr_slice.gds
+	$(call stream_gds,trr,$(ECO)/eco,$(SLICE_LEF),$(SLICE)/final/trr_slice.gds)
+final-eco: $(ECO)/eco/trr.gds
+
+# Refill the sign-off configuration's list of removed cells, on purpose, after a change to the change's layout
+frozen-except: $(ECO)/eco/final.odb
+	tclsh scripts/frozen_except.tcl $(ECO)/eco/eco_cells.txt signoff/trr_error_clear.toml
+
+# Views of the changed top, as the released top's
+ECO_LIB := $(ECO)/abstract/trr_ss.lib
+$(ECO)/abstract/inputs.sum: $(ECO)/eco/final.odb $(SLICE_LIB) $(SLICE_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) flow/trr/abstract.tcl \
+  flow/trr_error_clear/abstract.tcl flow/trr_error_clear/settings.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS) SS TT FF)
+$(ECO_LIB): $(ECO)/abstract/inputs.sum
+	$(call run_stage,trr_error_clear,abstract,$(ECO)/eco/final.odb,constraints/trr_func.sdc,SS)
+	$(call run_stage,trr_error_clear,abstract,$(ECO)/eco/final.odb,constraints/trr_func.sdc,TT)
+	$(call run_stage,trr_error_clear,abstract,$(ECO)/eco/final.odb,constraints/trr_func.sdc,FF)
+abstract-eco: $(ECO_LIB)
+
+$(ECO)/views/inputs.sum: $(ECO)/eco/final.odb $(ECO)/eco/trr.gds $(ECO_LIB) $(SLICE_LIB) $(SLICE_CORNER_LIBS) \
+  flow/common.tcl $(PNR_HOOKS) flow/trr/views.tcl flow/trr_error_clear/views.tcl flow/trr_error_clear/settings.tcl flow/trr/settings.tcl \
+  constraints/trr_func.sdc constraints/trr_shift.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS) SS TT FF func shift)
+$(ECO)/views/views.done: $(ECO)/views/inputs.sum
+	$(call run_stage,trr_error_clear,views,$(ECO)/eco/final.odb,constraints/trr_func.sdc,SS)
+	$(call run_stage,trr_error_clear,views,$(ECO)/eco/final.odb,constraints/trr_func.sdc,TT)
+	$(call run_stage,trr_error_clear,views,$(ECO)/eco/final.odb,constraints/trr_func.sdc,FF)
+	$(call run_stage,trr_error_clear,views,$(ECO)/eco/final.odb,constraints/trr_func.sdc,,func)
+	$(call run_stage,trr_error_clear,views,$(ECO)/eco/final.odb,constraints/trr_shift.sdc,,shift)
+	@cp $(ECO)/eco/trr.gds $(ECO)/views/trr.gds
+	@cp $(ECO)/eco/final.v $(ECO)/views/trr.v
+	@cp $(ECO)/abstract/trr.lef $(foreach corner,ss tt ff,$(ECO)/abstract/trr_$(corner).lib) $(ECO)/views/
+	@echo "views: trr_error_clear GDS, netlist, abstract and Liberty copied"
+	@cp $< $@
 
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.

@@ -1,0 +1,3 @@
+# Error-clear top hand-off views
+
+source $::env(FLOW)/trr/views.tcl
