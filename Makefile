@@ -13,7 +13,7 @@ TOP := $(BUILD)/trr
 export KIT THREADS PNR_HOOKS
 export FLOW := flow
 
-.PHONY: eco-sources synth-eco final-eco abstract-eco frozen-except scan-shift four-state flat-timing check-targets check-utilization own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
+.PHONY: eco-sources scan-shift-eco four-state-eco flat-timing-eco check-targets-eco own-checks-eco synth-eco final-eco abstract-eco frozen-except scan-shift four-state flat-timing check-targets check-utilization own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
         cts-slice global-route-slice route-slice final-slice cts-top global-route-top route-top final-top \
         abstract-top views check-views ci-flow equivalence-slice check-floorplan check-floorplan-top pin-table check-pins-top check-withdrawn \
         check-withdrawn-signoff picture model bench ci signoff clean FORCE
@@ -430,9 +430,9 @@ check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitc
 # Withdrawn shape check on every netlist that sign-off reads
 # These are each level's synthesized and final netlists, and those that the sign-off command writes from the final
 # layout and for gate-level simulation. No netlist is optional here: a missing one fails the check.
-WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr
+WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr $(BUILD)/signoff/trr_error_clear
 SIGNOFF_WRITTEN_NETLISTS := layout/final.v layout/final.pg.v gatesim/synth/flat.sv gatesim/final/flat.sv
-SIGNOFF_NETLISTS = $(SLICE)/synth/synth.v $(SLICE)/final/final.v $(TOP)/synth/synth.v $(TOP)/final/final.v \
+SIGNOFF_NETLISTS = $(SLICE)/synth/synth.v $(SLICE)/final/final.v $(TOP)/synth/synth.v $(TOP)/final/final.v $(ECO)/synth/synth.v $(ECO)/eco/final.v \
   $(foreach folder,$(WITHDRAWN_SIGNOFF_DIRS),$(addprefix $(folder)/,$(SIGNOFF_WRITTEN_NETLISTS)))
 check-withdrawn-signoff:
 	tclsh scripts/check_withdrawn_shape.tcl $(SIGNOFF_NETLISTS)
@@ -471,6 +471,24 @@ check-utilization: $(SLICE)/detail_route/detail_route.odb
 
 own-checks: scan-shift four-state flat-timing check-targets check-utilization
 
+# The same checks on the error-clear top, with the released slices
+scan-shift-eco: $(ECO)/eco/final.odb
+	SCAN_LEVEL=trr SCAN_NETLIST=$(ECO)/eco/final.v SCAN_BLOCK_NETLISTS=$(SLICE_NETLIST) SCAN_WORK=$(ECO)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+
+four-state-eco: $(ECO)/synth/synth.v
+	FOUR_STATE_TOP=$(ECO)/synth/synth.v FOUR_STATE_WORK=$(ECO)/four_state SIMULATE=$(SIMULATE) $(PIN) tclsh scripts/four_state_reset.tcl
+
+flat-timing-eco: $(ECO)/eco/final.odb
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(ECO)/eco/final.v FLAT_TOP_SPEF=$(ECO)/eco/final.spef \
+	  FLAT_SLICE_NETLIST=$(SLICE)/final/final.v FLAT_SLICE_SPEF=$(SLICE)/final/final.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(ECO)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(ECO)/flat_$$corner$$mode.log; done; done; exit $$status
+
+check-targets-eco: $(ECO)/eco/final.odb
+	TARGET_NETLIST=$(ECO)/eco/final.v TARGET_SLICE_NETLIST=$(SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+
+own-checks-eco: scan-shift-eco four-state-eco flat-timing-eco check-targets-eco
+
 # Cache models, outside CI
 model:
 	@command -v rumur >/dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
@@ -480,6 +498,8 @@ model:
 bench:
 	signoff run signoff/trr_slice.toml --only lock,design,bench --out $(BUILD)/signoff/trr_slice.bench
 	signoff run signoff/trr.toml --only lock,design,bench --out $(BUILD)/signoff/trr.bench
+	$(MAKE) eco-sources
+	signoff run signoff/trr_error_clear.toml --only lock,design,bench --out $(BUILD)/signoff/trr_error_clear.bench
 
 # Continuous integration, the README's test command
 ci:
@@ -491,8 +511,10 @@ SIGNOFF_ARGS ?=
 signoff: final-top check-withdrawn
 	signoff run signoff/trr_slice.toml $(SIGNOFF_ARGS)
 	signoff run signoff/trr.toml $(SIGNOFF_ARGS)
+	$(MAKE) final-eco
+	signoff run signoff/trr_error_clear.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff
-	$(MAKE) own-checks
+	$(MAKE) own-checks own-checks-eco
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/kit

@@ -34,6 +34,10 @@ step kit make kit
 step slice_function signoff run signoff/trr_slice.toml --only lock,design,bench,mutants,coverage --out "$out/trr_slice.function"
 step top_function signoff run signoff/trr.toml --only lock,design,bench,mutants,coverage --out "$out/trr.function"
 
+# The same for the error-clear change, on the patched copy of the RTL and bench
+step eco_sources make eco-sources
+step eco_function signoff run signoff/trr_error_clear.toml --only lock,design,bench,mutants,coverage --out "$out/trr_error_clear.function"
+
 # Slice flow through global placement, with its structural checks
 step slice_flow make ci-flow
 step slice_equivalence make equivalence-slice
@@ -50,6 +54,8 @@ step top_pins make check-pins-top
 # Constraints and taps at both levels
 step slice_early signoff run signoff/trr_slice.toml --early build/trr_slice/scan_stitch/scan_stitch.def --out "$out/trr_slice.early"
 step top_early signoff run signoff/trr.toml --early build/trr/synth/synth.v --out "$out/trr.early"
+step eco_synthesis make synth-eco
+step eco_early signoff run signoff/trr_error_clear.toml --early build/trr_error_clear/synth/synth.v --out "$out/trr_error_clear.early"
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
