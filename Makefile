@@ -264,7 +264,7 @@ $(TOP)/views/views.done: $(TOP)/views/inputs.sum
 	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_shift.sdc,,shift)
 	$(call copy_views,trr)
 	@cp $< $@
-views: $(SLICE)/views/views.done $(TOP)/views/views.done $(ECO)/views/views.done
+views: $(SLICE)/views/views.done $(TOP)/views/views.done
 
 # Read every view back in the timer: level, block level
 # VIEWS_LEF may name another abstract, such as a case under tests/cases.
@@ -367,6 +367,7 @@ $(ECO)/views/views.done: $(ECO)/views/inputs.sum
 	@cp $(ECO)/abstract/trr.lef $(foreach corner,ss tt ff,$(ECO)/abstract/trr_$(corner).lib) $(ECO)/views/
 	@echo "views: trr_error_clear GDS, netlist, abstract and Liberty copied"
 	@cp $< $@
+views: $(ECO)/views/views.done
 
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.

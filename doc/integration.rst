@@ -198,7 +198,7 @@ Timing at each corner
 
 Each Liberty view was written in a session with its own corner alone, from the committed constraints without their ``set_driving_cell`` lines, so your drivers are not counted twice. No data path from or to a port passes a macro, so the views' port timing does not rest on the macro's typical-only view. The timer leaves the clock-to-clock exceptions between ``clk`` and ``pclk`` out of the top's views, so arcs between the two clocks' ports can be tighter than the constraints allow.
 
-Inside the block, sign-off measured the slacks below. They are estimates, because paths into and out of the macros are timed from the macro's typical view with a 10% derate. Note also that flat timing of both levels together does not pass yet (run r13).
+Inside the block, sign-off measured the slacks below. They are estimates, because paths into and out of the macros are timed from the macro's typical view with a 10% derate. Flat timing of both levels together passes at SS and FF in both modes (``make flat-timing``, runs r14 and r18).
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +231,28 @@ Netlist simulation and equivalence
 Simulate ``trr.v`` with ``trr_slice.v``, the kit's cell models and the project's macro model ``model/fakeram_256x64.sv``. The kit's own model ORs each write into the row, where the macro overwrites it. Hold ``scan_en`` at 0 in functional runs.
 
 Sign-off proves each level's final netlist equal to its synthesized one. To prove a netlist against the RTL yourself, hold ``scan_en`` at 0 and take the scan outputs off both designs, because the RTL ties them off and the chains are stitched after synthesis.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``ERROR_CLEAR`` register at 0x028 and reads 0x54525202 from ``ID``, as *Paracas-TRR interface* gives them. It was made as a change on the released top's routed layout, so the four slices are the release 1.0 slices and their views do not change. ``make views`` writes the changed top's views into ``build/trr_error_clear/views``, under the same file names as the top's, with the SPEF and SDC files named ``trr_error_clear_CORNER.spef`` and ``trr_error_clear_MODE.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.0
+   * - register map
+     - ``ERROR_CLEAR`` added, ``ID`` changed. A read of 0x028 now completes without error and reads 0, where release 1.0 answered with ``apb_pslverr`` = 1
+   * - ports, pins, pin order, outline
+     - none. The pin shapes and the size in ``trr.lef`` are the same
+   * - ``trr.lef`` obstructions
+     - shapes within a micron of the edge move where nets near the edge were routed again
+   * - ``trr_CORNER.lib``
+     - written again from the changed layout. The port timing moves by the changed routes and cells near the APB and AXI logic
+   * - ``trr.v``, ``trr_CORNER.spef``, ``trr.gds``
+     - the new gates, their nets and wires, and the removed gates of the old logic
+   * - constraints
+     - none. The committed SDC files of the release serve both releases
+
+Software that re-arms the error capture writes 3 to ``ERROR_CLEAR`` in place of pulsing ``rst_n``, which keeps the pointer cache and the work in flight.
