@@ -140,3 +140,78 @@ Points left to the specification
    * - the cache's behaviour when many streams map to one set
      - *Paracas-TRR interface*, Order where requests meet: a miss on a set whose two ways both have fills pending waits for one fill to end, and a fifth miss waits for a free miss entry
      - ``+test=cache``, ``murphi/cache_pipeline.m``
+
+Release 1.1: error clear
+------------------------
+
+The change that adds ``ERROR_CLEAR`` was worked through in the same way before its RTL patch was written: both directions of the handshake, each reset alone in mid-write, the failure window, new flops and scan, and the timing of the new path. The first four rows are the cases that a first reading of the request against the released interface found. The rest came from working the plan of the change through the released RTL, cycle by cycle and in a short simulation of the changed modules. Tests are runs of release 1.1's testbench, and sign-off checks are those of ``signoff/trr_error_clear.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-01
+     - A failed read whose last beat is accepted just before the clear is still in the error pipeline (up to 15 ``clk`` cycles for a line fill) when the clear acts, so whether it survives was undefined.
+     - high
+     - The specification dates a failure by the acceptance of its last beat and gives the window: 16 or more cycles before the setup edge it is cleared, after completion it is counted, in between either. A failure that reaches the counter in the clear's own cycle counts after the clear, which assertions in the RTL check.
+     - ``+test=error_clear`` (failures held 18 to 40 cycles before the setup edge and released after completion, in four clears in mid-traffic)
+   * - EC-02
+     - Release 1.0 answers any access to 0x028 with ``apb_pslverr`` = 1, and the request left a read and a write of bits [1:0] = 0 open.
+     - medium
+     - Both complete with no wait state and no error, whatever state ``clk`` is in, and change nothing. The read gives 0.
+     - ``+test=error_clear`` (register map, and with ``rst_n`` held low)
+   * - EC-03
+     - ``presetn`` falls just after the setup edge of a clear write. The request may or may not cross into ``clk`` before the ``clk`` side sees the ``pclk`` side in reset.
+     - medium
+     - The specification gives the window (less than 2.5 ns after the request edge: either, later: the clear takes effect, at or before: no clear) and that the write never completes.
+     - ``+test=error_clear`` (``presetn`` falling before, 0.1 to 2.4 ns after and 2.6 to 7.6 ns after the setup edge)
+   * - EC-04
+     - A clear write just after ``presetn`` alone rises, while the ``pclk`` side does not yet see ``clk`` running.
+     - medium
+     - Setup on ``pclk`` edges 1 to 4 after the rise: ``apb_pslverr`` = 1 and nothing cleared. Edge 5: either. From edge 6: carried out.
+     - ``+test=error_clear`` (clear writes set up on edges 1 to 6)
+   * - EC-05
+     - A clear directly after a read of a ``clk`` register starts one ``pclk`` edge late, because the read's acknowledge must first fall in ``pclk``. A ``presetn`` falling 5 ns after such a setup edge cleared nothing, though the first draft promised the clear from 2.5 ns after the setup edge.
+     - high
+     - The specification dates the clear and the ``presetn`` window from the request edge, the edge at which the request rises, and says when it is later than the setup edge. The failure window, dated from the setup edge, still holds, because the clear only comes later.
+     - ``+test=error_clear`` (the ``presetn`` cases start from an idle handshake)
+   * - EC-06
+     - A clear of the count alone left the captured address, which the first draft's table and its "as if never happened" sentence contradicted.
+     - high
+     - The outcome is given field by field, and the last row names the first failure since ``rst_n`` or the last address clear.
+     - ``+test=error_clear`` (isolated failures cleared by count, by address and by both, with exact values)
+   * - EC-07
+     - The qualified crossing from ``u_cdc.stat_index_q`` named only ``u_cdc.stat_data_q``, but the clear decode now also reaches the error count and address registers, which load in every cycle.
+     - medium
+     - The change's sign-off configuration names the error registers too, qualified by the answer cycle of the synchronized request.
+     - sign-off ``crossings`` on the changed top
+   * - EC-08
+     - The plan listed the changed registers by hand and left out ``u_cdc.stat_req_q`` and ``u_cdc.owned_q``, whose start term now includes the clear. Copying only the listed cones would raise every clear's request one edge late.
+     - medium
+     - The changed registers are found by comparing the released and the new synthesized netlists register by register (100 registers), and their cones are copied.
+     - sign-off ``equiv`` and ``rtl`` on the changed top
+   * - EC-09
+     - ``rst_n`` during a clear write can leave the request up after the ``pclk`` side aborts, and the ``clk`` side answers it again after its reset, so a clear can act twice.
+     - low
+     - None needed. The second clear comes before the configuration copy lands, so no read can have failed yet, and the counts are 0 after ``rst_n`` anyway. The specification gives both completions.
+     - ``+test=error_clear`` (``rst_n`` of 2 cycles falling 0.1 to 2.4 ns and 4 to 8.4 ns after the setup edge)
+   * - EC-10
+     - A short ``rst_n`` just before a clear write's setup edge is seen late by the ``pclk`` side, so the write starts, the clear acts, and the write still completes with ``apb_pslverr`` = 1.
+     - low
+     - The specification counts a setup edge within two ``pclk`` cycles after ``rst_n`` rises with the writes in flight during the reset, which may complete either way.
+     - ``+test=error_clear`` (clear set up on the first ``pclk`` edge after a 2-cycle ``rst_n``)
+   * - EC-11
+     - The first failed read to be accepted is not always the first to reach the counter, so "first failed read" was ambiguous.
+     - low
+     - The specification captures the first to reach the counter, with slices 0 to 3 and then the line fill in one cycle.
+     - ``+test=error_clear`` (accepts any failure that could have arrived first)
+   * - EC-12
+     - New flops would need a scan chain, and the new path from ``stat_index_q`` (``pclk``) into 57 error flops (``clk``) lies about 100 um from them under the 1.25 ns crossing bound.
+     - low
+     - The change adds no flop: the clear pulse is decoded from the existing handshake registers. The path is timed under the existing bound.
+     - ``make scan-shift-eco``, sign-off ``slack`` on the changed top

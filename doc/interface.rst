@@ -388,7 +388,7 @@ For a write that completes with ``apb_pslverr`` = 0, this gives three outcomes a
    * - after the completion of the write
      - counted, and captured if it is the first failed read since ``rst_n`` or the last address clear
 
-A clear of the count alone leaves the captured address as it was, and a clear of the address alone leaves the count.
+A clear of the count alone leaves the captured address as it was, and a clear of the address alone leaves the count. The captured address is that of the first failed read to reach the error counter, which is not always the first to be accepted, because the two kinds of read take different times to get there. Of failed reads that reach the counter in the same cycle, the vertex blocks of slices 0 to 3 come first in that order, then the line fill.
 
 Resets
 ------
@@ -418,7 +418,7 @@ Edge numbers count rising ``clk`` edges. A0 is the first edge after ``rst_n`` fa
 
 ``rst_n`` clears every job, tile, lookup, read and slot. Reads in flight are lost, so the L2 must reset with ``rst_n`` (AXI4 resets both ends of a link together). Each raster pipe must also reset with ``rst_n``: it discards every descriptor, read and pending free from before the reset, because after it every slot is free and a late free would release a new block's slot. ``TILES_DONE``, ``ERROR_COUNT`` and the error address clear. The APB registers keep their values.
 
-A write to ``ERROR_CLEAR`` whose setup edge comes before ``rst_n`` falls, and which has not completed by then, completes within 8 ``pclk`` cycles after ``rst_n`` rises. It completes with ``apb_pslverr`` = 0 if the ``pclk`` side saw the clear take effect, or did not see the ``clk`` side in reset at all, and with ``apb_pslverr`` = 1 otherwise. Either way ``ERROR_COUNT`` and the error address are 0 after the reset. A failed read whose last beat is accepted after ``rst_n`` rises and before the write completes may or may not be cleared.
+A write to ``ERROR_CLEAR`` whose setup edge comes before ``rst_n`` falls and which has not completed by then, or whose setup edge comes within two ``pclk`` cycles after ``rst_n`` rises, completes within 8 ``pclk`` cycles after ``rst_n`` rises. The second case arises because the ``pclk`` side sees ``rst_n`` only through its synchronizer. It completes with ``apb_pslverr`` = 0 if the ``pclk`` side saw the clear take effect, or did not see the ``clk`` side in reset at all, and with ``apb_pslverr`` = 1 otherwise. Either way ``ERROR_COUNT`` and the error address are 0 after the reset. A failed read whose last beat is accepted after ``rst_n`` rises and before the write completes may or may not be cleared.
 
 ``presetn`` alone
 ~~~~~~~~~~~~~~~~~
