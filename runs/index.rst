@@ -138,6 +138,28 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - 13,465.6 / 86,175.6 um2
      - 22,857 / 23,003
+   * - r19
+     - f1cf431
+     - trr, gate-level bench
+     - cause of the gate-level cycle counts found in the testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r20
+     - c75ae18
+     - trr_error_clear
+     - ECO routed and filled, --only sign-off runs pass
+     - +226.4
+     - 0
+     - +3.6 (FF)
+     -
+     - 0
+     - die 415.152 x 207.576 um
+     - 23,135
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -155,3 +177,5 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r16_hold_and_cells
    r17_grid_and_pins
    r18_signoff
+   r19_gate_cycles
+   r20_error_clear_eco
