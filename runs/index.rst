@@ -160,6 +160,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - die 415.152 x 207.576 um
      - 23,135
+   * - r21
+     - bc5535e
+     - all three, sign-off
+     - SIGNOFF PASS for trr_slice, trr and trr_error_clear, recorded
+     - +120.0 / +231.0 / +226.4
+     - 0
+     - +4.3 / +1.3 / +3.6 (FF)
+     -
+     - 0
+     - 13,465.6 / 86,175.6 / 86,175.6 um2
+     - 22,857 / 23,003 / 23,135
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -179,3 +190,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r18_signoff
    r19_gate_cycles
    r20_error_clear_eco
+   r21_signoff

@@ -27,7 +27,7 @@ The repair waits for extracted wires on purpose. A first trial repaired after pl
 Figures
 -------
 
-The sign-off runs of the changed top were ``--only`` runs on the working checkout at commit c75ae18 (``build/signoff/eco.timing``, ``eco.logic``, ``eco.decks``, ``eco.function``). The whole run on a clean checkout is run r21.
+The sign-off runs of the changed top were ``--only`` runs on the working checkout at commit c75ae18 (``build/signoff/eco.timing``, ``eco.logic``, ``eco.decks``, ``eco.function``). The whole run on a clean checkout is run r21. The changed top's testbench, coverage and mutants are given there.
 
 .. list-table::
    :header-rows: 1
@@ -87,4 +87,4 @@ Checks
 
 All checks of the changed top that were run passed: lock, design, timing (slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics), structure, crossings, equiv, rtl, frozen, placement, macros, grid, routing, drc and lvs. The own checks on the changed top passed (``make own-checks-eco``): every one of 40 chains shifts, no control output is unknown after reset in three seeds, flat timing passes at SS and FF in both modes, and the SLVT share and the pass-through stages meet their targets.
 
-Not checked here: crosstalk, which sign-off does not time, and the router's view of coupling on the rerouted nets. The testbench, coverage and mutants of the changed top are given in run r21.
+Not checked here: crosstalk, which sign-off does not time, and the router's view of coupling on the rerouted nets. 

@@ -18,6 +18,25 @@ trr,setup_slack_ns,0.231
 trr,synth_cells,15610
 trr,timed_endpoints,35150
 trr,wire_length_um,581014
+trr_error_clear,bench_cycles,3374
+trr_error_clear,bench_param_read_contended_max,5
+trr_error_clear,bench_param_read_contended_min,5
+trr_error_clear,bench_param_read_cycles,5
+trr_error_clear,bench_param_read_min_cycles,5
+trr_error_clear,bench_prims_per_cycle,4
+trr_error_clear,cell_area_um2,4260.76
+trr_error_clear,core_area_um2,86085.9
+trr_error_clear,die_area_um2,86175.6
+trr_error_clear,excepted_endpoints,672
+trr_error_clear,exceptions,10
+trr_error_clear,hold_slack_ns,0.003563
+trr_error_clear,max_delays_ns,1.25
+trr_error_clear,period_ns,1.25
+trr_error_clear,power_mw,111.19
+trr_error_clear,setup_slack_ns,0.226371
+trr_error_clear,synth_cells,15584
+trr_error_clear,timed_endpoints,35150
+trr_error_clear,wire_length_um,587450
 trr_slice,bench_cycles,3483
 trr_slice,bench_param_read_contended_max,5
 trr_slice,bench_param_read_contended_min,5

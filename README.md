@@ -6,7 +6,9 @@ Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. I
 
 The picture is the routed top of run r17 (commit b645014), drawn by `make picture`, which also draws the routed slice ([doc/images/trr_slice_routed.png](doc/images/trr_slice_routed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
-**Status: signed off.** The sign-off command gives SIGNOFF PASS for `trr_slice` and for `trr` (run r18, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 331bbd1), and every own check passes in that run. `signoff/pending` is empty. The clone stood outside the project's usual folder, where the command finds no specification lock, so `lock` was not applicable in that run; it passes in the working checkout and in CI. This is release 1.0: the layouts and sign-off inputs of commit 331bbd1, which run r18 signed off; later commits change only the records and documents. Both levels are routed to GDS at full size, with no router violations. RTL freeze is declared at commit c7344cb; later changes are to the testbench, the layout, the constraints and the documents. The figures below are from that run, unless a row names another.
+**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. The rest of this page up to that section describes release 1.0.
+
+**Status of release 1.0: signed off.** The sign-off command gives SIGNOFF PASS for `trr_slice` and for `trr` (run r18, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 331bbd1), and every own check passes in that run. `signoff/pending` is empty. The clone stood outside the project's usual folder, where the command finds no specification lock, so `lock` was not applicable in that run; it passes in the working checkout and in CI. This is release 1.0: the layouts and sign-off inputs of commit 331bbd1, which run r18 signed off; later commits change only the records and documents. Both levels are routed to GDS at full size, with no router violations. RTL freeze is declared at commit c7344cb; later changes are to the testbench, the layout, the constraints and the documents. The figures below are from that run, unless a row names another.
 
 ## Targets and results
 
@@ -36,6 +38,30 @@ The runs and their records are in [runs/](runs/index.rst). Every open item stand
 
 Known weaknesses, not failing any check: the top's hold slack at FF is +1.3 ps at sign-off and +3.4 ps in flat timing, which leaves little for the chip's own clock; the top's gate-level runs end some bench runs at other cycle counts than the RTL (run r15), which was not investigated; the top's abstract script repeats the slice's pin-merging code.
 
+## Release 1.1
+
+Release 1.1 lets software re-arm the error capture without a `clk` reset. A write to `ERROR_CLEAR` (0x028) sets `ERROR_COUNT`, the captured error address, or both to 0 through the handshake that reads of `clk` registers use, and `ID` reads 0x54525202 ([doc/interface.rst](doc/interface.rst), Registers and "Error clear and failed reads"). The change is an ECO on the released top's routed database: the patches under `eco/` change `trr_apb_regs`, `trr_cdc_handshake`, `trr_axi_read` and `trr`, and the testbench. The slices are those of release 1.0, and `make final-top` still rebuilds the released top. The change copies the input cones of the 100 changed registers (449 gates) into the routed top, removes the 384 gates that then drive nothing, places the new cells with every released cell held, and routes and repairs only the touched nets (run r20). Its own sign-off configuration is `signoff/trr_error_clear.toml`, with a `[frozen]` table against the released top.
+
+The testbench of release 1.1 adds `+test=error_clear` and gives each process its own random stream, so the gate-level runs now end at the RTL's cycle counts (run r19: the difference came from the order in which the simulator ran the testbench's processes, not from the design).
+
+**Status of release 1.1: signed off.** `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit bc5535e gave SIGNOFF PASS for `trr_slice` (28 checks), `trr` (29 checks) and `trr_error_clear` (30 checks, `frozen` and `levels` among them), and every own check passed on both tops, in 56 min 35 s (run r21). `signoff/pending` is empty. Later commits change only the records and documents. Open and weak points: the top's hold slack at FF stays thin (+1.3 ps in 1.0, +3.6 ps in 1.1), the change re-routes 2,073 nets of which 942 are its own (the router moves neighbours), and four mutants of the 1.1 configuration survive with their reasons in run r21.
+
+| figure (run r21) | 1.0 top `trr` | 1.1 top `trr_error_clear` |
+|---|---|---|
+| setup slack, SS func | +231.0 ps | +226.4 ps |
+| hold slack, FF / SS | +1.3 / +4.4 ps | +3.6 / +5.3 ps |
+| flat timing hold, FF | +3.4 ps | +2.6 ps |
+| routed cells | 23,003 | 23,135 |
+| static IR drop (estimate) | 1.30% | 1.30% |
+| coverage, lines and branches | 99.07%, 98.18% | 99.79%, 98.97% |
+| mutants, all and control | 27 of 30, 19 of 20 | 29 of 30, 17 of 20 |
+| cells added, removed, resized, moved | | 516, 384, 0, 0 (goal at most 562 added) |
+| nets rerouted | | 2,073 (goal at most 2,541) |
+| parameter read, uncontended and contended | 5 and 5 cycles | 5 and 5 cycles |
+| pins, pin order, outline, placement, clock tree, V7 to M9 | | unchanged (`[frozen]`) |
+
+Not checked: sign-off does not time crosstalk, and the flow's crosstalk buffering is off, so the long parallel buses (the 320-bit pass-through and the 256-bit return bus in the 12 um channels) have had no noise analysis.
+
 ## Documents
 
 - [doc/interface.rst](doc/interface.rst): ports, formats, ordering, registers and resets.
@@ -46,7 +72,7 @@ Known weaknesses, not failing any check: the top's hold slack at FF is +1.3 ps a
 
 ## Building and testing
 
-You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench and mutants at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels.
+You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, and the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top.
 
 | command | what it does |
 |---|---|
@@ -56,7 +82,10 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make bench` | the testbench through the sign-off command at both levels |
 | `make picture` | the layout picture above |
 | `make views` | the hand-off views of both levels under `build/LEVEL/views`, and `make check-views` reads them back |
-| `make signoff` | every stage of both levels to GDS, then the whole sign-off of each level, the withdrawn-shape check on every sign-off netlist and the own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make final-eco` | release 1.1: the patched RTL's synthesis, the changed registers, their cones and the ECO stage on the released top, to GDS |
+| `make signoff` | every stage of both levels and the release 1.1 change to GDS, then the whole sign-off of `trr_slice`, `trr` and `trr_error_clear` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of both tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | scan shift, four-state reset, flat timing, target and slice utilization checks |
+| `make own-checks-eco` | the same checks on the release 1.1 top |
+| `make frozen-except` | rewrites the removed cells of the change into the `[frozen]` table, after a change to the ECO's layout |
 
 Build results go under `build/`, which can be a link to a larger disk.
