@@ -36,7 +36,7 @@ The picture is the routed top of run r17 (commit b645014), drawn by `make pictur
 
 The runs and their records are in [runs/](runs/index.rst). Every open item stands in `signoff/pending` with its figure.
 
-Known weaknesses, not failing any check: the top's hold slack at FF is +1.3 ps at sign-off and +3.4 ps in flat timing, which leaves little for the chip's own clock; the top's gate-level runs end some bench runs at other cycle counts than the RTL (run r15), which was not investigated; the top's abstract script repeats the slice's pin-merging code.
+Known weaknesses, not failing any check: the top's hold slack at FF is +1.3 ps at sign-off and +3.4 ps in flat timing, which leaves little for the chip's own clock; the top's gate-level runs ended some bench runs at other cycle counts than the RTL (run r15), which run r19 traced to the order in which the simulator runs the testbench's processes, and which release 1.1's testbench removes; the top's abstract script repeats the slice's pin-merging code.
 
 ## Release 1.1
 
