@@ -16,7 +16,8 @@ export FLOW := flow
 .PHONY: eco-sources scan-shift-eco four-state-eco flat-timing-eco check-targets-eco own-checks-eco synth-eco final-eco abstract-eco frozen-except scan-shift four-state flat-timing check-targets check-utilization own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
         cts-slice global-route-slice route-slice final-slice cts-top global-route-top route-top final-top \
         abstract-top views check-views ci-flow equivalence-slice check-floorplan check-floorplan-top pin-table check-pins-top check-withdrawn \
-        check-withdrawn-signoff picture model bench ci signoff clean FORCE
+        check-withdrawn-signoff picture model bench ci signoff clean grade-sources place-slice-1g route-slice-1g final-slice-1g abstract-slice-1g \
+        place-top-1g route-top-1g final-top-1g abstract-top-1g final-1g FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -35,13 +36,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-# Run one layout stage: level, stage, input database or netlist, constraints, corner, mode
+# Run one layout stage: part, stage, input database or netlist, constraints, corner, mode
+# A grade of a level (NAME_1g) runs the level's stage scripts with its own settings.
+stage_scripts = $(patsubst %_1g,%,$(1))
 define run_stage
 	@echo "flow: $(1) $(2)$(if $(5), $(5))$(if $(6), $(6))"
 	@mkdir -p $(BUILD)/$(1)/$(2)
-	@DESIGN=$(1) OUT=$(BUILD)/$(1)/$(2) INPUT=$(3) SDC=$(4) CORNER=$(or $(5),SS) MODE=$(6) \
-	  BLOCK_LEFS="$(if $(filter trr trr_error_clear,$(1)),$(SLICE_LEF))" BLOCK_LIBS="$(if $(filter trr trr_error_clear,$(1)),$(SLICE_LIB))" \
-	  $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log 2>&1 \
+	@DESIGN=$(stage_scripts) PART=$(1) OUT=$(BUILD)/$(1)/$(2) INPUT=$(3) SDC=$(4) CORNER=$(or $(5),SS) MODE=$(6) \
+	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
+	  $(PNR) flow/$(stage_scripts)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log; exit 1; }
 	@grep -h '^\(floorplan\|scan\|place\|check\|clock\|route\|stage\):' $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log || true
 endef
@@ -55,45 +58,6 @@ $(KIT)/kit.done: $(BUILD)/kit/inputs.sum
 	@cp $< $@
 kit: $(KIT)/kit.done
 KIT_DONE := $(KIT)/kit.done
-
-# Slice synthesis
-$(SLICE)/synth/inputs.sum: $(SLICE_RTL) $(SYNTH_SCRIPT) constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(SLICE_RTL))
-$(SLICE)/synth/synth.v: $(SLICE)/synth/inputs.sum
-	@echo "synthesis: trr_slice"
-	@TOP=trr_slice OUT=$(SLICE)/synth SDC=constraints/trr_slice_func.sdc RTL="$(SLICE_RTL)" BLOCK_LIBS= BLACKBOXES= RESETS=rst_n \
-	  $(SYNTH) $(SYNTH_SCRIPT) > $(SLICE)/synth/synth.log 2>&1 || { tail -30 $(SLICE)/synth/synth.log; exit 1; }
-	@cat $(SLICE)/synth/results.txt
-synth-slice: $(SLICE)/synth/synth.v
-
-# Slice floorplan
-$(SLICE)/floorplan/inputs.sum: $(SLICE)/synth/synth.v flow/common.tcl $(PNR_HOOKS) flow/trr_slice/floorplan.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(SLICE)/floorplan/floorplan.odb: $(SLICE)/floorplan/inputs.sum
-	$(call run_stage,trr_slice,floorplan,$(SLICE)/synth/synth.v,constraints/trr_slice_func.sdc)
-floorplan-slice: $(SLICE)/floorplan/floorplan.odb
-
-# Slice placement: scan swap, global placement, scan stitch, detailed placement
-$(SLICE)/scan_swap/inputs.sum: $(SLICE)/floorplan/floorplan.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr_slice/scan_swap.tcl flow/trr_slice/settings.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(SLICE)/scan_swap/scan_swap.odb: $(SLICE)/scan_swap/inputs.sum
-	$(call run_stage,trr_slice,scan_swap,$(SLICE)/floorplan/floorplan.odb,constraints/trr_slice_func.sdc)
-
-$(SLICE)/global_place/inputs.sum: $(SLICE)/scan_swap/scan_swap.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/global_place.tcl flow/trr_slice/settings.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(SLICE)/global_place/global_place.odb: $(SLICE)/global_place/inputs.sum
-	$(call run_stage,trr_slice,global_place,$(SLICE)/scan_swap/scan_swap.odb,constraints/trr_slice_func.sdc)
-
-$(SLICE)/scan_stitch/inputs.sum: $(SLICE)/global_place/global_place.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr_slice/scan_stitch.tcl flow/trr_slice/settings.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(SLICE)/scan_stitch/scan_stitch.odb: $(SLICE)/scan_stitch/inputs.sum
-	$(call run_stage,trr_slice,scan_stitch,$(SLICE)/global_place/global_place.odb,constraints/trr_slice_func.sdc)
-
-$(SLICE)/detail_place/inputs.sum: $(SLICE)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/detail_place.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(SLICE)/detail_place/detail_place.odb: $(SLICE)/detail_place/inputs.sum
-	$(call run_stage,trr_slice,detail_place,$(SLICE)/scan_stitch/scan_stitch.odb,constraints/trr_slice_func.sdc)
-place-slice: $(SLICE)/detail_place/detail_place.odb
 
 # Stream a final DEF with the cells' layouts: level, folder, block LEFs, block GDS
 # KLayout reads the technology file's LEF paths relative to the DEF's folder, so its copy lists them from there.
@@ -110,161 +74,229 @@ define stream_gds
 	@grep -h 'ERROR\|WARNING' $(2)/gds.log || true
 endef
 
-# Slice clock tree
-$(SLICE)/cts/inputs.sum: $(SLICE)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr_slice/cts.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(SLICE)/cts/cts.odb: $(SLICE)/cts/inputs.sum
-	$(call run_stage,trr_slice,cts,$(SLICE)/detail_place/detail_place.odb,constraints/trr_slice_func.sdc)
-cts-slice: $(SLICE)/cts/cts.odb
-
-# Slice routing: global route, detailed route, fill and final views
-$(SLICE)/global_route/inputs.sum: $(SLICE)/cts/cts.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/global_route.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(SLICE)/global_route/global_route.odb: $(SLICE)/global_route/inputs.sum
-	$(call run_stage,trr_slice,global_route,$(SLICE)/cts/cts.odb,constraints/trr_slice_func.sdc)
-global-route-slice: $(SLICE)/global_route/global_route.odb
-
-$(SLICE)/detail_route/inputs.sum: $(SLICE)/global_route/global_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/detail_route.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(SLICE)/detail_route/detail_route.odb: $(SLICE)/detail_route/inputs.sum
-	$(call run_stage,trr_slice,detail_route,$(SLICE)/global_route/global_route.odb,constraints/trr_slice_func.sdc)
-route-slice: $(SLICE)/detail_route/detail_route.odb
-
-$(SLICE)/final/inputs.sum: $(SLICE)/detail_route/detail_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/final.tcl flow/trr_slice/settings.tcl constraints/trr_slice_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(SLICE)/final/final.odb: $(SLICE)/final/inputs.sum
-	$(call run_stage,trr_slice,final,$(SLICE)/detail_route/detail_route.odb,constraints/trr_slice_func.sdc)
-$(SLICE)/final/trr_slice.gds: $(SLICE)/final/final.odb
-	$(call stream_gds,trr_slice,$(SLICE)/final)
-final-slice: $(SLICE)/final/trr_slice.gds
-
-# Slice views for the top
-SLICE_LEF := $(SLICE)/abstract/trr_slice.lef
-SLICE_LIB := $(SLICE)/abstract/trr_slice_ss.lib
-SLICE_CORNER_LIBS := $(SLICE)/abstract/trr_slice_tt.lib $(SLICE)/abstract/trr_slice_ff.lib
-# They are written from the routed slice, so the top is balanced against the slice's final clock latency.
-$(SLICE)/abstract/inputs.sum: $(SLICE)/final/final.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/abstract.tcl constraints/trr_slice_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS) SS TT FF)
-$(SLICE_LIB): $(SLICE)/abstract/inputs.sum
-	$(call run_stage,trr_slice,abstract,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,SS)
-	$(call run_stage,trr_slice,abstract,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,TT)
-	$(call run_stage,trr_slice,abstract,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,FF)
-$(SLICE_LEF) $(SLICE_CORNER_LIBS): $(SLICE_LIB)
-abstract-slice: $(SLICE_LIB)
-
-# Top synthesis
-$(TOP)/synth/inputs.sum: $(TOP_RTL) $(SYNTH_SCRIPT) constraints/trr_func.sdc $(SLICE_LIB) $(KIT_DONE) FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(TOP_RTL))
-$(TOP)/synth/synth.v: $(TOP)/synth/inputs.sum
-	@echo "synthesis: trr"
-	@TOP=trr OUT=$(TOP)/synth SDC=constraints/trr_func.sdc RTL="$(TOP_RTL)" BLOCK_LIBS=$(SLICE_LIB) BLACKBOXES=trr_slice RESETS="rst_n presetn" \
-	  $(SYNTH) $(SYNTH_SCRIPT) > $(TOP)/synth/synth.log 2>&1 || { tail -30 $(TOP)/synth/synth.log; exit 1; }
-	@cat $(TOP)/synth/results.txt
-synth-top: $(TOP)/synth/synth.v
-
-# Top floorplan and placement
-$(TOP)/floorplan/inputs.sum: $(TOP)/synth/synth.v $(SLICE_LEF) $(SLICE_LIB) flow/common.tcl $(PNR_HOOKS) flow/trr/floorplan.tcl flow/trr/pins.tcl flow/trr/settings.tcl constraints/trr_pins.csv constraints/trr_func.sdc $(KIT_DONE) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sum
-	$(call run_stage,trr,floorplan,$(TOP)/synth/synth.v,constraints/trr_func.sdc)
-floorplan-top: $(TOP)/floorplan/floorplan.odb
-
-$(TOP)/scan_swap/inputs.sum: $(TOP)/floorplan/floorplan.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr/scan_swap.tcl flow/trr/settings.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(TOP)/scan_swap/scan_swap.odb: $(TOP)/scan_swap/inputs.sum
-	$(call run_stage,trr,scan_swap,$(TOP)/floorplan/floorplan.odb,constraints/trr_func.sdc)
-
-$(TOP)/global_place/inputs.sum: $(TOP)/scan_swap/scan_swap.odb flow/common.tcl $(PNR_HOOKS) flow/trr/global_place.tcl flow/trr/settings.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(TOP)/global_place/global_place.odb: $(TOP)/global_place/inputs.sum
-	$(call run_stage,trr,global_place,$(TOP)/scan_swap/scan_swap.odb,constraints/trr_func.sdc)
-
-$(TOP)/scan_stitch/inputs.sum: $(TOP)/global_place/global_place.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr/scan_stitch.tcl flow/trr/settings.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(TOP)/scan_stitch/scan_stitch.odb: $(TOP)/scan_stitch/inputs.sum
-	$(call run_stage,trr,scan_stitch,$(TOP)/global_place/global_place.odb,constraints/trr_func.sdc)
-
-$(TOP)/detail_place/inputs.sum: $(TOP)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr/detail_place.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(TOP)/detail_place/detail_place.odb: $(TOP)/detail_place/inputs.sum
-	$(call run_stage,trr,detail_place,$(TOP)/scan_stitch/scan_stitch.odb,constraints/trr_func.sdc)
-place-top: $(TOP)/detail_place/detail_place.odb
-
-# Top clock tree, routing, fill and final views
-$(TOP)/cts/inputs.sum: $(TOP)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr/cts.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sum
-	$(call run_stage,trr,cts,$(TOP)/detail_place/detail_place.odb,constraints/trr_func.sdc)
-cts-top: $(TOP)/cts/cts.odb
-
-$(TOP)/global_route/inputs.sum: $(TOP)/cts/cts.odb flow/common.tcl $(PNR_HOOKS) flow/trr/global_route.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(TOP)/global_route/global_route.odb: $(TOP)/global_route/inputs.sum
-	$(call run_stage,trr,global_route,$(TOP)/cts/cts.odb,constraints/trr_func.sdc)
-global-route-top: $(TOP)/global_route/global_route.odb
-
-$(TOP)/detail_route/inputs.sum: $(TOP)/global_route/global_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr/detail_route.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(TOP)/detail_route/detail_route.odb: $(TOP)/detail_route/inputs.sum
-	$(call run_stage,trr,detail_route,$(TOP)/global_route/global_route.odb,constraints/trr_func.sdc)
-route-top: $(TOP)/detail_route/detail_route.odb
-
-$(TOP)/final/inputs.sum: $(TOP)/detail_route/detail_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr/final.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(TOP)/final/final.odb: $(TOP)/final/inputs.sum
-	$(call run_stage,trr,final,$(TOP)/detail_route/detail_route.odb,constraints/trr_func.sdc)
-$(TOP)/final/trr.gds: $(TOP)/final/final.odb $(SLICE)/final/trr_slice.gds
-	$(call stream_gds,trr,$(TOP)/final,$(SLICE_LEF),$(SLICE)/final/trr_slice.gds)
-final-top: $(TOP)/final/trr.gds
-
-# Top views for the chip
-# Like the slice's, they are written from the routed layout, one corner a session.
-TOP_LEF := $(TOP)/abstract/trr.lef
-TOP_LIB := $(TOP)/abstract/trr_ss.lib
-TOP_CORNER_LIBS := $(TOP)/abstract/trr_tt.lib $(TOP)/abstract/trr_ff.lib
-$(TOP)/abstract/inputs.sum: $(TOP)/final/final.odb $(SLICE_LIB) $(SLICE_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) flow/trr/abstract.tcl flow/trr/settings.tcl constraints/trr_func.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS) SS TT FF)
-$(TOP_LIB): $(TOP)/abstract/inputs.sum
-	$(call run_stage,trr,abstract,$(TOP)/final/final.odb,constraints/trr_func.sdc,SS)
-	$(call run_stage,trr,abstract,$(TOP)/final/final.odb,constraints/trr_func.sdc,TT)
-	$(call run_stage,trr,abstract,$(TOP)/final/final.odb,constraints/trr_func.sdc,FF)
-$(TOP_LEF) $(TOP_CORNER_LIBS): $(TOP_LIB)
-abstract-top: $(TOP_LIB)
-
-# Hand-off views of both levels
-# Each level's views folder gets the final GDS and netlist, the abstract and Liberty views, the SDC of each mode
-# and the SPEF of each corner.
+# Copy a part's hand-off views: part, module
+# Each views folder gets the final GDS and netlist, the abstract and Liberty views, the SDC of each mode and the SPEF
+# of each corner.
 define copy_views
-	@cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).gds
-	@cp $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/views/$(1).v
-	@cp $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(BUILD)/$(1)/views/
+	@cp $(BUILD)/$(1)/final/$(2).gds $(BUILD)/$(1)/views/$(2).gds
+	@cp $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/views/$(2).v
+	@cp $(BUILD)/$(1)/abstract/$(2).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(2)_$(corner).lib) $(BUILD)/$(1)/views/
 	@echo "views: $(1) GDS, netlist, abstract and Liberty copied"
 endef
 
-$(SLICE)/views/inputs.sum: $(SLICE)/final/final.odb $(SLICE)/final/trr_slice.gds $(SLICE_LEF) $(SLICE_LIB) $(SLICE_CORNER_LIBS) \
-  flow/common.tcl $(PNR_HOOKS) flow/trr_slice/views.tcl constraints/trr_slice_func.sdc constraints/trr_slice_shift.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS) SS TT FF func shift)
-$(SLICE)/views/views.done: $(SLICE)/views/inputs.sum
-	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,SS)
-	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,TT)
-	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,FF)
-	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,,func)
-	$(call run_stage,trr_slice,views,$(SLICE)/final/final.odb,constraints/trr_slice_shift.sdc,,shift)
-	$(call copy_views,trr_slice)
-	@cp $< $@
+# Slice stages of one part: part, RTL, functional constraints, shift constraints, settings files, source stamp
+# The released slice and its grades run the same stage scripts of flow/trr_slice, each with its own settings and build folder.
+define slice_part
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_FUNC := $(3)
+$(1)_LEF := $(BUILD)/$(1)/abstract/trr_slice.lef
+$(1)_LIB := $(BUILD)/$(1)/abstract/trr_slice_ss.lib
+$(1)_CORNER_LIBS := $(BUILD)/$(1)/abstract/trr_slice_tt.lib $(BUILD)/$(1)/abstract/trr_slice_ff.lib
 
-$(TOP)/views/inputs.sum: $(TOP)/final/final.odb $(TOP)/final/trr.gds $(TOP_LEF) $(TOP_LIB) $(TOP_CORNER_LIBS) $(SLICE_LIB) $(SLICE_CORNER_LIBS) \
-  flow/common.tcl $(PNR_HOOKS) flow/trr/views.tcl flow/trr/settings.tcl constraints/trr_func.sdc constraints/trr_shift.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS) SS TT FF func shift)
-$(TOP)/views/views.done: $(TOP)/views/inputs.sum
-	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_func.sdc,SS)
-	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_func.sdc,TT)
-	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_func.sdc,FF)
-	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_func.sdc,,func)
-	$(call run_stage,trr,views,$(TOP)/final/final.odb,constraints/trr_shift.sdc,,shift)
-	$(call copy_views,trr)
-	@cp $< $@
+# Synthesis
+$(BUILD)/$(1)/synth/inputs.sum: $(2) $(SYNTH_SCRIPT) $(3) $(KIT_DONE) $(6) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $(2))
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sum
+	@echo "synthesis: $(1)"
+	@TOP=trr_slice OUT=$(BUILD)/$(1)/synth SDC=$(3) RTL="$(2)" BLOCK_LIBS= BLACKBOXES= RESETS=rst_n \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth/results.txt
+
+# Floorplan
+$(BUILD)/$(1)/floorplan/inputs.sum: $(BUILD)/$(1)/synth/synth.v flow/common.tcl $(PNR_HOOKS) flow/trr_slice/floorplan.tcl $(5) $(3) $(KIT_DONE) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sum
+	$$(call run_stage,$(1),floorplan,$(BUILD)/$(1)/synth/synth.v,$(3))
+
+# Placement: scan swap, global placement, scan stitch, detailed placement
+$(BUILD)/$(1)/scan_swap/inputs.sum: $(BUILD)/$(1)/floorplan/floorplan.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr_slice/scan_swap.tcl $(5) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/scan_swap/scan_swap.odb: $(BUILD)/$(1)/scan_swap/inputs.sum
+	$$(call run_stage,$(1),scan_swap,$(BUILD)/$(1)/floorplan/floorplan.odb,$(3))
+
+$(BUILD)/$(1)/global_place/inputs.sum: $(BUILD)/$(1)/scan_swap/scan_swap.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/global_place.tcl $(5) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/global_place/global_place.odb: $(BUILD)/$(1)/global_place/inputs.sum
+	$$(call run_stage,$(1),global_place,$(BUILD)/$(1)/scan_swap/scan_swap.odb,$(3))
+
+$(BUILD)/$(1)/scan_stitch/inputs.sum: $(BUILD)/$(1)/global_place/global_place.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr_slice/scan_stitch.tcl $(5) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/scan_stitch/scan_stitch.odb: $(BUILD)/$(1)/scan_stitch/inputs.sum
+	$$(call run_stage,$(1),scan_stitch,$(BUILD)/$(1)/global_place/global_place.odb,$(3))
+
+$(BUILD)/$(1)/detail_place/inputs.sum: $(BUILD)/$(1)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/detail_place.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/detail_place/detail_place.odb: $(BUILD)/$(1)/detail_place/inputs.sum
+	$$(call run_stage,$(1),detail_place,$(BUILD)/$(1)/scan_stitch/scan_stitch.odb,$(3))
+
+# Clock tree
+$(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr_slice/cts.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
+	$$(call run_stage,$(1),cts,$(BUILD)/$(1)/detail_place/detail_place.odb,$(3))
+
+# Routing: global route, detailed route, fill and final views
+$(BUILD)/$(1)/global_route/inputs.sum: $(BUILD)/$(1)/cts/cts.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/global_route.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/global_route/global_route.odb: $(BUILD)/$(1)/global_route/inputs.sum
+	$$(call run_stage,$(1),global_route,$(BUILD)/$(1)/cts/cts.odb,$(3))
+
+$(BUILD)/$(1)/detail_route/inputs.sum: $(BUILD)/$(1)/global_route/global_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/detail_route.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/detail_route/detail_route.odb: $(BUILD)/$(1)/detail_route/inputs.sum
+	$$(call run_stage,$(1),detail_route,$(BUILD)/$(1)/global_route/global_route.odb,$(3))
+
+$(BUILD)/$(1)/final/inputs.sum: $(BUILD)/$(1)/detail_route/detail_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/final.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.sum
+	$$(call run_stage,$(1),final,$(BUILD)/$(1)/detail_route/detail_route.odb,$(3))
+$(BUILD)/$(1)/final/trr_slice.gds: $(BUILD)/$(1)/final/final.odb
+	$$(call stream_gds,trr_slice,$(BUILD)/$(1)/final)
+
+# Views for the top
+# They are written from the routed slice, so the top is balanced against the slice's final clock latency.
+$(BUILD)/$(1)/abstract/inputs.sum: $(BUILD)/$(1)/final/final.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/abstract.tcl $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) SS TT FF)
+$(BUILD)/$(1)/abstract/trr_slice_ss.lib: $(BUILD)/$(1)/abstract/inputs.sum
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),SS)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),TT)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),FF)
+$(BUILD)/$(1)/abstract/trr_slice.lef $(BUILD)/$(1)/abstract/trr_slice_tt.lib $(BUILD)/$(1)/abstract/trr_slice_ff.lib: $(BUILD)/$(1)/abstract/trr_slice_ss.lib
+
+# Hand-off views
+$(BUILD)/$(1)/views/inputs.sum: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/trr_slice.gds $(BUILD)/$(1)/abstract/trr_slice_ss.lib \
+  $(BUILD)/$(1)/abstract/trr_slice.lef $(BUILD)/$(1)/abstract/trr_slice_tt.lib $(BUILD)/$(1)/abstract/trr_slice_ff.lib \
+  flow/common.tcl $(PNR_HOOKS) flow/trr_slice/views.tcl $(3) $(4) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) SS TT FF func shift)
+$(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sum
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),SS)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),TT)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),FF)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),,func)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(4),,shift)
+	$$(call copy_views,$(1),trr_slice)
+	@cp $$< $$@
+endef
+
+# Top stages of one part: part, RTL, functional constraints, shift constraints, settings files, slice part, source stamp
+# The released top and its grades run the same stage scripts of flow/trr, each with its own settings, slices and build folder.
+define top_part
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_FUNC := $(3)
+$(1)_BLOCK_LEFS := $$($(6)_LEF)
+$(1)_BLOCK_LIBS := $$($(6)_LIB)
+
+# Synthesis
+$(BUILD)/$(1)/synth/inputs.sum: $(2) $(SYNTH_SCRIPT) $(3) $$($(6)_LIB) $(KIT_DONE) $(7) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $(2))
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sum
+	@echo "synthesis: $(1)"
+	@TOP=trr OUT=$(BUILD)/$(1)/synth SDC=$(3) RTL="$(2)" BLOCK_LIBS=$$($(6)_LIB) BLACKBOXES=trr_slice RESETS="rst_n presetn" \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth/results.txt
+
+# Floorplan and placement
+$(BUILD)/$(1)/floorplan/inputs.sum: $(BUILD)/$(1)/synth/synth.v $$($(6)_LEF) $$($(6)_LIB) flow/common.tcl $(PNR_HOOKS) flow/trr/floorplan.tcl flow/trr/pins.tcl $(5) constraints/trr_pins.csv $(3) $(KIT_DONE) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sum
+	$$(call run_stage,$(1),floorplan,$(BUILD)/$(1)/synth/synth.v,$(3))
+
+$(BUILD)/$(1)/scan_swap/inputs.sum: $(BUILD)/$(1)/floorplan/floorplan.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr/scan_swap.tcl $(5) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/scan_swap/scan_swap.odb: $(BUILD)/$(1)/scan_swap/inputs.sum
+	$$(call run_stage,$(1),scan_swap,$(BUILD)/$(1)/floorplan/floorplan.odb,$(3))
+
+$(BUILD)/$(1)/global_place/inputs.sum: $(BUILD)/$(1)/scan_swap/scan_swap.odb flow/common.tcl $(PNR_HOOKS) flow/trr/global_place.tcl $(5) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/global_place/global_place.odb: $(BUILD)/$(1)/global_place/inputs.sum
+	$$(call run_stage,$(1),global_place,$(BUILD)/$(1)/scan_swap/scan_swap.odb,$(3))
+
+$(BUILD)/$(1)/scan_stitch/inputs.sum: $(BUILD)/$(1)/global_place/global_place.odb flow/common.tcl $(PNR_HOOKS) flow/scan.tcl flow/trr/scan_stitch.tcl $(5) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/scan_stitch/scan_stitch.odb: $(BUILD)/$(1)/scan_stitch/inputs.sum
+	$$(call run_stage,$(1),scan_stitch,$(BUILD)/$(1)/global_place/global_place.odb,$(3))
+
+$(BUILD)/$(1)/detail_place/inputs.sum: $(BUILD)/$(1)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr/detail_place.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/detail_place/detail_place.odb: $(BUILD)/$(1)/detail_place/inputs.sum
+	$$(call run_stage,$(1),detail_place,$(BUILD)/$(1)/scan_stitch/scan_stitch.odb,$(3))
+
+# Clock tree, routing, fill and final views
+$(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr/cts.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
+	$$(call run_stage,$(1),cts,$(BUILD)/$(1)/detail_place/detail_place.odb,$(3))
+
+$(BUILD)/$(1)/global_route/inputs.sum: $(BUILD)/$(1)/cts/cts.odb flow/common.tcl $(PNR_HOOKS) flow/trr/global_route.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/global_route/global_route.odb: $(BUILD)/$(1)/global_route/inputs.sum
+	$$(call run_stage,$(1),global_route,$(BUILD)/$(1)/cts/cts.odb,$(3))
+
+$(BUILD)/$(1)/detail_route/inputs.sum: $(BUILD)/$(1)/global_route/global_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr/detail_route.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/detail_route/detail_route.odb: $(BUILD)/$(1)/detail_route/inputs.sum
+	$$(call run_stage,$(1),detail_route,$(BUILD)/$(1)/global_route/global_route.odb,$(3))
+
+$(BUILD)/$(1)/final/inputs.sum: $(BUILD)/$(1)/detail_route/detail_route.odb flow/common.tcl $(PNR_HOOKS) flow/trr/final.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.sum
+	$$(call run_stage,$(1),final,$(BUILD)/$(1)/detail_route/detail_route.odb,$(3))
+$(BUILD)/$(1)/final/trr.gds: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(6)/final/trr_slice.gds
+	$$(call stream_gds,trr,$(BUILD)/$(1)/final,$$($(6)_LEF),$(BUILD)/$(6)/final/trr_slice.gds)
+
+# Views for the chip
+# Like the slice's, they are written from the routed layout, one corner a session.
+$(BUILD)/$(1)/abstract/inputs.sum: $(BUILD)/$(1)/final/final.odb $$($(6)_LIB) $$($(6)_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) flow/trr/abstract.tcl $(5) $(3) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) SS TT FF)
+$(BUILD)/$(1)/abstract/trr_ss.lib: $(BUILD)/$(1)/abstract/inputs.sum
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),SS)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),TT)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),FF)
+$(BUILD)/$(1)/abstract/trr.lef $(BUILD)/$(1)/abstract/trr_tt.lib $(BUILD)/$(1)/abstract/trr_ff.lib: $(BUILD)/$(1)/abstract/trr_ss.lib
+
+# Hand-off views
+$(BUILD)/$(1)/views/inputs.sum: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/trr.gds $(BUILD)/$(1)/abstract/trr_ss.lib \
+  $(BUILD)/$(1)/abstract/trr.lef $(BUILD)/$(1)/abstract/trr_tt.lib $(BUILD)/$(1)/abstract/trr_ff.lib $$($(6)_LIB) $$($(6)_CORNER_LIBS) \
+  flow/common.tcl $(PNR_HOOKS) flow/trr/views.tcl $(5) $(3) $(4) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) SS TT FF func shift)
+$(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sum
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),SS)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),TT)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),FF)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),,func)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(4),,shift)
+	$$(call copy_views,$(1),trr)
+	@cp $$< $$@
+endef
+
+# Released slice and top
+$(eval $(call slice_part,trr_slice,$(SLICE_RTL),constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc,flow/trr_slice/settings.tcl,))
+SLICE_LEF := $(trr_slice_LEF)
+SLICE_LIB := $(trr_slice_LIB)
+SLICE_CORNER_LIBS := $(trr_slice_CORNER_LIBS)
+synth-slice: $(SLICE)/synth/synth.v
+floorplan-slice: $(SLICE)/floorplan/floorplan.odb
+place-slice: $(SLICE)/detail_place/detail_place.odb
+cts-slice: $(SLICE)/cts/cts.odb
+global-route-slice: $(SLICE)/global_route/global_route.odb
+route-slice: $(SLICE)/detail_route/detail_route.odb
+final-slice: $(SLICE)/final/trr_slice.gds
+abstract-slice: $(SLICE_LIB)
+
+$(eval $(call top_part,trr,$(TOP_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,flow/trr/settings.tcl,trr_slice,))
+TOP_LEF := $(TOP)/abstract/trr.lef
+TOP_LIB := $(TOP)/abstract/trr_ss.lib
+TOP_CORNER_LIBS := $(TOP)/abstract/trr_tt.lib $(TOP)/abstract/trr_ff.lib
+synth-top: $(TOP)/synth/synth.v
+floorplan-top: $(TOP)/floorplan/floorplan.odb
+place-top: $(TOP)/detail_place/detail_place.odb
+cts-top: $(TOP)/cts/cts.odb
+global-route-top: $(TOP)/global_route/global_route.odb
+route-top: $(TOP)/detail_route/detail_route.odb
+final-top: $(TOP)/final/trr.gds
+abstract-top: $(TOP_LIB)
 views: $(SLICE)/views/views.done $(TOP)/views/views.done
+
 
 # Read every view back in the timer: level, block level
 # VIEWS_LEF may name another abstract, such as a case under tests/cases.
@@ -288,6 +320,8 @@ ECO := $(BUILD)/trr_error_clear
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 ECO_RTL := $(addprefix $(ECO)/src/,$(TOP_RTL))
+trr_error_clear_BLOCK_LEFS = $(SLICE_LEF)
+trr_error_clear_BLOCK_LIBS = $(SLICE_LIB)
 
 $(ECO)/src/inputs.sum: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	$(call stamp,)
@@ -367,6 +401,40 @@ $(ECO)/views/views.done: $(ECO)/views/inputs.sum
 	@cp $(ECO)/abstract/trr.lef $(foreach corner,ss tt ff,$(ECO)/abstract/trr_$(corner).lib) $(ECO)/views/
 	@echo "views: trr_error_clear GDS, netlist, abstract and Liberty copied"
 	@cp $< $@
+
+# Release 1.2: the 1 GHz grade
+# The grade builds release 1.1's function at 1 GHz as parts of its own, trr_slice_1g and trr_1g, beside the 800 MHz part.
+# Its sources are release 1.1's patched copy with the grade's own restructuring patches from grade_1g/ on top, which keep
+# every register and its next-state function.
+GRADE := $(BUILD)/trr_1g
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade_1g/*.patch))
+GRADE_SLICE_RTL := $(addprefix $(GRADE)/src/,$(SLICE_RTL))
+GRADE_TOP_RTL := $(addprefix $(GRADE)/src/,$(TOP_RTL))
+
+$(GRADE)/src/inputs.sum: $(ECO_SOURCES) $(GRADE_PATCHES) FORCE
+	$(call stamp,)
+$(GRADE)/src/patched.done: $(GRADE)/src/inputs.sum
+	@rm -rf $(GRADE)/src/rtl $(GRADE)/src/tb $(GRADE)/src/model
+	@cp -r rtl tb model $(GRADE)/src/
+	@for patch in $(GRADE_PATCHES); do echo "grade: applying $$patch"; patch -s -p1 -d $(GRADE)/src < $$patch || exit 1; done
+	@cp $< $@
+grade-sources: $(GRADE)/src/patched.done
+
+$(GRADE_SLICE_RTL) $(GRADE_TOP_RTL): $(GRADE)/src/patched.done
+
+$(eval $(call slice_part,trr_slice_1g,$(GRADE_SLICE_RTL),constraints/trr_slice_1g_func.sdc,constraints/trr_slice_shift.sdc,flow/trr_slice/settings.tcl flow/trr_slice_1g/settings.tcl,$(GRADE)/src/patched.done))
+$(eval $(call top_part,trr_1g,$(GRADE_TOP_RTL),constraints/trr_1g_func.sdc,constraints/trr_1g_shift.sdc,flow/trr/settings.tcl flow/trr_1g/settings.tcl,trr_slice_1g,$(GRADE)/src/patched.done))
+GRADE_SLICE := $(BUILD)/trr_slice_1g
+place-slice-1g: $(GRADE_SLICE)/detail_place/detail_place.odb
+route-slice-1g: $(GRADE_SLICE)/detail_route/detail_route.odb
+final-slice-1g: $(GRADE_SLICE)/final/trr_slice.gds
+abstract-slice-1g: $(trr_slice_1g_LIB)
+place-top-1g: $(GRADE)/detail_place/detail_place.odb
+route-top-1g: $(GRADE)/detail_route/detail_route.odb
+final-top-1g: $(GRADE)/final/trr.gds
+abstract-top-1g: $(GRADE)/abstract/trr_ss.lib
+final-1g: final-top-1g
+views: $(GRADE_SLICE)/views/views.done $(GRADE)/views/views.done
 views: $(ECO)/views/views.done
 
 # Continuous integration

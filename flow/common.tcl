@@ -2,6 +2,8 @@
 
 set kit $::env(KIT)
 set design $::env(DESIGN)
+# A grade of a level builds the same module with settings of its own.
+set part [expr {[info exists ::env(PART)] ? $::env(PART) : $design}]
 set out $::env(OUT)
 file mkdir $out
 set_thread_count $::env(THREADS)

@@ -1,7 +1,7 @@
 # Top views for the chip
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 set corner [string tolower $::env(CORNER)]
 
 # Read the slices' view of this corner

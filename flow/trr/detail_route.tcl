@@ -1,7 +1,7 @@
 # Top detailed route
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 open_clocked_stage $::env(INPUT)
 set_routing_layers -signal $route_layers -clock $route_layers
 

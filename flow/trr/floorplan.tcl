@@ -1,7 +1,7 @@
 # Top floorplan
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 read_lefs
 read_libs
 read_verilog $::env(INPUT)

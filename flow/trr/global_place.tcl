@@ -1,7 +1,7 @@
 # Top global placement
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 open_stage $::env(INPUT)
 
 # Place timing-driven

@@ -2,7 +2,7 @@
 
 source $::env(FLOW)/common.tcl
 source $::env(FLOW)/scan.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 open_stage $::env(INPUT)
 
 # Sort the scan flops by clock

@@ -1,7 +1,7 @@
 # Top hand-off views
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 set corner [string tolower $::env(CORNER)]
 set mode $::env(MODE)
 

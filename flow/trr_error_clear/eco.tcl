@@ -1,7 +1,7 @@
 # Error-clear change on the routed top
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 open_clocked_stage $::env(INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -3,7 +3,7 @@
 source $::env(FLOW)/common.tcl
 source $::env(FLOW)/clock.tcl
 source $::env(FLOW)/scan.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 read_corner_libs
 read_db $::env(INPUT)
 setup_timing

@@ -1,7 +1,7 @@
 # Slice detailed placement
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 open_stage $::env(INPUT)
 
 # Buffer the ports and repair slew, load and fanout

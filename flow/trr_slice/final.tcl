@@ -1,7 +1,7 @@
 # Slice fill and final views
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 open_clocked_stage $::env(INPUT)
 
 # Fill every gap in the rows

@@ -1,7 +1,7 @@
 # Slice floorplan
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 read_lefs
 read_libs
 read_verilog $::env(INPUT)
@@ -51,6 +51,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set height [expr {ceil($needed / $width / $row_height) * $row_height}]
   set rows [expr {int(round($height / $row_height))}]
   set taps [expr {$rows * (2 + $width / (2 * $tap_distance))}]
+}
+# Keep the outline where the settings fix it
+# A grade of the slice keeps the released outline, whatever its netlist's area.
+if {[info exists core_size]} {
+  lassign $core_size width height
 }
 set die_width [expr {$top_slices * ($width + 2 * $site_width) + ($top_slices - 1) * $top_channel + 2 * $top_margin}]
 puts [format "floorplan: cells %.1f um2 after scan swap, %d macros %.1f um2, taps about %.0f" $cell_area [llength $macros] $macro_area $taps]

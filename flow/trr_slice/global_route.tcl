@@ -1,7 +1,7 @@
 # Slice global route
 
 source $::env(FLOW)/common.tcl
-source $::env(FLOW)/$design/settings.tcl
+source $::env(FLOW)/$part/settings.tcl
 open_clocked_stage $::env(INPUT)
 
 # Route on the slice's layers
