@@ -29,10 +29,39 @@ proc hooks::abstract_options {} {
 }
 
 # Repair timing on the routed design and check its wiring
+# Where the settings ask for a coupling-aware repair, the repair times with the coupling terms alone and may cure nets
+# that neighbours throw; both are turned off again before the stage saves, since the database keeps them.
 proc hooks::routed {} {
-  repair_routed_timing -setup_margin 0 -hold_margin $::routed_hold_margin -hold_args [hooks::hold_repair_options] \
+  set coupling [expr {[info exists ::coupling_repair] && $::coupling_repair}]
+  if {$coupling} {
+    hooks::coupling_on
+  }
+  set cells [llength [[ord::get_db_block] getInsts]]
+  repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin -hold_args [hooks::hold_repair_options] \
     -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] -route_args [list -output_drc $::out/route_drc.rpt]
+  puts "route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added by the routed repair"
+  if {$coupling} {
+    foreach corner $::corners {
+      puts [format "route: %s with coupling, setup wns %.1f ps, hold wns %.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
+    hooks::coupling_off
+  }
   puts "route: [check_wiring] wiring faults after routing"
+}
+
+# Time with the coupling terms alone and let repairs cure nets that neighbours throw
+# The terms without a basis in wires and the layout parts of the aim stay off, so only switching neighbours count.
+proc hooks::coupling_on {} {
+  set_signoff_parts -fitted_terms 0 -layout 0 -crosstalk_terms 1 -noise_cures 1
+  set_signoff_aim -coupling 2
+}
+
+# Return to timing without coupling
+proc hooks::coupling_off {} {
+  set_signoff_aim -off
+  set_signoff_parts -reset
+  set_signoff_parts -noise_cures 0
 }
 
 # Check the final wiring
@@ -41,7 +70,8 @@ proc hooks::final {} {
 }
 
 # Pad only the ends that miss the hold margin
-# Without it, hold repair also pads ends that meet the margin, against crosstalk that sign-off does not time.
+# Without it, hold repair also pads ends that meet the margin, against crosstalk that sign-off does not time. A
+# coupling-aware repair times that crosstalk itself, so it pads only the ends that miss there too.
 proc hooks::hold_repair_options {} {
   list -hold_missed_only
 }

@@ -29,3 +29,6 @@ SIMULATE := tools/simulate.sh
 # Registers that a functional change alters, by comparing two netlists
 CHANGED_SCRIPT := tools/changed_registers.tcl
 CHANGED_RUN := $(PIN) tclsh $(CHANGED_SCRIPT)
+
+# Coupling-aware timing estimate of a routed layout, by the layout tool's coupling terms
+CROSSTALK_SCRIPT := tools/crosstalk.tcl
