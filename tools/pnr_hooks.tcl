@@ -36,9 +36,15 @@ proc hooks::routed {} {
   if {$coupling} {
     hooks::coupling_on
   }
+  # Keep the clock tree where the settings ask for it
+  # The last steps of setup repair move clock pins to close near misses, which shifts the balance that the levels share.
+  set setup_args {}
+  if {[info exists ::routed_keep_clock_tree] && $::routed_keep_clock_tree} {
+    lappend setup_args -skip_last_gasp
+  }
   set cells [llength [[ord::get_db_block] getInsts]]
   repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin -hold_args [hooks::hold_repair_options] \
-    -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] -route_args [list -output_drc $::out/route_drc.rpt]
+    -repair_args $setup_args -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] -route_args [list -output_drc $::out/route_drc.rpt]
   puts "route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added by the routed repair"
   if {$coupling} {
     foreach corner $::corners {

@@ -38,7 +38,8 @@ set_reset_inputs [split [string trim $::env(RESETS)]]
 # Constraints and build
 set_thread_count $::env(THREADS)
 read_sdc -read_dir /opt/signoff $::env(SDC)
-synthesize -stages $out/stages
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synthesize -stages $out/stages {*}$options
 
 # Reports and netlist
 report_results
