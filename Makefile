@@ -16,8 +16,10 @@ export FLOW := flow
 .PHONY: eco-sources scan-shift-eco four-state-eco flat-timing-eco check-targets-eco own-checks-eco synth-eco final-eco abstract-eco frozen-except scan-shift four-state flat-timing check-targets check-utilization own-checks all kit synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
         cts-slice global-route-slice route-slice final-slice cts-top global-route-top route-top final-top \
         abstract-top views check-views ci-flow equivalence-slice check-floorplan check-floorplan-top pin-table check-pins-top check-withdrawn \
-        check-withdrawn-signoff picture model bench ci signoff clean grade-sources place-slice-1g route-slice-1g final-slice-1g abstract-slice-1g \
-        place-top-1g route-top-1g final-top-1g abstract-top-1g final-1g FORCE
+        check-withdrawn-signoff picture model bench ci signoff clean grade-sources scan-stitch-slice-1g synth-top-1g place-slice-1g route-slice-1g final-slice-1g abstract-slice-1g \
+        place-top-1g route-top-1g final-top-1g abstract-top-1g final-1g \
+        scan-shift-1g four-state-1g flat-timing-1g check-targets-1g check-utilization-1g own-checks-1g signoff-1g \
+        crosstalk-slice crosstalk-top crosstalk-eco crosstalk-slice-1g crosstalk-top-1g crosstalk FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -95,10 +97,10 @@ $(1)_CORNER_LIBS := $(BUILD)/$(1)/abstract/trr_slice_tt.lib $(BUILD)/$(1)/abstra
 
 # Synthesis
 $(BUILD)/$(1)/synth/inputs.sum: $(2) $(SYNTH_SCRIPT) $(3) $(KIT_DONE) $(6) FORCE
-	$$(call stamp,$(TOOL_VERSIONS) $(2))
+	$$(call stamp,$(TOOL_VERSIONS) $(2) $($(1)_SYNTH_OPTIONS))
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sum
 	@echo "synthesis: $(1)"
-	@TOP=trr_slice OUT=$(BUILD)/$(1)/synth SDC=$(3) RTL="$(2)" BLOCK_LIBS= BLACKBOXES= RESETS=rst_n \
+	@TOP=trr_slice OUT=$(BUILD)/$(1)/synth SDC=$(3) RTL="$(2)" BLOCK_LIBS= BLACKBOXES= RESETS=rst_n SYNTH_OPTIONS="$($(1)_SYNTH_OPTIONS)" \
 	  $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@cat $(BUILD)/$(1)/synth/results.txt
 
@@ -298,13 +300,14 @@ abstract-top: $(TOP_LIB)
 views: $(SLICE)/views/views.done $(TOP)/views/views.done
 
 
-# Read every view back in the timer: level, block level
-# VIEWS_LEF may name another abstract, such as a case under tests/cases.
+# Read every view back in the timer: part, block part
+# A part's module drops the grade's suffix. VIEWS_LEF may name another abstract, such as a case under tests/cases.
 define check_views
 	@mkdir -p $(BUILD)/$(1)/views_check
 	@status=0; for part in block func shift; do \
-	  VIEWS_LEVEL=$(1) VIEWS_DIR=$(BUILD)/$(1)/views VIEWS_PART=$$part VIEWS_WORK=$(BUILD)/$(1)/views_check VIEWS_LEF=$(VIEWS_LEF) \
-	  VIEWS_BLOCK=$(2) VIEWS_BLOCK_DIR=$(if $(2),$(BUILD)/$(2)/views) \
+	  VIEWS_LEVEL=$(patsubst %_1g,%,$(1)) VIEWS_SETTINGS=flow/$(1)/settings.tcl VIEWS_DIR=$(BUILD)/$(1)/views VIEWS_PART=$$part \
+	  VIEWS_WORK=$(BUILD)/$(1)/views_check VIEWS_LEF=$(VIEWS_LEF) \
+	  VIEWS_BLOCK=$(patsubst %_1g,%,$(2)) VIEWS_BLOCK_DIR=$(if $(2),$(BUILD)/$(2)/views) \
 	  $(PIN) openroad -no_splash -exit scripts/check_views.tcl > $(BUILD)/$(1)/views_check/$$part.log 2>&1 || status=1; \
 	  grep '^views:' $(BUILD)/$(1)/views_check/$$part.log || tail -5 $(BUILD)/$(1)/views_check/$$part.log; \
 	done; exit $$status
@@ -312,6 +315,8 @@ endef
 check-views: views
 	$(call check_views,trr_slice,)
 	$(call check_views,trr,trr_slice)
+	$(call check_views,trr_slice_1g,)
+	$(call check_views,trr_1g,trr_slice_1g)
 
 # Release 1.1: the error-clear change on the released top
 # The patches of eco/ are applied to a copy of the released RTL, bench and model, which the change's synthesis and
@@ -425,10 +430,12 @@ $(GRADE_SLICE_RTL) $(GRADE_TOP_RTL): $(GRADE)/src/patched.done
 $(eval $(call slice_part,trr_slice_1g,$(GRADE_SLICE_RTL),constraints/trr_slice_1g_func.sdc,constraints/trr_slice_shift.sdc,flow/trr_slice/settings.tcl flow/trr_slice_1g/settings.tcl,$(GRADE)/src/patched.done))
 $(eval $(call top_part,trr_1g,$(GRADE_TOP_RTL),constraints/trr_1g_func.sdc,constraints/trr_1g_shift.sdc,flow/trr/settings.tcl flow/trr_1g/settings.tcl,trr_slice_1g,$(GRADE)/src/patched.done))
 GRADE_SLICE := $(BUILD)/trr_slice_1g
+scan-stitch-slice-1g: $(GRADE_SLICE)/scan_stitch/scan_stitch.odb
 place-slice-1g: $(GRADE_SLICE)/detail_place/detail_place.odb
 route-slice-1g: $(GRADE_SLICE)/detail_route/detail_route.odb
 final-slice-1g: $(GRADE_SLICE)/final/trr_slice.gds
 abstract-slice-1g: $(trr_slice_1g_LIB)
+synth-top-1g: $(GRADE)/synth/synth.v
 place-top-1g: $(GRADE)/detail_place/detail_place.odb
 route-top-1g: $(GRADE)/detail_route/detail_route.odb
 final-top-1g: $(GRADE)/final/trr.gds
@@ -499,10 +506,12 @@ check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitc
 # Withdrawn shape check on every netlist that sign-off reads
 # These are each level's synthesized and final netlists, and those that the sign-off command writes from the final
 # layout and for gate-level simulation. No netlist is optional here: a missing one fails the check.
-WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr $(BUILD)/signoff/trr_error_clear
+WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr $(BUILD)/signoff/trr_error_clear $(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g
 SIGNOFF_WRITTEN_NETLISTS := layout/final.v layout/final.pg.v gatesim/synth/flat.sv gatesim/final/flat.sv
-SIGNOFF_NETLISTS = $(SLICE)/synth/synth.v $(SLICE)/final/final.v $(TOP)/synth/synth.v $(TOP)/final/final.v $(ECO)/synth/synth.v $(ECO)/eco/final.v \
-  $(foreach folder,$(WITHDRAWN_SIGNOFF_DIRS),$(addprefix $(folder)/,$(SIGNOFF_WRITTEN_NETLISTS)))
+GRADE_FLOW_NETLISTS = $(GRADE_SLICE)/synth/synth.v $(GRADE_SLICE)/final/final.v $(GRADE)/synth/synth.v $(GRADE)/final/final.v
+SIGNOFF_NETLISTS_OF_FLOW ?= $(SLICE)/synth/synth.v $(SLICE)/final/final.v $(TOP)/synth/synth.v $(TOP)/final/final.v $(ECO)/synth/synth.v $(ECO)/eco/final.v \
+  $(GRADE_FLOW_NETLISTS)
+SIGNOFF_NETLISTS = $(SIGNOFF_NETLISTS_OF_FLOW) $(foreach folder,$(WITHDRAWN_SIGNOFF_DIRS),$(addprefix $(folder)/,$(SIGNOFF_WRITTEN_NETLISTS)))
 check-withdrawn-signoff:
 	tclsh scripts/check_withdrawn_shape.tcl $(SIGNOFF_NETLISTS)
 
@@ -558,6 +567,52 @@ check-targets-eco: $(ECO)/eco/final.odb
 
 own-checks-eco: scan-shift-eco four-state-eco flat-timing-eco check-targets-eco
 
+# The same checks on the 1 GHz grade, with its own slices and constraints
+GRADE_SLICE_NETLIST = $(GRADE_SLICE)/final/final.v
+scan-shift-1g: $(GRADE)/final/final.odb
+	SCAN_LEVEL=trr_slice SCAN_NETLIST=$(GRADE_SLICE_NETLIST) SCAN_WORK=$(GRADE_SLICE)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+	SCAN_LEVEL=trr SCAN_NETLIST=$(GRADE)/final/final.v SCAN_BLOCK_NETLISTS=$(GRADE_SLICE_NETLIST) SCAN_WORK=$(GRADE)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+
+four-state-1g: $(GRADE)/synth/synth.v
+	FOUR_STATE_TOP=$(GRADE)/synth/synth.v FOUR_STATE_WORK=$(GRADE)/four_state SIMULATE=$(SIMULATE) $(PIN) tclsh scripts/four_state_reset.tcl
+
+flat-timing-1g: $(GRADE)/final/final.odb
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/trr_1g_$$mode.sdc FLAT_TOP_NETLIST=$(GRADE)/final/final.v FLAT_TOP_SPEF=$(GRADE)/final/final.spef \
+	  FLAT_SLICE_NETLIST=$(GRADE_SLICE_NETLIST) FLAT_SLICE_SPEF=$(GRADE_SLICE)/final/final.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(GRADE)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(GRADE)/flat_$$corner$$mode.log; done; done; exit $$status
+
+check-targets-1g: $(GRADE)/final/final.odb
+	TARGET_NETLIST=$(GRADE)/final/final.v TARGET_SLICE_NETLIST=$(GRADE_SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+
+check-utilization-1g: $(GRADE_SLICE)/detail_route/detail_route.odb
+	tclsh scripts/check_utilization.tcl $(GRADE_SLICE)/detail_place/detail_place.summary $(GRADE_SLICE)/detail_route/detail_route.summary
+
+own-checks-1g: scan-shift-1g four-state-1g flat-timing-1g check-targets-1g check-utilization-1g
+
+# Coupling-aware timing estimate of a routed layout: part, database, constraints
+# The layout tool's coupling terms alone, at the slow and fast corner, without and with coupling. The database is not
+# saved. These figures are the layout tool's estimate: sign-off does not time crosstalk.
+define run_crosstalk
+	@echo "crosstalk: $(1) $(2)"
+	@mkdir -p $(BUILD)/crosstalk/$(1)
+	@DESIGN=$(1) OUT=$(BUILD)/crosstalk/$(1) INPUT=$(2) SDC=$(3) BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
+	  $(PNR) $(CROSSTALK_SCRIPT) > $(BUILD)/crosstalk/$(1)/crosstalk.log 2>&1 \
+	  || { tail -30 $(BUILD)/crosstalk/$(1)/crosstalk.log; exit 1; }
+	@grep -h '^crosstalk:' $(BUILD)/crosstalk/$(1)/crosstalk.log
+endef
+crosstalk-slice: $(SLICE)/final/final.odb
+	$(call run_crosstalk,trr_slice,$<,$(trr_slice_FUNC))
+crosstalk-top: $(TOP)/final/final.odb
+	$(call run_crosstalk,trr,$<,$(trr_FUNC))
+crosstalk-eco: $(ECO)/eco/final.odb
+	$(call run_crosstalk,trr_error_clear,$<,$(trr_FUNC))
+crosstalk-slice-1g: $(GRADE_SLICE)/final/final.odb
+	$(call run_crosstalk,trr_slice_1g,$<,$(trr_slice_1g_FUNC))
+crosstalk-top-1g: $(GRADE)/final/final.odb
+	$(call run_crosstalk,trr_1g,$<,$(trr_1g_FUNC))
+crosstalk: crosstalk-eco crosstalk-slice-1g crosstalk-top-1g
+
 # Cache models, outside CI
 model:
 	@command -v rumur >/dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
@@ -582,8 +637,20 @@ signoff: final-top check-withdrawn
 	signoff run signoff/trr.toml $(SIGNOFF_ARGS)
 	$(MAKE) final-eco
 	signoff run signoff/trr_error_clear.toml $(SIGNOFF_ARGS)
+	$(MAKE) final-1g
+	signoff run signoff/trr_slice_1g.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trr_1g.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff
-	$(MAKE) own-checks own-checks-eco
+	$(MAKE) own-checks own-checks-eco own-checks-1g
+
+# Whole sign-off of the 1 GHz grade alone
+# Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record, so that a release run without
+# --record compares every configuration with its rows.
+signoff-1g: final-1g
+	signoff run signoff/trr_slice_1g.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trr_1g.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-withdrawn-signoff WITHDRAWN_SIGNOFF_DIRS="$(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g" SIGNOFF_NETLISTS_OF_FLOW="$(GRADE_FLOW_NETLISTS)"
+	$(MAKE) own-checks-1g
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/kit

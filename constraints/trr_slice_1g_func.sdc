@@ -16,14 +16,29 @@ if {![info exists ::timing_view]} {
 }
 
 # Top interface and raster ports
-# The budgets come from the grade's flat paths across the slice edge, as the plan derives them.
+# Every slice port is registered next to its pin. The budgets are the time that the grade's flat paths take outside
+# each group of ports, rounded up with about 40 ps to spare: the top's route to the raster ports takes up to 576 ps,
+# and tile_ready into the walker's dispatch logic 663 ps. Every other port takes at most 503 ps outside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_budget 560
-set_input_delay {*}$outside -max $port_budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $port_budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set raster_ports [get_ports {desc_* prm_*}]
+set dispatch_ports [get_ports tile_ready]
+set top_inputs [all_inputs -no_clocks]
+set top_outputs [all_outputs]
+foreach port [concat $raster_ports $dispatch_ports] {
+  set top_inputs [lsearch -all -inline -not -exact $top_inputs $port]
+  set top_outputs [lsearch -all -inline -not -exact $top_outputs $port]
+}
+set_input_delay {*}$outside -max 560 $top_inputs
+set_input_delay {*}$outside -min 0 $top_inputs
+set_output_delay {*}$outside -max 560 $top_outputs
+set_output_delay {*}$outside -min 0 $top_outputs
+set_input_delay {*}$outside -max 620 [get_ports {desc_* prm_*} -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports {desc_* prm_*} -filter "direction == input"]
+set_output_delay {*}$outside -max 620 [get_ports {desc_* prm_*} -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports {desc_* prm_*} -filter "direction == output"]
+set_output_delay {*}$outside -max 700 $dispatch_ports
+set_output_delay {*}$outside -min 0 $dispatch_ports
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

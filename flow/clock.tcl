@@ -94,3 +94,23 @@ proc buffer_bare_gates {buffer most} {
   }
   puts "clock: buffered $count bare gate outputs"
 }
+
+# Delay the clock pins of hardened blocks by a chain of buffers each
+# The tree builder balances a block's pin by the insertion delay of its timing view but sets the top's gated registers
+# later than that, so the blocks' registers run early against the top's own.
+proc delay_block_clocks {delays buffer pin_name} {
+  set block [ord::get_db_block]
+  dict for {name count} $delays {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts stderr "clock: no block $name to delay"
+      exit 1
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [lmap value [box_centre [[$inst findITerm $pin_name] getBBox]] {expr {double($value) / $dbu}}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -load_pins [list $name/$pin_name] -buffer_cell $buffer -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock
+    }
+    puts "clock: $count buffers ahead of $name/$pin_name"
+  }
+}

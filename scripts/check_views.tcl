@@ -1,7 +1,11 @@
 # Hand-off views check
 
 set level $::env(VIEWS_LEVEL)
-source [file join [file dirname [info script]] .. flow $level settings.tcl]
+if {[info exists ::env(VIEWS_SETTINGS)]} {
+  source $::env(VIEWS_SETTINGS)
+} else {
+  source [file join [file dirname [info script]] .. flow $level settings.tcl]
+}
 set kit $::env(KIT)
 set dir $::env(VIEWS_DIR)
 set part $::env(VIEWS_PART)

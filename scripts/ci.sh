@@ -57,6 +57,15 @@ step top_early signoff run signoff/trr.toml --early build/trr/synth/synth.v --ou
 step eco_synthesis make synth-eco
 step eco_early signoff run signoff/trr_error_clear.toml --early build/trr_error_clear/synth/synth.v --out "$out/trr_error_clear.early"
 
+# The 1 GHz grade: lock, design rules, the slice flow through placement and the early checks of both levels
+step grade_sources make grade-sources
+step grade_slice_lock signoff run signoff/trr_slice_1g.toml --only lock,design --out "$out/trr_slice_1g.lock"
+step grade_top_lock signoff run signoff/trr_1g.toml --only lock,design --out "$out/trr_1g.lock"
+step grade_slice_flow make scan-stitch-slice-1g
+step grade_slice_early signoff run signoff/trr_slice_1g.toml --early build/trr_slice_1g/scan_stitch/scan_stitch.def --out "$out/trr_slice_1g.early"
+step grade_top_synthesis make synth-top-1g
+step grade_top_early signoff run signoff/trr_1g.toml --early build/trr_1g/synth/synth.v --out "$out/trr_1g.early"
+
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -8,7 +8,12 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set slice_spef $::env(FLAT_SLICE_SPEF)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set sdc [file join [file dirname [info script]] .. constraints trr_$mode.sdc]
+# A grade names its own constraints of the mode
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+} else {
+  set sdc [file join [file dirname [info script]] .. constraints trr_$mode.sdc]
+}
 set failures 0
 
 # Stop on a fault that leaves nothing to time

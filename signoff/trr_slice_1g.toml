@@ -25,6 +25,18 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan, stitched by location after global placement and reordered by clock leaf after the clock tree"
 
 # Slice port budgets: every slice port is registered next to its pin, so the top's route takes the rest of the cycle
+# The raster ports and tile_ready give the top more, as the grade's flat paths across the slice edge need.
+[[timing.port]]
+name = ["desc_*", "prm_*"]
+modes = ["func"]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["tile_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -19,6 +19,11 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}[hook_op
 attach_sram_clocks $srams
 buffer_bare_gates $clock_buffer $bare_gate_registers
 
+# Delay the slices' clock pins where the settings ask for it
+if {[info exists slice_clock_delay]} {
+  delay_block_clocks $slice_clock_delay $clock_buffer clk
+}
+
 # Order the chains by clock leaf
 set chains {}
 for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {

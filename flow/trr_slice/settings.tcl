@@ -46,6 +46,7 @@ set bare_gate_registers 10
 # The hold margin covers the few picoseconds that flat timing of the whole block reads worse than the slice alone.
 set setup_margin 15
 set hold_margin 10
+set routed_setup_margin 0
 set routed_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
