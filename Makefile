@@ -19,7 +19,7 @@ export FLOW := flow
         check-withdrawn-signoff picture model bench ci signoff clean grade-sources scan-stitch-slice-1g synth-top-1g place-slice-1g route-slice-1g final-slice-1g abstract-slice-1g \
         place-top-1g route-top-1g final-top-1g abstract-top-1g final-1g \
         scan-shift-1g four-state-1g flat-timing-1g check-targets-1g check-utilization-1g own-checks-1g signoff-1g \
-        crosstalk-slice crosstalk-top crosstalk-eco crosstalk-slice-1g crosstalk-top-1g crosstalk FORCE
+        crosstalk-slice crosstalk-top crosstalk-eco crosstalk-slice-1g crosstalk-top-1g crosstalk views-1g check-views-1g picture-1g FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -315,8 +315,6 @@ endef
 check-views: views
 	$(call check_views,trr_slice,)
 	$(call check_views,trr,trr_slice)
-	$(call check_views,trr_slice_1g,)
-	$(call check_views,trr_1g,trr_slice_1g)
 
 # Release 1.1: the error-clear change on the released top
 # The patches of eco/ are applied to a copy of the released RTL, bench and model, which the change's synthesis and
@@ -441,7 +439,12 @@ route-top-1g: $(GRADE)/detail_route/detail_route.odb
 final-top-1g: $(GRADE)/final/trr.gds
 abstract-top-1g: $(GRADE)/abstract/trr_ss.lib
 final-1g: final-top-1g
-views: $(GRADE_SLICE)/views/views.done $(GRADE)/views/views.done
+views-1g: $(GRADE_SLICE)/views/views.done $(GRADE)/views/views.done
+views: views-1g
+check-views-1g: views-1g
+	$(call check_views,trr_slice_1g,)
+	$(call check_views,trr_1g,trr_slice_1g)
+check-views: check-views-1g
 views: $(ECO)/views/views.done
 
 # Continuous integration
@@ -522,6 +525,11 @@ picture: $(TOP)/final/final.odb $(SLICE)/final/final.odb
 	@mkdir -p doc/images
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(TOP)/final/final.def --lef $(PICTURE_LEFS) $(SLICE_LEF) --png doc/images/trr_routed.png
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(SLICE)/final/final.def --lef $(PICTURE_LEFS) --png doc/images/trr_slice_routed.png --width 400
+
+# Layout picture of the routed 1 GHz grade top
+picture-1g: $(GRADE)/final/final.odb
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(GRADE)/final/final.def --lef $(PICTURE_LEFS) $(trr_slice_1g_LEF) --png doc/images/trr_1g_routed.png
 
 # Own checks: scan shift, four-state reset, flat timing, targets, slice utilization
 latest = $(firstword $(wildcard $(1)))

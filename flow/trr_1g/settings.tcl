@@ -17,6 +17,6 @@ set slice_clock_delay {u_slice0 1 u_slice1 3 u_slice2 3 u_slice3 3}
 set coupling_repair 1
 set routed_setup_margin 10
 set routed_hold_margin 0
-# Keep the tree as built: moving slice 0's clock pin for the return bus put its port registers 29 ps after the mean
-# in flat timing and the top's input ports 19 ps short of hold.
+# Keep the tree as built in the routed repair, so that the slices' clock delays above stay balanced against the
+# top's own registers.
 set routed_keep_clock_tree 1
