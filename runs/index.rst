@@ -171,6 +171,39 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - 13,465.6 / 86,175.6 / 86,175.6 um2
      - 22,857 / 23,003 / 23,135
+   * - r22
+     - 84a27c3
+     - trr_slice_1g / trr_1g, released settings
+     - GDS, flow timing
+     - +73.7 / +88.0
+     - 0
+     - +7.7 / +5.9 (FF)
+     - 0
+     - 0
+     - 13,465.6 / 86,175.6 um2
+     - 23,176 / 22,882
+   * - r23
+     - 1f33d20
+     - trr_slice_1g / trr_1g, coupling-aware repair, clock delays, budgets (A5)
+     - GDS, flow timing
+     - +48.0 / +99.8
+     - 0
+     - +9.0 / +7.7 (FF)
+     - 0
+     - 0
+     - 13,465.6 / 86,175.6 um2
+     - 24,211 / 24,471
+   * - r24
+     - c8ce5e9
+     - trr_slice_1g / trr_1g, sign-off
+     - SIGNOFF OPEN for both (testbench reset race at 1.0 ns), recorded
+     - +48.9 / +112.2
+     - 0
+     - +8.4 / +7.4 (FF)
+     -
+     - 0
+     - 13,465.6 / 86,175.6 um2
+     - 24,211 / 24,471
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -191,3 +224,6 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r19_gate_cycles
    r20_error_clear_eco
    r21_signoff
+   r22_grade_trial
+   r23_grade_closure
+   r24_grade_signoff

@@ -18,6 +18,25 @@ trr,setup_slack_ns,0.231
 trr,synth_cells,15610
 trr,timed_endpoints,35150
 trr,wire_length_um,581014
+trr_1g,bench_cycles,3548
+trr_1g,bench_param_read_contended_max,5
+trr_1g,bench_param_read_contended_min,5
+trr_1g,bench_param_read_cycles,5
+trr_1g,bench_param_read_min_cycles,5
+trr_1g,bench_prims_per_cycle,4
+trr_1g,cell_area_um2,4365.88
+trr_1g,core_area_um2,86085.9
+trr_1g,die_area_um2,86175.6
+trr_1g,excepted_endpoints,672
+trr_1g,exceptions,10
+trr_1g,hold_slack_ns,0.007385
+trr_1g,max_delays_ns,1
+trr_1g,period_ns,1
+trr_1g,power_mw,138.876
+trr_1g,setup_slack_ns,0.112206
+trr_1g,synth_cells,15596
+trr_1g,timed_endpoints,35150
+trr_1g,wire_length_um,582225
 trr_error_clear,bench_cycles,3374
 trr_error_clear,bench_param_read_contended_max,5
 trr_error_clear,bench_param_read_contended_min,5
@@ -55,3 +74,21 @@ trr_slice,setup_slack_ns,0.120049
 trr_slice,synth_cells,19226
 trr_slice,timed_endpoints,33806
 trr_slice,wire_length_um,201367
+trr_slice_1g,bench_cycles,3548
+trr_slice_1g,bench_param_read_contended_max,5
+trr_slice_1g,bench_param_read_contended_min,5
+trr_slice_1g,bench_param_read_cycles,5
+trr_slice_1g,bench_param_read_min_cycles,5
+trr_slice_1g,bench_prims_per_cycle,4
+trr_slice_1g,cell_area_um2,4693.3
+trr_slice_1g,core_area_um2,13449.8
+trr_slice_1g,die_area_um2,13465.6
+trr_slice_1g,excepted_endpoints,0
+trr_slice_1g,exceptions,2
+trr_slice_1g,hold_slack_ns,0.0084
+trr_slice_1g,period_ns,1
+trr_slice_1g,power_mw,28.4765
+trr_slice_1g,setup_slack_ns,0.048851
+trr_slice_1g,synth_cells,18764
+trr_slice_1g,timed_endpoints,33806
+trr_slice_1g,wire_length_um,208140
