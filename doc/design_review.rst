@@ -215,3 +215,100 @@ The change that adds ``ERROR_CLEAR`` was worked through in the same way before i
      - low
      - The change adds no flop: the clear pulse is decoded from the existing handshake registers. The path is timed under the existing bound.
      - ``make scan-shift-eco``, sign-off ``slack`` on the changed top
+
+Release 1.2 change: the 1 GHz speed grade
+-----------------------------------------
+
+The request for the 1 GHz grade was worked through in the same way. It was read against the requirements, the plan, the released part's constraints, settings, run records and limits, and the grade's own request and limits, and cases were worked against the grade's budgets and its changes to the modes. Four findings changed the request, and a fifth did not hold. The grade's targets and derived budgets are in *Paracas-TRR plan*, 1 GHz grade, and sign-off checks are those of the grade's two configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-01
+     - The slice outline is at its die-area goal (13,465.6 of 13,470 um2), and the released slice is placed at 53.0% against its 52% floorplan, which is the edge of the utilization check. At 1.0 ns its +120.0 ps of setup would fall to about -130 ps if nothing else changed, and upsizing or buffering would break either the die-area goal or the utilization check.
+     - high
+     - Timing is closed first by Vt and placement, because the kit's Vt flavours share footprints. Cells are upsized only where downsizing on paths with slack frees the area, and the placed slice stays within the utilization check.
+     - ``make check-utilization-1g`` and the die-area goal in the grade slice's sign-off. With the released settings the trial placed the grade slice at 53.2% (run r22).
+   * - SG-02
+     - The request would have turned on the crosstalk cures and the padding of every end at both levels, which cost the top 607 and about 2,400 cells in run r16, against 23,003 routed cells of the top's own. It also misread the released margins. These are 15 ps of setup and 10 ps of hold before routing and 5 ps of hold after it, and only the routed setup margin is zero.
+     - medium
+     - Cures are applied only where the coupling-aware timing misses, the routed margins (10 ps of setup, 5 ps of hold) are kept beyond that estimate, and the cells that the cures add are counted and reported.
+     - the grade's crosstalk run (run r23)
+   * - SG-03
+     - Flat timing "in both modes at 1.0 ns" would time scan shift at 1.0 ns and fail every scan port path by more than 1.5 ns. The released shift constraints also bound the ``clk`` and ``pclk`` crossings at 1.25 ns, while the grade's 1.0 ns crossing bound holds in every mode.
+     - medium
+     - Shift keeps its 10 ns clocks and 2.5 ns port budgets. The grade has shift constraints of its own that bound the crossings at 1.0 ns, and the released constraints stay as they are.
+     - sign-off ``sdc`` on the grade's top, ``make flat-timing-1g`` in ``shift``
+   * - SG-04
+     - A ``make signoff`` with ``--record`` writes the figures without comparing them. It cannot show that the released parts still rebuild to their figures, and it would renew their rows.
+     - medium
+     - The grade's rows are recorded in a run of its two configurations alone (``make signoff-1g SIGNOFF_ARGS=--record``). The release run goes without ``--record``, so that ``record`` compares all five configurations with their rows.
+     - sign-off ``record`` in the release run (run r25)
+   * - SG-05
+     - The claim was that a locked pending list holding only the row ``*`` covers no sign-off item.
+     - \-
+     - Not taken. Tried on a copy of the project, the lock check passed a pending row ``trr_slice:goals:die_area_um2`` under a locked ``*``, and failed the same row under a locked ``trr:*``.
+     - \-
+
+Two lesser points changed no budget. The grade's top names the grade slice's own sign-off report in its entry for the slice macro, so ``levels`` and the IR drop read that run and not the 800 MHz slice's. The worst flat path across the slice boundary of the 800 MHz part runs from ``tile_ready`` to the walker's ``in_flight_q`` (+219.8 ps flat in run r14), and it was estimated to come out about 30 ps short at 1.0 ns whatever the split. The trial found +155.4 ps on that path at the grade's top alone and +147.6 ps on the worst flat path across the boundary (run r22).
+
+Review of the trial and the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path classes of the trial (run r22) and the fixes it planned were worked through once more before the closure, independently of the work that wrote them, with the trial's layouts and reports. Eight findings came back. The cases that showed no fault were the crossings under the 1.0 ns bound in scan shift (+334.2 ps at the worst, +215.6 ps with coupling), the SLVT share, the sign-off ``sdc`` rules of the grade's constraints, and the bank join and read port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-01
+     - The trial placed the grade slice at 53.2%, 1.2 points from its 52% floorplan, so ``make check-utilization-1g`` fails before any routed repair, and the outline cannot grow (one more site column gives 13,473.5 um2 against the goal of 13,470).
+     - high
+     - The grade slice is synthesized for area at high effort and places at 52.98%, with more setup in hand at placement (+78.7 ps against +70.4 ps). Area recovery after placement was tried and dropped, because it changed a scan chain's buffering.
+     - ``make check-utilization-1g`` (run r23, A4 and A5)
+   * - GR-02
+     - Coupling-aware hold padding does not mend the flat SS hold miss on ``pt_in[23]``: flat timing counts the top's port budgets from the mean clock arrival over all registers, which lay 22 ps earlier at FF than the mean of the top's own registers that the repair sees. With a routed hold margin of 0 the flat run failed 457 ends, down to -19.1 ps.
+     - high
+     - Each slice's clock pin is delayed by a chain of clock buffers (1, 3, 3 and 3), so that the slices' registers meet the top's gated registers. Flat hold then passes (+7.7 ps at FF, +22.7 ps at SS).
+     - ``make flat-timing-1g`` (run r23, A4 and A5)
+   * - GR-03
+     - The 560 ps split holds only for today's slice. The top's side of ``tile_ready`` into the walker takes 663 ps and the raster ports up to 576 ps, so a slice that used its whole share there would miss by up to 92 ps.
+     - medium
+     - The slice's budgets are split by interface from the flat paths: 700 ps outside ``tile_ready``, 620 ps outside the raster ports, 560 ps elsewhere (at most 503 ps used). The slice's sign-off configuration holds the constraints to these figures.
+     - sign-off ``sdc`` and ``slack`` of ``trr_slice_1g``, ``make flat-timing-1g`` (run r23, A5)
+   * - GR-04
+     - The coupling-aware repair takes the top's routed cells over 24,000 (25,789 in A2), while sign-off's size check counts only the synthesized netlist.
+     - medium
+     - Not removed. The hold margin of 0 and the slice clock delays brought the top back to 24,471 routed cells. The count stands as an open item beside the 800 MHz part's 23,003.
+     - run r23, README
+   * - GR-05
+     - The merge loop class reached only paths from the merge to the merge; the loop's worst path starts in the list readers, and the merge's output was not examined.
+     - low
+     - The class starts in the list readers as well, and a class from the merge to the descriptor port was added.
+     - ``scripts/path_classes.tcl`` (run r23)
+   * - GR-06
+     - The return bus at the references' copper resistivity was not recorded for the grade (+15.7 ps in the trial, -25.5 ps in A1).
+     - medium
+     - Recorded for every attempt. It reads -9.1 ps at global routing in A5 and stays open.
+     - run r23, README
+   * - GR-07
+     - The coupling estimate lists only the 20 worst ends, so classes behind them were not examined for coupling.
+     - low to medium
+     - The routed repair works on every end's coupling-aware slack, so the worst end bounds every class. The estimate's worst ends are recorded with the nets behind them.
+     - run r23
+   * - GR-08
+     - The slice's constraints said the 560 ps budget came from the grade's flat paths, while it was the released split's share.
+     - low
+     - The budgets now come from the flat paths, and the comment says how.
+     - ``constraints`` of the grade slice

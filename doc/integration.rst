@@ -256,3 +256,66 @@ Release 1.1 adds the ``ERROR_CLEAR`` register at 0x028 and reads 0x54525202 from
      - none. The committed SDC files of the release serve both releases
 
 Software that re-arms the error capture writes 3 to ``ERROR_CLEAR`` in place of pulsing ``rst_n``, which keeps the pointer cache and the work in flight.
+
+The 1 GHz grade
+---------------
+
+Release 1.2 adds a 1 GHz speed grade of the block, with the function of release 1.1. It is a part of its own beside the 800 MHz part, and both can be built. For your chip the two parts differ in timing and power only. The grade has the same pins, pin table, outline in the LEF (415.152 x 207.576 um), layers and supply pins as the 800 MHz part, and it keeps release 1.1's register map, the resets, the raster pipe obligations and the scan ports. A parameter read still takes 5 cycles without contention, and reset lengths are counted in cycles as before.
+
+The grade's modules keep the names ``trr`` and ``trr_slice``, and its views keep the file names of the 800 MHz part's views (``trr.lef``, ``trr_CORNER.lib``, ``trr.gds``, ``trr_MODE.sdc`` and so on). You therefore choose the part by its view folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - top views
+     - slice views
+   * - 800 MHz, release 1.0
+     - ``build/trr/views``
+     - ``build/trr_slice/views``
+   * - 800 MHz, release 1.1
+     - ``build/trr_error_clear/views``
+     - ``build/trr_slice/views``
+   * - 1 GHz grade
+     - ``build/trr_1g/views``
+     - ``build/trr_slice_1g/views``
+
+Read the top and slice views of one part only. The grade's top is timed and its parasitics are extracted against the grade's slices, and a session that reads two parts' views finds each module defined twice.
+
+``clk`` runs at 1 GHz, and ``pclk`` still runs at up to 100 MHz. The port budgets keep their share of the period, on the same ``BUFx2_ASAP7_75t_L`` driver and 10 fF load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - 800 MHz
+     - 1 GHz
+   * - AXI4 read manager
+     - 500 ps
+     - 400 ps
+   * - tile jobs
+     - 625 ps
+     - 500 ps
+   * - ``descN_*`` and ``prmN_*``
+     - 560 ps
+     - 448 ps
+   * - ``pt_in`` and ``pt_out``
+     - 625 ps
+     - 500 ps
+   * - ``rst_n``, ``presetn``, ``scan_en``, ``scan_in`` and ``scan_out`` in ``func``
+     - 625 ps
+     - 500 ps
+   * - APB
+     - 5 ns on ``pclk``
+     - 5 ns on ``pclk``
+   * - every port in ``shift``
+     - 2.5 ns
+     - 2.5 ns
+
+Scan shift runs both clocks at 10 ns, as in the 800 MHz part. Inside the block the crossings between ``clk`` and ``pclk`` are bounded to 1.0 ns in both modes, where the 800 MHz part bounds them to 1.25 ns. As noted under Timing at each corner, the top's Liberty views leave these exceptions out.
+
+The grade's Liberty views are timed at 1 GHz and written from the grade's own routed layout, so use them in place of the 800 MHz part's. Its netlists, parasitics and GDS come from its own layouts as well. The LEF's outline, pins and supply straps are those of the 800 MHz part, while the shapes that the abstract keeps within 1 um of the edge are those of the grade's routes.
+
+The grade's routed layouts are repaired on the layout tool's coupling-aware timing. Sign-off does not time crosstalk, so any figure from that estimate is the layout tool's and not a sign-off figure.
+
+The grade draws more power than the 800 MHz part, and its figures are in the Release 1.2 table of the README. The IR drop shares are those of the 800 MHz part, 2% in the top's grid and 1% inside each slice, judged at TT, with each macro counted at 3.125 mW in place of 2.5 mW. Your grid must still leave the block 3% of the supply on each rail.

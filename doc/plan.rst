@@ -584,7 +584,8 @@ With that resistance the return bus keeps about 407 ps of its 700 ps at the slic
    * - pass-through, stage 2 to ``pt_out``
      - +200.1 ps
      - +159.6 ps
- The long top-level routes therefore keep most of their margin even at the references' resistivity, because the repeaters hold each segment short. The top's flow times these routes a second time with that resistance. After global routing it sets M4 to M7 to the values above with a second ``set_layer_rc``, estimates the parasitics again and reports the return-bus and pass-through paths, and the run record in ``runs/`` gives both slacks. Sign-off itself extracts with the kit's extraction rules, which agree with the layer RC settings within about 12% (18.0 ohm/um for M4 and 11.9 ohm/um for M6).
+
+The long top-level routes therefore keep most of their margin even at the references' resistivity, because the repeaters hold each segment short. The top's flow times these routes a second time with that resistance. After global routing it sets M4 to M7 to the values above with a second ``set_layer_rc``, estimates the parasitics again and reports the return-bus and pass-through paths, and the run record in ``runs/`` gives both slacks. Sign-off itself extracts with the kit's extraction rules, which agree with the layer RC settings within about 12% (18.0 ohm/um for M4 and 11.9 ohm/um for M6).
 
 Throughput
 ----------
@@ -627,3 +628,87 @@ LVT is the base flavour, for flops, the clock tree and most logic. SLVT is allow
      - 32 (run r01)
 
 ``OUTSTANDING`` is the number of vertex reads in flight per slice, and it moves the slice's size more than any other parameter. The five-bit tag bounds it at 32, and a block split at a 4 KB boundary counts two bursts against it. The first synthesis gave 17,865 cells at 16 and 19,562 at 32 (run r01), about 1,700 cells for each 16 reads, so no legal value reaches 24,000 cells and 32 comes nearest. ``OUTSTANDING`` is therefore 32.
+
+1 GHz grade
+-----------
+
+Release 1.2 adds a 1 GHz speed grade of the block. It is built as parts of its own, ``trr_slice_1g`` and ``trr_1g``, beside the 800 MHz part, which stays as released and can still be rebuilt. The grade's modules keep the names ``trr_slice`` and ``trr``. The grade has the function of release 1.1, error clear included, and keeps the memories, the outlines (slice 92.016 x 146.340 um, top 415.152 x 207.576 um), the pin table and edges, the layers, full scan and clock gating. ``make final-1g`` builds both grade levels to GDS, and ``make signoff-1g`` signs them off.
+
+The grade takes release 1.1's RTL without restructuring. The trial of both levels at 1.0 ns with the released settings needed none, because every path class closed without coupling, and the merge loop, the grade's main risk, keeps +95.6 ps at SS after routing from the list readers' state to the merge's registers (runs r22 and r23).
+
+The 1 GHz grade's targets differ from those of the 800 MHz part in the clock and in what follows from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 800 MHz part
+     - 1 GHz grade
+   * - ``clk`` period at SS
+     - 1.25 ns
+     - 1.0 ns
+   * - ``pclk`` period
+     - 10 ns
+     - 10 ns
+   * - setup and hold uncertainty
+     - 40 ps and 8 ps
+     - 40 ps and 8 ps
+   * - scan shift, clocks and port budgets
+     - 10 ns and 2.5 ns
+     - 10 ns and 2.5 ns
+   * - bound on ``clk`` and ``pclk`` crossings, both modes
+     - 1.25 ns
+     - 1.0 ns
+   * - AXI4 read manager
+     - 500 ps
+     - 400 ps
+   * - tile job
+     - 625 ps
+     - 500 ps
+   * - descriptor and parameter ports
+     - 560 ps
+     - 448 ps
+   * - pass-through, each side
+     - 625 ps
+     - 500 ps
+   * - other functional ports
+     - 625 ps
+     - 500 ps
+   * - APB
+     - 5 ns
+     - 5 ns
+   * - static IR drop, slice and top
+     - 1% and 2%
+     - 1% and 2%
+   * - power of a ``fakeram_256x64``
+     - 2.5 mW
+     - 3.125 mW
+   * - cell ceilings, slice and top's own
+     - 48,000 and 24,000
+     - 48,000 and 24,000
+   * - die area, slice and top
+     - at most 13,470 and 86,180 um2
+     - at most 13,470 and 86,180 um2
+   * - parameter read without contention
+     - at most 5 cycles
+     - at most 5 cycles
+   * - throughput
+     - four primitives a cycle
+     - four primitives a cycle
+   * - layers
+     - slice M1 to M5, top M1 to M7, M8 and M9 power
+     - slice M1 to M5, top M1 to M7, M8 and M9 power
+
+The blocks around this one move to the same grade, so each external budget keeps its share of the period. AXI4 keeps 40% (400 ps), tile jobs 50% (500 ps), the descriptor and parameter ports 44.8% (448 ps), the pass-through bus 50% (500 ps) on each side and the other functional ports 50% (500 ps). APB keeps its 5 ns on ``pclk``, and scan shift keeps its 10 ns clocks and 2.5 ns on every port.
+
+Every crossing between ``clk`` and ``pclk`` passes a synchronizer or a four-phase handshake and is bounded to one ``clk`` period, 1.0 ns. The bound holds in shift too, where both clocks run at 10 ns. The grade therefore has shift constraints of its own, because the released ones bound the crossings at 1.25 ns and stay as they are.
+
+The slice budgets are split by interface, from the time that the grade's flat paths take on the top's side of each group of slice ports (run r23). The raster ports (``desc_*``, ``prm_*``) take up to 576 ps outside the slice, through the south strip to the block's 448 ps port budget, and get 620 ps. ``tile_ready`` takes 663 ps into the walker's dispatch logic and gets 700 ps. Every other port takes at most 503 ps and keeps the released share, 56% of the period or 560 ps. Each port is registered next to its pin, so the slice's side needs far less than what is left: 1,000 - 700 - 40 = 260 ps on ``tile_ready``, against about 150 ps used. Flat timing checks the split on every build.
+
+The block keeps its 3% a rail of static drop, shared as before: 1% inside a slice and 2% at the top. The specification's 2.5 mW a macro is the figure at 800 MHz. A macro's power scales with its access rate, so the grade counts 2.5 mW x 1.0 GHz / 0.8 GHz = 3.125 mW a macro, 3.125 / 0.7 = 4.5 mA at the typical corner (derived).
+
+LVT stays the base flavour, and SLVT is allowed on at most 25% of the cells of each level and of the block. Close timing first by Vt and placement. The kit's Vt flavours share footprints, so a swap costs no area, while the slice outline is at its die-area goal and its placed utilization at the edge of its check (*Paracas-TRR design review*, Release 1.2 change, SG-01). Synthesized at 1 GHz for speed, the slice placed at 53.2%, past the check. It is synthesized for area instead and places at 52.98%, and its setup is closed after placement by sizing and Vt, which do not count against the placed figure. In run r23 SLVT is 3.4% of the slice's cells and 7.4% of the top's.
+
+The top's clock tree balances each slice's clock pin by the insertion delay of the slice's timing view, but its own registers, most of them behind clock gates, arrive later. Flat timing counts the block's port budgets from the mean clock arrival over all registers, four fifths of them in the slices, so the imbalance moves the input ports' hold reference. Each slice's clock pin therefore gets a short chain of clock buffers after the tree is built (one for slice 0, three for the others), which puts the slices' registers within about 20 ps of the top's own.
+
+The grade's routed layouts are repaired on the layout tool's coupling-aware timing. Only the routed layouts are repaired this way, because sign-off does not time crosstalk. A routed setup margin of 10 ps is kept beyond that estimate. The routed hold margin is 0, because coupling-aware hold already holds what the neighbours take, and a margin of 5 ps padded 280 ends that met hold once more. The repair can be bounded by end, not by net: it cures every net that it finds thrown by its neighbours, and the cells it adds are counted in run r23 (1,482 in the slice and 1,336 at the top). Figures from the coupling estimate are the layout tool's estimate and not sign-off figures. The 800 MHz part keeps its released repair, without crosstalk cures and with no routed setup margin.
