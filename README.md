@@ -1,12 +1,12 @@
 # Paracas-TRR
 
-Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. It takes tile jobs from the binning front end, reads each tile's region header and its four object lists through a shared pointer cache, and feeds four raster pipes with one primitive descriptor a cycle each, together with the vertex parameters of those primitives. The block is a top level `trr` with four copies of the hardened slice `trr_slice` and 18 `fakeram_256x64` macros, built on ASAP7 for 800 MHz.
+Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. It takes tile jobs from the binning front end, reads each tile's region header and its four object lists through a shared pointer cache, and feeds four raster pipes with one primitive descriptor a cycle each, together with the vertex parameters of those primitives. The block is a top level `trr` with four copies of the hardened slice `trr_slice` and 18 `fakeram_256x64` macros, built on ASAP7 for 800 MHz, and since release 1.2 also as a 1 GHz speed grade of the same function and outline.
 
 ![Routed top level: four slices (grey) along the south edge, the two cache macros (red) in the spine, the two fenced pass-through regions (green), standard cells shaded by density](doc/images/trr_routed.png)
 
 The picture is the routed top of run r17 (commit b645014), drawn by `make picture`, which also draws the routed slice ([doc/images/trr_slice_routed.png](doc/images/trr_slice_routed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
-**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. The rest of this page up to that section describes release 1.0.
+**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is not signed off: see [Release 1.2](#release-12). The rest of this page up to those sections describes release 1.0.
 
 **Status of release 1.0: signed off.** The sign-off command gives SIGNOFF PASS for `trr_slice` and for `trr` (run r18, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 331bbd1), and every own check passes in that run. `signoff/pending` is empty. The clone stood outside the project's usual folder, where the command finds no specification lock, so `lock` was not applicable in that run; it passes in the working checkout and in CI. This is release 1.0: the layouts and sign-off inputs of commit 331bbd1, which run r18 signed off; later commits change only the records and documents. Both levels are routed to GDS at full size, with no router violations. RTL freeze is declared at commit c7344cb; later changes are to the testbench, the layout, the constraints and the documents. The figures below are from that run, unless a row names another.
 
@@ -60,7 +60,65 @@ The testbench of release 1.1 adds `+test=error_clear` and gives each process its
 | parameter read, uncontended and contended | 5 and 5 cycles | 5 and 5 cycles |
 | pins, pin order, outline, placement, clock tree, V7 to M9 | | unchanged (`[frozen]`) |
 
-Not checked: sign-off does not time crosstalk, and the flow's crosstalk buffering is off, so the long parallel buses (the 320-bit pass-through and the 256-bit return bus in the 12 um channels) have had no noise analysis.
+Sign-off does not time crosstalk, and the 800 MHz part's flow buffers no nets against it. Release 1.2 ran the layout tool's coupling estimate once on release 1.1's final top and on the released slice (run r23, the layout tool's estimate, not a sign-off figure). It reads negative slack on both, which stands as a known weakness of the 800 MHz part:
+
+| released layout | setup at SS, without / with coupling | hold at SS | hold at FF | worst ends with coupling |
+|---|---|---|---|---|
+| top `trr_error_clear` (1.1) | +208.8 / -16.8 ps | +11.9 / -21.4 ps | +5.1 / -18.7 ps | setup: clock-gate enables of slice 3's vertex-request skid buffer and the cache's `s_error_q`; hold: pass-through stage 1, cache macro address pins |
+| slice `trr_slice` | +111.9 / +18.2 ps | +21.0 / -15.9 ps | +6.7 / -18.4 ps | hold: bank 0 address pins, a tile port's scan input |
+
+## Release 1.2
+
+Release 1.2 adds a 1 GHz speed grade of release 1.1's function: the same RTL (with the error-clear patches), bench, memories, outline, pin table, edges and layers, with `clk` at 1.0 ns, the external budgets at their share of the period, the crossings bounded at 1.0 ns in both modes, and 3.125 mW a macro in the IR drop. The grade is built as its own parts, `trr_slice_1g` and `trr_1g` (`make final-1g`, `make signoff-1g`, `make views-1g`), with the released stage scripts and settings of its own under `flow/trr_slice_1g` and `flow/trr_1g`, constraints `constraints/*_1g_*.sdc` and sign-off configurations `signoff/*_1g.toml`. The 800 MHz part stays as released and rebuildable, and its views and figures are unchanged.
+
+![Routed 1 GHz top: the same floorplan as the 800 MHz top](doc/images/trr_1g_routed.png)
+
+The picture is the routed grade top of run r24 (commit c8ce5e9), drawn by `make picture-1g`.
+
+No RTL was restructured: every path class closes at 1 GHz with the released floorplan, and the merge loop keeps +95.6 ps at SS (run r23). What the grade changes in the flow:
+
+- The slice is synthesized for area at high effort, so that it places at 52.98% within its utilization check (at 1 GHz for speed it placed at 53.2%).
+- Routed layouts are repaired on the layout tool's coupling-aware timing, with its cures of nets thrown by their neighbours, a routed setup margin of 10 ps and a hold margin of 0 (run r23). The routed repair added 1,482 cells to each slice and 1,336 to the top.
+- Each slice's clock pin gets a short chain of clock buffers after the top's tree, because the top's gated registers arrived up to 46 ps after the slices' and moved the block's mean clock arrival in flat timing.
+- The slice's port budgets are split by interface from the grade's flat paths: 620 ps outside the raster ports, 700 ps outside `tile_ready`, 560 ps elsewhere.
+
+**Status of release 1.2: not signed off.** In run r24 (`make signoff-1g SIGNOFF_ARGS=--record` at commit c8ce5e9) every check of both grade levels passed except the slice's gate-level simulation, and the top's `levels` check, which needs the slice's run to pass. Both stand in `signoff/pending`. The testbench, locked since release 1.1, drops `rst_n` at 0.5 ns, which at a 1.0 ns period is the instant of the first `clk` edge. From the sign-off's second random start state, the pointer cache's RTL assertion (top RTL around the slice netlist, not armed at reset) then samples its random state with `rst_n` still high and stops every run. The same binary passes at 1.01 ns and 1.25 ns and from the other three starts, and the top's own gate-level runs pass, so no layout can change this. It needs a testbench change, which this release may not make. The release run of all five configurations is run r25, below.
+
+| figure | 800 MHz (run r21) | 1 GHz grade (run r24) |
+|---|---|---|
+| clock, SS | 1.25 ns | 1.0 ns |
+| setup slack, SS func: slice / top | +120.0 / +231.0 ps (1.1 top +226.4) | +48.9 / +112.2 ps |
+| setup slack, FF: slice / top | | +185.0 / +266.3 ps |
+| hold slack, FF: slice / top | +4.3 / +1.3 ps (1.1 top +3.6) | +8.4 / +7.4 ps |
+| hold slack, SS: slice / top | +20.3 / +4.4 ps | +22.6 / +22.6 ps |
+| flat timing, setup SS / hold FF / hold SS | +111.9 / +3.4 / passes | +75.3 / +7.7 / +22.7 ps, both modes pass (`make flat-timing-1g`) |
+| coupling estimate (layout tool), slice setup SS / hold FF | +18.2 / -18.4 ps | +12.2 / +0.6 ps |
+| coupling estimate (layout tool), top setup SS / hold FF | -16.8 / -18.7 ps (1.1 top) | +19.4 / +0.2 ps |
+| routed cells: slice / top | 22,857 / 23,003 | 24,211 / 24,471 |
+| SLVT share: slice / top / block (at most 25%) | 0.9% / 0.2% / 0.7% | 3.4% / 7.4% / 4.2% |
+| slice utilization, placed (52% within a point) | 53.0% | 53.0% (52.98%) |
+| die area: slice / top | 13,465.6 / 86,175.6 um2 | 13,465.6 / 86,175.6 um2 |
+| power at TT (estimate): slice / top | 22.9 / 111.1 mW | 28.5 / 138.9 mW |
+| static IR drop (estimate): slice / top (1% / 2%) | 0.25% / 1.30% | 0.31% / 1.62% |
+| parameter read, uncontended and contended | 5 and 5 cycles | 5 and 5 cycles |
+| throughput | 4.000 | 4.000 |
+| coverage, lines and branches: slice / top | 100%, 99.38% / 99.79%, 98.97% (1.1) | 100%, 99.38% / 99.79%, 98.97% |
+| mutants, all and control: slice / top | 28 of 30, 19 of 20 / 29 of 30, 17 of 20 (1.1) | 28 of 30, 18 of 20 / 27 of 30, 16 of 20 |
+| scan shift, four-state reset, targets, withdrawn shape | pass | pass (`make signoff-1g`) |
+| views read back | pass | pass (`make check-views-1g`) |
+
+The coupling figures are the layout tool's estimate, which sign-off does not make. Power and IR drop rest on the macro's typical-only view, so they are estimates.
+
+Open in release 1.2:
+
+- `trr_slice_1g:gatesim` and `trr_1g:levels`, the testbench's reset at 1.0 ns, above.
+- Hold with coupling is +0.6 ps in the slice and +0.2 ps at the top by the layout tool's estimate, because the routed hold margin is 0 under coupling-aware timing.
+- The grade top holds 24,471 routed cells of its own, over twice the plan's estimate of 12,000 (the sign-off size check counts the 15,596 synthesized cells). The cures and the slices' clock delays cost about 1,600 cells over the trial.
+- At global routing the return bus to slice 0 reads -9.1 ps at the references' copper resistivity (+122.3 ps at the kit's), and it is not read again after the routed repair.
+- The slices' clock delays are buffer counts from one measurement; flat timing checks the balance on every build.
+- The mutant survivors of run r24 got no new test, since the testbench is locked in this release.
+- `duplicates` finds the slice and top stage templates of the Makefile alike in shape (they replace the released slice and top rules, which repeated each other the same way); the repeats in `flow/` and `tools/` are those of release 1.1 (the stage scripts of the two levels, the ECO stage's final steps, the abstracts' pin merging, the LEF reads of the cone script), and the grade added none there.
+- From release 1.1: the change reroutes 2,073 nets for 942 of its own, and the 800 MHz top's hold at FF is thin.
 
 ## Documents
 
@@ -72,7 +130,7 @@ Not checked: sign-off does not time crosstalk, and the flow's crosstalk bufferin
 
 ## Building and testing
 
-You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, and the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top.
+You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade.
 
 | command | what it does |
 |---|---|
@@ -83,7 +141,9 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make picture` | the layout picture above |
 | `make views` | the hand-off views of both levels under `build/LEVEL/views`, and `make check-views` reads them back |
 | `make final-eco` | release 1.1: the patched RTL's synthesis, the changed registers, their cones and the ECO stage on the released top, to GDS |
-| `make signoff` | every stage of both levels and the release 1.1 change to GDS, then the whole sign-off of `trr_slice`, `trr` and `trr_error_clear` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of both tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage of both levels, the release 1.1 change and the 1 GHz grade to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_1g` and `trr_1g` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the three tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make final-1g`, `make signoff-1g` | release 1.2: the grade's stages to GDS, and its sign-off with its own checks (record its rows with `SIGNOFF_ARGS=--record`) |
+| `make own-checks-1g`, `make views-1g`, `make check-views-1g`, `make crosstalk` | the grade's own checks, views and their read-back, and the layout tool's coupling estimate of the 1.1 top and the grade |
 | `make own-checks` | scan shift, four-state reset, flat timing, target and slice utilization checks |
 | `make own-checks-eco` | the same checks on the release 1.1 top |
 | `make frozen-except` | rewrites the removed cells of the change into the `[frozen]` table, after a change to the ECO's layout |
