@@ -204,6 +204,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - 13,465.6 / 86,175.6 um2
      - 24,211 / 24,471
+   * - r25
+     - 13dfba6
+     - all five, release run from a clean clone
+     - SIGNOFF PASS for trr_slice, trr and trr_error_clear; OPEN for trr_slice_1g and trr_1g (pending rows); record compared
+     - +120.0 / +231.0 / +226.4 / +48.9 / +112.2
+     - 0
+     - +4.3 / +1.3 / +3.6 / +8.4 / +7.4 (FF)
+     -
+     - 0
+     - as r21 and r24
+     - as r21 and r24
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -227,3 +238,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r22_grade_trial
    r23_grade_closure
    r24_grade_signoff
+   r25_release_signoff

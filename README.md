@@ -82,7 +82,7 @@ No RTL was restructured: every path class closes at 1 GHz with the released floo
 - Each slice's clock pin gets a short chain of clock buffers after the top's tree, because the top's gated registers arrived up to 46 ps after the slices' and moved the block's mean clock arrival in flat timing.
 - The slice's port budgets are split by interface from the grade's flat paths: 620 ps outside the raster ports, 700 ps outside `tile_ready`, 560 ps elsewhere.
 
-**Status of release 1.2: not signed off.** In run r24 (`make signoff-1g SIGNOFF_ARGS=--record` at commit c8ce5e9) every check of both grade levels passed except the slice's gate-level simulation, and the top's `levels` check, which needs the slice's run to pass. Both stand in `signoff/pending`. The testbench, locked since release 1.1, drops `rst_n` at 0.5 ns, which at a 1.0 ns period is the instant of the first `clk` edge. From the sign-off's second random start state, the pointer cache's RTL assertion (top RTL around the slice netlist, not armed at reset) then samples its random state with `rst_n` still high and stops every run. The same binary passes at 1.01 ns and 1.25 ns and from the other three starts, and the top's own gate-level runs pass, so no layout can change this. It needs a testbench change, which this release may not make. The release run of all five configurations is run r25, below.
+**Status of release 1.2: not signed off.** In run r24 (`make signoff-1g SIGNOFF_ARGS=--record` at commit c8ce5e9) every check of both grade levels passed except the slice's gate-level simulation, and the top's `levels` check, which needs the slice's run to pass. Both stand in `signoff/pending`. The testbench, locked since release 1.1, drops `rst_n` at 0.5 ns, which at a 1.0 ns period is the instant of the first `clk` edge. From the sign-off's second random start state, the pointer cache's RTL assertion (top RTL around the slice netlist, not armed at reset) then samples its random state with `rst_n` still high and stops every run. The same binary passes at 1.01 ns and 1.25 ns and from the other three starts, and the top's own gate-level runs pass, so no layout can change this. It needs a testbench change, which this release may not make. The release run, `make signoff` without `--record` from a clean clone of commit 13dfba6 with an empty build folder (run r25, 71 minutes), gave SIGNOFF PASS for `trr_slice`, `trr` and `trr_error_clear`, and SIGNOFF OPEN for `trr_slice_1g` and `trr_1g` on the two pending rows alone; `record` compared all five configurations with `runs/signoff.csv` and passed, every figure equal to runs r21 and r24, and the own checks passed on all three tops. Release 1.2 is therefore not signed off, and the 800 MHz releases 1.0 and 1.1 still rebuild to their signed-off figures. Later commits change only the records and documents.
 
 | figure | 800 MHz (run r21) | 1 GHz grade (run r24) |
 |---|---|---|
