@@ -19,7 +19,8 @@ export FLOW := flow
         check-withdrawn-signoff picture model bench ci signoff clean grade-sources scan-stitch-slice-1g synth-top-1g place-slice-1g route-slice-1g final-slice-1g abstract-slice-1g \
         place-top-1g route-top-1g final-top-1g abstract-top-1g final-1g \
         scan-shift-1g four-state-1g flat-timing-1g check-targets-1g check-utilization-1g own-checks-1g signoff-1g \
-        crosstalk-slice crosstalk-top crosstalk-eco crosstalk-slice-1g crosstalk-top-1g crosstalk views-1g check-views-1g picture-1g FORCE
+        crosstalk-slice crosstalk-top crosstalk-eco crosstalk-slice-1g crosstalk-top-1g crosstalk views-1g check-views-1g picture-1g \
+        long-routes long-routes-eco long-routes-1g FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -555,7 +556,7 @@ check-targets:
 check-utilization: $(SLICE)/detail_route/detail_route.odb
 	tclsh scripts/check_utilization.tcl $(SLICE)/detail_place/detail_place.summary $(SLICE)/detail_route/detail_route.summary
 
-own-checks: scan-shift four-state flat-timing check-targets check-utilization
+own-checks: scan-shift four-state flat-timing check-targets check-utilization long-routes
 
 # The same checks on the error-clear top, with the released slices
 scan-shift-eco: $(ECO)/eco/final.odb
@@ -573,7 +574,7 @@ flat-timing-eco: $(ECO)/eco/final.odb
 check-targets-eco: $(ECO)/eco/final.odb
 	TARGET_NETLIST=$(ECO)/eco/final.v TARGET_SLICE_NETLIST=$(SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
 
-own-checks-eco: scan-shift-eco four-state-eco flat-timing-eco check-targets-eco
+own-checks-eco: scan-shift-eco four-state-eco flat-timing-eco check-targets-eco long-routes-eco
 
 # The same checks on the 1 GHz grade, with its own slices and constraints
 GRADE_SLICE_NETLIST = $(GRADE_SLICE)/final/final.v
@@ -596,7 +597,7 @@ check-targets-1g: $(GRADE)/final/final.odb
 check-utilization-1g: $(GRADE_SLICE)/detail_route/detail_route.odb
 	tclsh scripts/check_utilization.tcl $(GRADE_SLICE)/detail_place/detail_place.summary $(GRADE_SLICE)/detail_route/detail_route.summary
 
-own-checks-1g: scan-shift-1g four-state-1g flat-timing-1g check-targets-1g check-utilization-1g
+own-checks-1g: scan-shift-1g four-state-1g flat-timing-1g check-targets-1g check-utilization-1g long-routes-1g
 
 # Coupling-aware timing estimate of a routed layout: part, database, constraints
 # The layout tool's coupling terms alone, at the slow and fast corner, without and with coupling. The database is not
@@ -620,6 +621,25 @@ crosstalk-slice-1g: $(GRADE_SLICE)/final/final.odb
 crosstalk-top-1g: $(GRADE)/final/final.odb
 	$(call run_crosstalk,trr_1g,$<,$(trr_1g_FUNC))
 crosstalk: crosstalk-eco crosstalk-slice-1g crosstalk-top-1g
+
+# Long top-level routes of a routed top on extracted wires: part, database, constraints
+# The return bus to each slice and the pass-through are timed at the slow corner with the kit's extraction rules, then
+# with M4 to M7 at the references' resistance times LONG_ROUTE_SCALE. A negative slack at that resistance fails.
+LONG_ROUTE_SCALE ?= 1
+define run_long_routes
+	@echo "long routes: $(1) $(2)"
+	@mkdir -p $(BUILD)/long_routes/$(1)
+	@DESIGN=trr PART=$(1) OUT=$(BUILD)/long_routes/$(1) INPUT=$(2) SDC=$(3) LONG_ROUTE_SCALE=$(LONG_ROUTE_SCALE) \
+	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
+	  $(PNR) scripts/long_routes.tcl > $(BUILD)/long_routes/$(1)/long_routes.log 2>&1; status=$$?; \
+	  grep -h '^route:' $(BUILD)/long_routes/$(1)/long_routes.log || tail -30 $(BUILD)/long_routes/$(1)/long_routes.log; exit $$status
+endef
+long-routes: $(TOP)/final/final.odb
+	$(call run_long_routes,trr,$<,$(trr_FUNC))
+long-routes-eco: $(ECO)/eco/final.odb
+	$(call run_long_routes,trr_error_clear,$<,constraints/trr_func.sdc)
+long-routes-1g: $(GRADE)/final/final.odb
+	$(call run_long_routes,trr_1g,$<,$(trr_1g_FUNC))
 
 # Cache models, outside CI
 model:
