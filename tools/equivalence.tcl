@@ -1,4 +1,4 @@
-# Equivalence of a stitched netlist with the RTL
+# Equivalence of a netlist with the RTL
 
 set top $::env(TOP)
 set kit [file normalize $::env(KIT)]
@@ -15,12 +15,18 @@ foreach flavour {LVT SLVT} {
   }
 }
 lappend libs $kit/lib/NLDM/fakeram_256x64.lib
+set block_libs [lmap lib [expr {[info exists ::env(BLOCK_LIBS)] ? [split [string trim $::env(BLOCK_LIBS)]] : {}}] {file normalize $lib}]
+set blackboxes [expr {[info exists ::env(BLACKBOXES)] ? [split [string trim $::env(BLACKBOXES)]] : {}}]
+set clocks [expr {[info exists ::env(CLOCKS)] ? [split [string trim $::env(CLOCKS)]] : {clk}}]
 
 # Write the reference without the scan outputs
 # Scan is added after synthesis, so the RTL's scan outputs are tied off and compared in neither design.
 set command [list gatesyn ref --top $top --remove-port scan_out -o $inputs/ref.v --findings $inputs/findings.txt]
-foreach lib $libs {
+foreach lib [concat $libs $block_libs] {
   lappend command --lib $lib
+}
+foreach box $blackboxes {
+  lappend command --blackbox $box
 }
 puts "equivalence: writing the reference of $top"
 exec {*}$command {*}[split [string trim $::env(RTL)]] >@ stdout 2>@ stderr
@@ -29,7 +35,7 @@ exec {*}$command {*}[split [string trim $::env(RTL)]] >@ stdout 2>@ stderr
 set file [open $::env(NETLIST)]
 set netlist [read $file]
 close $file
-regsub {\n\s*output\s+\[\d+:0\]\s+scan_out\s*;} $netlist "\n wire \[7:0\] scan_out;" netlist
+regsub {\n\s*output\s+(\[\d+:0\])\s+scan_out\s*;} $netlist "\n wire \\1 scan_out;" netlist
 regsub {\(([^;]*?)\mscan_out\s*,\s*} $netlist {(\1} netlist
 regsub {,\s*scan_out\s*\)} $netlist {)} netlist
 
@@ -41,7 +47,7 @@ close $file
 file copy $::env(STAGES) $inputs/stages
 
 # Job
-set quoted [join [lmap lib $libs {string cat ' $lib '}] {, }]
+set quoted [join [lmap lib [concat $libs $block_libs] {string cat ' $lib '}] {, }]
 set file [open $work/job.yaml w]
 puts $file "input_paths:"
 puts $file "  - \['in/ref.v', 'in/ref.v.boxes'\]"
@@ -52,7 +58,10 @@ puts $file "liberty_files: \[$quoted\]"
 puts $file "mode: replace"
 puts $file "golden_x: free"
 puts $file "coarse_cells: true"
-puts $file "clock: \['clk'\]"
+puts $file "clock: \[[join [lmap clock $clocks {string cat ' $clock '}] {, }]\]"
+if {[llength $clocks] > 1} {
+  puts $file "control_rule: off"
+}
 puts $file "constants: {scan_en: 0}"
 puts $file "hints: \['in/stages'\]"
 puts $file "report_json: 'report.json'"
