@@ -20,7 +20,7 @@ export FLOW := flow
         place-top-1g route-top-1g final-top-1g abstract-top-1g final-1g \
         scan-shift-1g four-state-1g flat-timing-1g check-targets-1g check-utilization-1g own-checks-1g signoff-1g \
         crosstalk-slice crosstalk-top crosstalk-eco crosstalk-slice-1g crosstalk-top-1g crosstalk views-1g check-views-1g picture-1g \
-        long-routes long-routes-eco long-routes-1g FORCE
+        long-routes long-routes-eco long-routes-1g equivalence-grade FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -447,6 +447,18 @@ check-views-1g: views-1g
 	$(call check_views,trr_1g,trr_slice_1g)
 check-views: check-views-1g
 views: $(ECO)/views/views.done
+
+# The grade's RTL against release 1.1's
+# Each grade netlist, synthesized from the grade's patched sources, is proved against release 1.1's RTL. Sign-off's rtl
+# check pairs the same netlist's registers by name with the patched RTL, so together they show that the grade's patches
+# change no design logic.
+equivalence-grade: $(GRADE_SLICE)/synth/synth.v $(GRADE)/synth/synth.v $(ECO)/src/patched.done
+	@echo "equivalence: trr_slice_1g against release 1.1"
+	@TOP=trr_slice OUT=$(GRADE_SLICE)/equivalence NETLIST=$(GRADE_SLICE)/synth/synth.v STAGES=$(GRADE_SLICE)/synth/stages \
+	  RTL="$(addprefix $(ECO)/src/,$(SLICE_RTL))" $(EQUIV_RUN)
+	@echo "equivalence: trr_1g against release 1.1"
+	@TOP=trr OUT=$(GRADE)/equivalence NETLIST=$(GRADE)/synth/synth.v STAGES=$(GRADE)/synth/stages RTL="$(ECO_RTL)" \
+	  BLACKBOXES=trr_slice BLOCK_LIBS=$(trr_slice_1g_LIB) CLOCKS="clk pclk" $(EQUIV_RUN)
 
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.

@@ -65,6 +65,7 @@ step grade_slice_flow make scan-stitch-slice-1g
 step grade_slice_early signoff run signoff/trr_slice_1g.toml --early build/trr_slice_1g/scan_stitch/scan_stitch.def --out "$out/trr_slice_1g.early"
 step grade_top_synthesis make synth-top-1g
 step grade_top_early signoff run signoff/trr_1g.toml --early build/trr_1g/synth/synth.v --out "$out/trr_1g.early"
+step grade_equivalence make equivalence-grade
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
