@@ -97,6 +97,13 @@ The binning front end needs no reset of its own. ``job_ready`` falls with ``rst_
 
 The APB registers keep their values over ``rst_n``, and the block copies them into ``clk`` again by itself.
 
+Simulating the block
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL carries concurrent assertions. Those of the slices, and in the 1 GHz grade those of the top as well, are armed by the first ``clk`` edge that sees ``rst_n`` low, so your simulation may clock the block from any state before it asserts the reset.
+
+In the 800 MHz part the top's checks in ``trr_ptr_cache`` and ``trr_axi_read`` are active from time zero and are disabled only while ``rst_n`` is low. If your simulation starts from a random or unknown state and clocks ``clk`` before it asserts ``rst_n``, or asserts ``rst_n`` in the same instant as a ``clk`` edge, these checks can fail on that first edge with a message such as ``trr_ptr_cache.sv:828: Assertion failed``. The design is not at fault, because the registers have not yet been reset. Assert ``rst_n`` before the first rising edge of ``clk``, or apply the grade's ``grade_1g/01_armed_checks.patch`` to your copy of release 1.1's RTL. The patch changes only code inside ``ifndef SYNTHESIS``, and the grade's netlists synthesize identically with it.
+
 Raster pipe obligations
 -----------------------
 
