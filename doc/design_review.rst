@@ -300,8 +300,8 @@ The path classes of the trial (run r22) and the fixes it planned were worked thr
    * - GR-06
      - The return bus at the references' copper resistivity was not recorded for the grade (+15.7 ps in the trial, -25.5 ps in A1).
      - medium
-     - Recorded for every attempt. It reads -9.1 ps at global routing in A5 and stays open.
-     - run r23, README
+     - Recorded for every attempt. It read -9.1 ps at global routing in A5. Timed again on the routed top with extracted wires, it keeps +192.3 ps, and the pass-through +138.9 ps.
+     - run r23, ``make long-routes-1g`` in the own checks (run r26)
    * - GR-07
      - The coupling estimate lists only the 20 worst ends, so classes behind them were not examined for coupling.
      - low to medium
@@ -312,3 +312,23 @@ The path classes of the trial (run r22) and the fixes it planned were worked thr
      - low
      - The budgets now come from the flat paths, and the comment says how.
      - ``constraints`` of the grade slice
+
+Reset at the first edge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's first sign-off (run r24) failed one case that no review had listed. It is kept here with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-01
+     - At 1.0 ns the testbench's ``rst_n`` falls in the instant of the first ``clk`` edge. From a random start state the top's RTL checks in ``trr_ptr_cache`` and ``trr_axi_read``, disabled only by ``!rst_n``, sampled registers before any reset and stopped all 12 gate-level runs of the grade slice from sign-off's second start (line 828, pointer cache). A chip-level simulation that clocks the block before its reset would see the same.
+     - high for the grade's sign-off, none in the netlists
+     - The grade patch arms the top's eight checks at the first ``clk`` edge that sees ``rst_n`` low, as the slices' are, in simulation code only. The grade netlists synthesize identically, and they are proved against release 1.1's RTL. The 800 MHz part keeps its unarmed checks, which the integration notes describe.
+     - sign-off ``gatesim`` of ``trr_slice_1g`` (runs r26 to r28), ``make equivalence-grade`` in CI, and a broken copy in run r26 whose armed check still fires

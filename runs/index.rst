@@ -215,6 +215,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r21 and r24
      - as r21 and r24
+   * - r26
+     - 783c2fd
+     - trr_slice_1g / trr_1g, armed top checks, long routes on the routed tops
+     - gate-level simulation of the grade slice passes 24 of 24; long routes pass at the references' resistivity on all three tops
+     - long routes: grade +138.9 (pass-through), 1.1 top +206.5
+     -
+     -
+     -
+     -
+     - as r24
+     - as r24
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -239,3 +250,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r23_grade_closure
    r24_grade_signoff
    r25_release_signoff
+   r26_reset_race_and_long_routes

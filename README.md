@@ -26,7 +26,7 @@ The picture is the routed top of run r17 (commit b645014), drawn by `make pictur
 | channels | at most 12 um | 12.000, 12.000, 11.952 um | r03 |
 | edges and layers | pass-through west to east, AXI, job and APB north, raster ports south; slices M1 to M5, top M1 to M7, M8 and M9 power | pins from `constraints/trr_pins.csv`, 25 pin checks pass; floorplan checks pass at both levels | r17 |
 | pass-through | exactly two flop stages | all 320 bits cross exactly two flops | r18 (`make check-targets`) |
-| long routes at the references' copper resistivity | keep positive slack | return bus +221.2 ps, pass-through +159.6 ps (global route, SS) | r17 |
+| long routes at the references' copper resistivity | keep positive slack | return bus +221.2 ps, pass-through +159.6 ps (global route, SS); on the routed top with extracted wires, return bus +385.0 ps (slice 0), pass-through +206.5 ps (`make long-routes`) | r17, r26 |
 | static IR drop | 3% a rail: 1% slice, 2% top | slice 0.25%, top 1.30% (estimates, typical-only SRAM view) | r18 |
 | withdrawn shape | no `fakeram_256x128` in any sign-off netlist | none in the synthesized and final netlists of the flow and the four netlists of each sign-off run | r18 (`make check-withdrawn-signoff`) |
 | function | testbench, gate level, coverage, mutants | bench 11 of 11 runs, gate level 22 of 22 at each level, coverage slice 100% lines and 99.38% branches, top 99.07% and 98.18%, mutants slice 28 of 30, top 27 of 30 | r15, r18 |
@@ -130,7 +130,7 @@ Open in release 1.2:
 
 ## Building and testing
 
-You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade.
+You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade, with the equivalence of the grade's synthesized netlists with release 1.1's RTL.
 
 | command | what it does |
 |---|---|
@@ -144,7 +144,9 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make signoff` | every stage of both levels, the release 1.1 change and the 1 GHz grade to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_1g` and `trr_1g` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the three tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-1g`, `make signoff-1g` | release 1.2: the grade's stages to GDS, and its sign-off with its own checks (record its rows with `SIGNOFF_ARGS=--record`) |
 | `make own-checks-1g`, `make views-1g`, `make check-views-1g`, `make crosstalk` | the grade's own checks, views and their read-back, and the layout tool's coupling estimate of the 1.1 top and the grade |
-| `make own-checks` | scan shift, four-state reset, flat timing, target and slice utilization checks |
+| `make equivalence-grade` | proves the grade's synthesized netlists against release 1.1's RTL |
+| `make long-routes`, `make long-routes-eco`, `make long-routes-1g` | times the return bus to each slice and the pass-through of a routed top at the kit's and at the references' wire resistance; a negative slack at the latter fails |
+| `make own-checks` | scan shift, four-state reset, flat timing, target, slice utilization and long-route checks |
 | `make own-checks-eco` | the same checks on the release 1.1 top |
 | `make frozen-except` | rewrites the removed cells of the change into the `[frozen]` table, after a change to the ECO's layout |
 
