@@ -237,6 +237,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r24
      - as r24
+   * - r28
+     - 1fb2044
+     - all five, release run from a clean clone
+     - SIGNOFF PASS for all five; record compared
+     - +120.0 / +231.0 / +226.4 / +48.9 / +112.2
+     - 0
+     - +4.3 / +1.3 / +3.6 / +8.4 / +7.4 (FF)
+     -
+     - 0
+     - as r21 and r24
+     - as r21 and r24
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -263,3 +274,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r25_release_signoff
    r26_reset_race_and_long_routes
    r27_grade_tests_and_signoff
+   r28_release_signoff

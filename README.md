@@ -6,7 +6,7 @@ Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. I
 
 The picture is the routed top of run r17 (commit b645014), drawn by `make picture`, which also draws the routed slice ([doc/images/trr_slice_routed.png](doc/images/trr_slice_routed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
-**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is not signed off: see [Release 1.2](#release-12). The rest of this page up to those sections describes release 1.0.
+**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is signed off: see [Release 1.2](#release-12). The rest of this page up to those sections describes release 1.0.
 
 **Status of release 1.0: signed off.** The sign-off command gives SIGNOFF PASS for `trr_slice` and for `trr` (run r18, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 331bbd1), and every own check passes in that run. `signoff/pending` is empty. The clone stood outside the project's usual folder, where the command finds no specification lock, so `lock` was not applicable in that run; it passes in the working checkout and in CI. This is release 1.0: the layouts and sign-off inputs of commit 331bbd1, which run r18 signed off; later commits change only the records and documents. Both levels are routed to GDS at full size, with no router violations. RTL freeze is declared at commit c7344cb; later changes are to the testbench, the layout, the constraints and the documents. The figures below are from that run, unless a row names another.
 
@@ -36,7 +36,7 @@ The picture is the routed top of run r17 (commit b645014), drawn by `make pictur
 
 The runs and their records are in [runs/](runs/index.rst). Every open item stands in `signoff/pending` with its figure.
 
-Known weaknesses, not failing any check: the top's hold slack at FF is +1.3 ps at sign-off and +3.4 ps in flat timing, which leaves little for the chip's own clock; the top's gate-level runs ended some bench runs at other cycle counts than the RTL (run r15), which run r19 traced to the order in which the simulator runs the testbench's processes, and which release 1.1's testbench removes; the top's abstract script repeats the slice's pin-merging code.
+Known weaknesses, not failing any check: the top's hold slack at FF is +1.3 ps at sign-off and +3.4 ps in flat timing, which leaves little for the chip's own clock; the top's gate-level runs ended some bench runs at other cycle counts than the RTL (run r15), which run r19 traced to the order in which the simulator runs the testbench's processes, and which release 1.1's testbench removes; the top's abstract script repeats the slice's pin-merging code; the top's RTL checks in `trr_ptr_cache` and `trr_axi_read` are not armed at reset, so a simulation that clocks the top from an unknown state before or in the instant of its reset can stop on them (the 1 GHz grade arms them; see *Simulating the block* in [doc/integration.rst](doc/integration.rst)).
 
 ## Release 1.1
 
@@ -82,9 +82,11 @@ No RTL was restructured: every path class closes at 1 GHz with the released floo
 - Each slice's clock pin gets a short chain of clock buffers after the top's tree, because the top's gated registers arrived up to 46 ps after the slices' and moved the block's mean clock arrival in flat timing.
 - The slice's port budgets are split by interface from the grade's flat paths: 620 ps outside the raster ports, 700 ps outside `tile_ready`, 560 ps elsewhere.
 
-**Status of release 1.2: not signed off.** In run r24 (`make signoff-1g SIGNOFF_ARGS=--record` at commit c8ce5e9) every check of both grade levels passed except the slice's gate-level simulation, and the top's `levels` check, which needs the slice's run to pass. Both stand in `signoff/pending`. The testbench, locked since release 1.1, drops `rst_n` at 0.5 ns, which at a 1.0 ns period is the instant of the first `clk` edge. From the sign-off's second random start state, the pointer cache's RTL assertion (top RTL around the slice netlist, not armed at reset) then samples its random state with `rst_n` still high and stops every run. The same binary passes at 1.01 ns and 1.25 ns and from the other three starts, and the top's own gate-level runs pass, so no layout can change this. It needs a testbench change, which this release may not make. The release run, `make signoff` without `--record` from a clean clone of commit 13dfba6 with an empty build folder (run r25, 71 minutes), gave SIGNOFF PASS for `trr_slice`, `trr` and `trr_error_clear`, and SIGNOFF OPEN for `trr_slice_1g` and `trr_1g` on the two pending rows alone; `record` compared all five configurations with `runs/signoff.csv` and passed, every figure equal to runs r21 and r24, and the own checks passed on all three tops. Release 1.2 is therefore not signed off, and the 800 MHz releases 1.0 and 1.1 still rebuild to their signed-off figures. Later commits change only the records and documents.
+The grade's sources are release 1.1's with two patches of their own under `grade_1g/`. The first arms the top's eight RTL checks at the first `clk` edge that sees `rst_n` low, as the slices' are, in simulation code only: at 1.0 ns the testbench's reset falls in the instant of the first `clk` edge, and from a random start state the unarmed checks stopped every gate-level run of the grade slice (run r26). Both grade netlists synthesize byte for byte as before, and `make equivalence-grade` (a CI step) proves them against release 1.1's RTL. The second adds checks to the testbench's `+test=errors` and `+test=cache` that catch four of run r24's mutant survivors (run r27). The 800 MHz part keeps the locked RTL and testbench.
 
-| figure | 800 MHz (run r21) | 1 GHz grade (run r24) |
+**Status of release 1.2: signed off.** The release run, `make signoff` without `--record` from a clean clone of commit 1fb2044 with an empty build folder (run r28, 78 minutes), gave SIGNOFF PASS for `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_1g` and `trr_1g`; `record` compared all five configurations with `runs/signoff.csv` and passed, and every own check passed on the three tops. `signoff/pending` is empty. The grade's rows of `runs/signoff.csv` were recorded in run r27 (`make signoff-1g SIGNOFF_ARGS=--record` at commit 7254530), where both grade levels also gave SIGNOFF PASS. The grade's layouts are those of run r23's attempt A5, unchanged since run r24. Later commits change only the records and documents.
+
+| figure | 800 MHz (run r21) | 1 GHz grade (runs r24, r27) |
 |---|---|---|
 | clock, SS | 1.25 ns | 1.0 ns |
 | setup slack, SS func: slice / top | +120.0 / +231.0 ps (1.1 top +226.4) | +48.9 / +112.2 ps |
@@ -102,23 +104,25 @@ No RTL was restructured: every path class closes at 1 GHz with the released floo
 | static IR drop (estimate): slice / top (1% / 2%) | 0.25% / 1.30% | 0.31% / 1.62% |
 | parameter read, uncontended and contended | 5 and 5 cycles | 5 and 5 cycles |
 | throughput | 4.000 | 4.000 |
-| coverage, lines and branches: slice / top | 100%, 99.38% / 99.79%, 98.97% (1.1) | 100%, 99.38% / 99.79%, 98.97% |
-| mutants, all and control: slice / top | 28 of 30, 19 of 20 / 29 of 30, 17 of 20 (1.1) | 28 of 30, 18 of 20 / 27 of 30, 16 of 20 |
+| coverage, lines and branches: slice / top | 100%, 99.38% / 99.79%, 98.97% (1.1) | 100%, 100% / 99.80%, 99.24% (r27) |
+| mutants, all and control: slice / top | 28 of 30, 19 of 20 / 29 of 30, 17 of 20 (1.1) | 29 of 30, 19 of 20 / 28 of 30, 17 of 20 (r27) |
+| long routes at the references' resistivity, routed: return bus to slice 0 / pass-through | +385.0 / +206.5 ps (1.1 top) | +192.3 / +138.9 ps (r26, `make long-routes-1g`) |
+| gate-level simulation, grade slice | | 24 of 24 (r27) |
 | scan shift, four-state reset, targets, withdrawn shape | pass | pass (`make signoff-1g`) |
 | views read back | pass | pass (`make check-views-1g`) |
 
 The coupling figures are the layout tool's estimate, which sign-off does not make. Power and IR drop rest on the macro's typical-only view, so they are estimates.
 
-Open in release 1.2:
+Open in release 1.2, none of them failing a check:
 
-- `trr_slice_1g:gatesim` and `trr_1g:levels`, the testbench's reset at 1.0 ns, above.
 - Hold with coupling is +0.6 ps in the slice and +0.2 ps at the top by the layout tool's estimate, because the routed hold margin is 0 under coupling-aware timing.
 - The grade top holds 24,471 routed cells of its own, over twice the plan's estimate of 12,000 (the sign-off size check counts the 15,596 synthesized cells). The cures and the slices' clock delays cost about 1,600 cells over the trial.
-- At global routing the return bus to slice 0 reads -9.1 ps at the references' copper resistivity (+122.3 ps at the kit's), and it is not read again after the routed repair.
 - The slices' clock delays are buffer counts from one measurement; flat timing checks the balance on every build.
-- The mutant survivors of run r24 got no new test, since the testbench is locked in this release.
+- Seven mutants survive in the grade (slice 18 and 95, top 10, 15, 93, 101 and 108), each with its reason from the interface in run r27. The testbench never fills the pointer cache's response buffer with a read in flight, so one of the cache's invariants is never reached (run r26). The new list-order check rests on the RTL's rotation between lists, which the interface does not name.
+- The equivalence tool's pairing of registers one to one by name ended without an answer on both grade levels, so `make equivalence-grade` proves the netlists in its replace mode, and sign-off's `rtl` check does the pairing by name (run r26).
+- The flow's print of the long routes at global routing takes the first path that the timer returns rather than the worst (run r26). The routed check `make long-routes*` replaces it as the record.
 - `duplicates` finds the slice and top stage templates of the Makefile alike in shape (they replace the released slice and top rules, which repeated each other the same way); the repeats in `flow/` and `tools/` are those of release 1.1 (the stage scripts of the two levels, the ECO stage's final steps, the abstracts' pin merging, the LEF reads of the cone script), and the grade added none there.
-- From release 1.1: the change reroutes 2,073 nets for 942 of its own, and the 800 MHz top's hold at FF is thin.
+- From release 1.1: the change reroutes 2,073 nets for 942 of its own, the 800 MHz top's hold at FF is thin, and the 800 MHz top's RTL checks are not armed at reset.
 
 ## Documents
 
