@@ -3,7 +3,7 @@
 # path, the nets whose coupling costs it most (the same path timed again without coupling). Nothing is saved.
 
 source $::env(FLOW)/common.tcl
-set count 20
+set count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 20}]
 set started [clock seconds]
 open_clocked_stage $::env(INPUT)
 

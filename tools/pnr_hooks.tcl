@@ -90,3 +90,19 @@ proc hooks::eco_routed {} {
     -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] -route_args [list -output_drc $::out/route_drc.rpt]
   puts "route: [check_wiring] wiring faults after routing"
 }
+
+# Time with the coupling terms alone, without cures
+# The crosstalk repair chooses its own changes, so the timer's cures of nets that neighbours throw stay off.
+proc hooks::coupling_timing {} {
+  set_signoff_parts -fitted_terms 0 -layout 0 -crosstalk_terms 1 -noise_cures 0
+  set_signoff_aim -coupling 2
+}
+
+# Time without coupling again, as sign-off does
+proc hooks::quiet_timing {} {
+  if {[get_signoff_aim] ne ""} {
+    set_signoff_aim -off
+  }
+  set_signoff_parts -reset
+  set_signoff_parts -noise_cures 0
+}
