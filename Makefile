@@ -20,7 +20,9 @@ export FLOW := flow
         place-top-1g route-top-1g final-top-1g abstract-top-1g final-1g \
         scan-shift-1g four-state-1g flat-timing-1g check-targets-1g check-utilization-1g own-checks-1g signoff-1g \
         crosstalk-slice crosstalk-top crosstalk-eco crosstalk-slice-1g crosstalk-top-1g crosstalk views-1g check-views-1g picture-1g \
-        long-routes long-routes-eco long-routes-1g equivalence-grade FORCE
+        long-routes long-routes-eco long-routes-1g equivalence-grade si-sources synth-si final-slice-si final-si views-si check-views-si \
+        frozen-except-si crosstalk-si crosstalk-start scan-shift-si four-state-si flat-timing-si check-targets-si check-utilization-si \
+        long-routes-si own-checks-si signoff-si FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -40,8 +42,8 @@ define stamp
 endef
 
 # Run one layout stage: part, stage, input database or netlist, constraints, corner, mode
-# A grade of a level (NAME_1g) runs the level's stage scripts with its own settings.
-stage_scripts = $(patsubst %_1g,%,$(1))
+# A grade of a level (NAME_1g) or its crosstalk repair (NAME_si) runs the level's stage scripts with its own settings.
+stage_scripts = $(patsubst %_si,%,$(patsubst %_1g,%,$(1)))
 define run_stage
 	@echo "flow: $(1) $(2)$(if $(5), $(5))$(if $(6), $(6))"
 	@mkdir -p $(BUILD)/$(1)/$(2)
@@ -92,9 +94,6 @@ endef
 define slice_part
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_FUNC := $(3)
-$(1)_LEF := $(BUILD)/$(1)/abstract/trr_slice.lef
-$(1)_LIB := $(BUILD)/$(1)/abstract/trr_slice_ss.lib
-$(1)_CORNER_LIBS := $(BUILD)/$(1)/abstract/trr_slice_tt.lib $(BUILD)/$(1)/abstract/trr_slice_ff.lib
 
 # Synthesis
 $(BUILD)/$(1)/synth/inputs.sum: $(2) $(SYNTH_SCRIPT) $(3) $(KIT_DONE) $(6) FORCE
@@ -155,28 +154,35 @@ $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.sum
 	$$(call run_stage,$(1),final,$(BUILD)/$(1)/detail_route/detail_route.odb,$(3))
 $(BUILD)/$(1)/final/trr_slice.gds: $(BUILD)/$(1)/final/final.odb
 	$$(call stream_gds,trr_slice,$(BUILD)/$(1)/final)
+endef
+
+# Slice views of one part: part, functional constraints, shift constraints
+define slice_views
+$(1)_LEF := $(BUILD)/$(1)/abstract/trr_slice.lef
+$(1)_LIB := $(BUILD)/$(1)/abstract/trr_slice_ss.lib
+$(1)_CORNER_LIBS := $(BUILD)/$(1)/abstract/trr_slice_tt.lib $(BUILD)/$(1)/abstract/trr_slice_ff.lib
 
 # Views for the top
 # They are written from the routed slice, so the top is balanced against the slice's final clock latency.
-$(BUILD)/$(1)/abstract/inputs.sum: $(BUILD)/$(1)/final/final.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/abstract.tcl $(3) FORCE
+$(BUILD)/$(1)/abstract/inputs.sum: $(BUILD)/$(1)/final/final.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/abstract.tcl $(2) FORCE
 	$$(call stamp,$(TOOL_VERSIONS) SS TT FF)
 $(BUILD)/$(1)/abstract/trr_slice_ss.lib: $(BUILD)/$(1)/abstract/inputs.sum
-	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),SS)
-	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),TT)
-	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),FF)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(2),SS)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(2),TT)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(2),FF)
 $(BUILD)/$(1)/abstract/trr_slice.lef $(BUILD)/$(1)/abstract/trr_slice_tt.lib $(BUILD)/$(1)/abstract/trr_slice_ff.lib: $(BUILD)/$(1)/abstract/trr_slice_ss.lib
 
 # Hand-off views
 $(BUILD)/$(1)/views/inputs.sum: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/trr_slice.gds $(BUILD)/$(1)/abstract/trr_slice_ss.lib \
   $(BUILD)/$(1)/abstract/trr_slice.lef $(BUILD)/$(1)/abstract/trr_slice_tt.lib $(BUILD)/$(1)/abstract/trr_slice_ff.lib \
-  flow/common.tcl $(PNR_HOOKS) flow/trr_slice/views.tcl $(3) $(4) FORCE
+  flow/common.tcl $(PNR_HOOKS) flow/trr_slice/views.tcl $(2) $(3) FORCE
 	$$(call stamp,$(TOOL_VERSIONS) SS TT FF func shift)
 $(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sum
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),SS)
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),TT)
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),FF)
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),,func)
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(4),,shift)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(2),SS)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(2),TT)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(2),FF)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(2),,func)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),,shift)
 	$$(call copy_views,$(1),trr_slice)
 	@cp $$< $$@
 endef
@@ -246,34 +252,39 @@ $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.sum
 	$$(call run_stage,$(1),final,$(BUILD)/$(1)/detail_route/detail_route.odb,$(3))
 $(BUILD)/$(1)/final/trr.gds: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(6)/final/trr_slice.gds
 	$$(call stream_gds,trr,$(BUILD)/$(1)/final,$$($(6)_LEF),$(BUILD)/$(6)/final/trr_slice.gds)
+endef
+
+# Top views of one part: part, functional constraints, shift constraints, settings files, slice part
+define top_views
 
 # Views for the chip
 # Like the slice's, they are written from the routed layout, one corner a session.
-$(BUILD)/$(1)/abstract/inputs.sum: $(BUILD)/$(1)/final/final.odb $$($(6)_LIB) $$($(6)_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) flow/trr/abstract.tcl $(5) $(3) FORCE
+$(BUILD)/$(1)/abstract/inputs.sum: $(BUILD)/$(1)/final/final.odb $$($(5)_LIB) $$($(5)_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) flow/trr/abstract.tcl $(4) $(2) FORCE
 	$$(call stamp,$(TOOL_VERSIONS) SS TT FF)
 $(BUILD)/$(1)/abstract/trr_ss.lib: $(BUILD)/$(1)/abstract/inputs.sum
-	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),SS)
-	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),TT)
-	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(3),FF)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(2),SS)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(2),TT)
+	$$(call run_stage,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$(2),FF)
 $(BUILD)/$(1)/abstract/trr.lef $(BUILD)/$(1)/abstract/trr_tt.lib $(BUILD)/$(1)/abstract/trr_ff.lib: $(BUILD)/$(1)/abstract/trr_ss.lib
 
 # Hand-off views
 $(BUILD)/$(1)/views/inputs.sum: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/trr.gds $(BUILD)/$(1)/abstract/trr_ss.lib \
-  $(BUILD)/$(1)/abstract/trr.lef $(BUILD)/$(1)/abstract/trr_tt.lib $(BUILD)/$(1)/abstract/trr_ff.lib $$($(6)_LIB) $$($(6)_CORNER_LIBS) \
-  flow/common.tcl $(PNR_HOOKS) flow/trr/views.tcl $(5) $(3) $(4) FORCE
+  $(BUILD)/$(1)/abstract/trr.lef $(BUILD)/$(1)/abstract/trr_tt.lib $(BUILD)/$(1)/abstract/trr_ff.lib $$($(5)_LIB) $$($(5)_CORNER_LIBS) \
+  flow/common.tcl $(PNR_HOOKS) flow/trr/views.tcl $(4) $(2) $(3) FORCE
 	$$(call stamp,$(TOOL_VERSIONS) SS TT FF func shift)
 $(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sum
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),SS)
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),TT)
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),FF)
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),,func)
-	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(4),,shift)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(2),SS)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(2),TT)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(2),FF)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(2),,func)
+	$$(call run_stage,$(1),views,$(BUILD)/$(1)/final/final.odb,$(3),,shift)
 	$$(call copy_views,$(1),trr)
 	@cp $$< $$@
 endef
 
 # Released slice and top
 $(eval $(call slice_part,trr_slice,$(SLICE_RTL),constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc,flow/trr_slice/settings.tcl,))
+$(eval $(call slice_views,trr_slice,constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc))
 SLICE_LEF := $(trr_slice_LEF)
 SLICE_LIB := $(trr_slice_LIB)
 SLICE_CORNER_LIBS := $(trr_slice_CORNER_LIBS)
@@ -287,6 +298,7 @@ final-slice: $(SLICE)/final/trr_slice.gds
 abstract-slice: $(SLICE_LIB)
 
 $(eval $(call top_part,trr,$(TOP_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,flow/trr/settings.tcl,trr_slice,))
+$(eval $(call top_views,trr,constraints/trr_func.sdc,constraints/trr_shift.sdc,flow/trr/settings.tcl,trr_slice))
 TOP_LEF := $(TOP)/abstract/trr.lef
 TOP_LIB := $(TOP)/abstract/trr_ss.lib
 TOP_CORNER_LIBS := $(TOP)/abstract/trr_tt.lib $(TOP)/abstract/trr_ff.lib
@@ -306,9 +318,9 @@ views: $(SLICE)/views/views.done $(TOP)/views/views.done
 define check_views
 	@mkdir -p $(BUILD)/$(1)/views_check
 	@status=0; for part in block func shift; do \
-	  VIEWS_LEVEL=$(patsubst %_1g,%,$(1)) VIEWS_SETTINGS=flow/$(1)/settings.tcl VIEWS_DIR=$(BUILD)/$(1)/views VIEWS_PART=$$part \
+	  VIEWS_LEVEL=$(call stage_scripts,$(1)) VIEWS_SETTINGS=flow/$(1)/settings.tcl VIEWS_DIR=$(BUILD)/$(1)/views VIEWS_PART=$$part \
 	  VIEWS_WORK=$(BUILD)/$(1)/views_check VIEWS_LEF=$(VIEWS_LEF) \
-	  VIEWS_BLOCK=$(patsubst %_1g,%,$(2)) VIEWS_BLOCK_DIR=$(if $(2),$(BUILD)/$(2)/views) \
+	  VIEWS_BLOCK=$(call stage_scripts,$(2)) VIEWS_BLOCK_DIR=$(if $(2),$(BUILD)/$(2)/views) \
 	  $(PIN) openroad -no_splash -exit scripts/check_views.tcl > $(BUILD)/$(1)/views_check/$$part.log 2>&1 || status=1; \
 	  grep '^views:' $(BUILD)/$(1)/views_check/$$part.log || tail -5 $(BUILD)/$(1)/views_check/$$part.log; \
 	done; exit $$status
@@ -316,6 +328,14 @@ endef
 check-views: views
 	$(call check_views,trr_slice,)
 	$(call check_views,trr,trr_slice)
+
+# Copy the released sources and patch them: folder, patches, label
+define patch_sources
+	@rm -rf $(1)/rtl $(1)/tb $(1)/model
+	@cp -r rtl tb model $(1)/
+	@for patch in $(2); do echo "$(3): applying $$patch"; patch -s -p1 -d $(1) < $$patch || exit 1; done
+	@cp $< $@
+endef
 
 # Release 1.1: the error-clear change on the released top
 # The patches of eco/ are applied to a copy of the released RTL, bench and model, which the change's synthesis and
@@ -330,10 +350,7 @@ trr_error_clear_BLOCK_LIBS = $(SLICE_LIB)
 $(ECO)/src/inputs.sum: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	$(call stamp,)
 $(ECO)/src/patched.done: $(ECO)/src/inputs.sum
-	@rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model
-	@cp -r rtl tb model $(ECO)/src/
-	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
-	@cp $< $@
+	$(call patch_sources,$(ECO)/src,$(ECO_PATCHES),eco)
 eco-sources: $(ECO)/src/patched.done
 
 $(ECO)/synth/inputs.sum: $(ECO)/src/patched.done $(SYNTH_SCRIPT) constraints/trr_func.sdc $(SLICE_LIB) $(KIT_DONE) FORCE
@@ -418,16 +435,15 @@ GRADE_TOP_RTL := $(addprefix $(GRADE)/src/,$(TOP_RTL))
 $(GRADE)/src/inputs.sum: $(ECO_SOURCES) $(GRADE_PATCHES) FORCE
 	$(call stamp,)
 $(GRADE)/src/patched.done: $(GRADE)/src/inputs.sum
-	@rm -rf $(GRADE)/src/rtl $(GRADE)/src/tb $(GRADE)/src/model
-	@cp -r rtl tb model $(GRADE)/src/
-	@for patch in $(GRADE_PATCHES); do echo "grade: applying $$patch"; patch -s -p1 -d $(GRADE)/src < $$patch || exit 1; done
-	@cp $< $@
+	$(call patch_sources,$(GRADE)/src,$(GRADE_PATCHES),grade)
 grade-sources: $(GRADE)/src/patched.done
 
 $(GRADE_SLICE_RTL) $(GRADE_TOP_RTL): $(GRADE)/src/patched.done
 
 $(eval $(call slice_part,trr_slice_1g,$(GRADE_SLICE_RTL),constraints/trr_slice_1g_func.sdc,constraints/trr_slice_shift.sdc,flow/trr_slice/settings.tcl flow/trr_slice_1g/settings.tcl,$(GRADE)/src/patched.done))
+$(eval $(call slice_views,trr_slice_1g,constraints/trr_slice_1g_func.sdc,constraints/trr_slice_shift.sdc))
 $(eval $(call top_part,trr_1g,$(GRADE_TOP_RTL),constraints/trr_1g_func.sdc,constraints/trr_1g_shift.sdc,flow/trr/settings.tcl flow/trr_1g/settings.tcl,trr_slice_1g,$(GRADE)/src/patched.done))
+$(eval $(call top_views,trr_1g,constraints/trr_1g_func.sdc,constraints/trr_1g_shift.sdc,flow/trr/settings.tcl flow/trr_1g/settings.tcl,trr_slice_1g))
 GRADE_SLICE := $(BUILD)/trr_slice_1g
 scan-stitch-slice-1g: $(GRADE_SLICE)/scan_stitch/scan_stitch.odb
 place-slice-1g: $(GRADE_SLICE)/detail_place/detail_place.odb
@@ -459,6 +475,136 @@ equivalence-grade: $(GRADE_SLICE)/synth/synth.v $(GRADE)/synth/synth.v $(ECO)/sr
 	@echo "equivalence: trr_1g against release 1.1"
 	@TOP=trr OUT=$(GRADE)/equivalence NETLIST=$(GRADE)/synth/synth.v STAGES=$(GRADE)/synth/stages RTL="$(ECO_RTL)" \
 	  BLACKBOXES=trr_slice BLOCK_LIBS=$(trr_slice_1g_LIB) CLOCKS="clk pclk" $(EQUIV_RUN)
+
+# Release 1.3: crosstalk repair of the 800 MHz part
+# The repair works on the released slice's and release 1.1's routed databases, so the stages above stay as they are.
+# Each mode is repaired in a stage of its own, functional first, and only new and resized cells are placed. The top's
+# sources are release 1.1's patched copy with the grade's patches, which arm its RTL checks at reset and add bench tests,
+# and the bench tests of si/.
+SI_SLICE := $(BUILD)/trr_slice_si
+SI := $(BUILD)/trr_si
+SI_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard si/*.patch))
+SI_RTL := $(addprefix $(SI)/src/,$(TOP_RTL))
+REPAIR_SCRIPT := flow/crosstalk_repair.tcl
+trr_slice_si_FUNC := constraints/trr_slice_func.sdc
+trr_si_FUNC := constraints/trr_func.sdc
+trr_si_BLOCK_LEFS = $(trr_slice_si_LEF)
+trr_si_BLOCK_LIBS = $(trr_slice_si_LIB)
+
+$(SI)/src/inputs.sum: $(ECO_SOURCES) $(SI_PATCHES) FORCE
+	$(call stamp,)
+$(SI)/src/patched.done: $(SI)/src/inputs.sum
+	$(call patch_sources,$(SI)/src,$(SI_PATCHES),crosstalk repair)
+si-sources: $(SI)/src/patched.done
+
+# Synthesis of the top's sources
+# The added checks are for simulation alone, so the netlist must equal release 1.1's byte for byte.
+$(SI)/synth/inputs.sum: $(SI)/src/patched.done $(SYNTH_SCRIPT) constraints/trr_func.sdc $(SLICE_LIB) $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(SI_RTL))
+$(SI)/synth/synth.v: $(SI)/synth/inputs.sum $(ECO)/synth/synth.v
+	@echo "synthesis: trr with the crosstalk repair's sources"
+	@TOP=trr OUT=$(SI)/synth SDC=constraints/trr_func.sdc RTL="$(SI_RTL)" BLOCK_LIBS=$(SLICE_LIB) BLACKBOXES=trr_slice RESETS="rst_n presetn" \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(SI)/synth/synth.log 2>&1 || { tail -30 $(SI)/synth/synth.log; exit 1; }
+	@if cmp -s $@ $(ECO)/synth/synth.v; then echo "synthesis: equal to release 1.1's netlist"; \
+	  else echo "synthesis: FAIL  $@ differs from $(ECO)/synth/synth.v"; rm -f $@; exit 1; fi
+synth-si: $(SI)/synth/synth.v
+
+# Repair one mode of a routed database: part, level, stage, input database, constraints, mode, start cell list
+# The first mode's stage writes the list of start cells, which the second reads.
+define run_repair
+	@echo "repair: $(1) $(6)"
+	@mkdir -p $(BUILD)/$(1)/$(3)
+	@DESIGN=$(2) PART=$(1) OUT=$(BUILD)/$(1)/$(3) INPUT=$(4) SDC=$(5) MODE=$(6) START_CELLS=$(7) \
+	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
+	  $(PNR) $(REPAIR_SCRIPT) > $(BUILD)/$(1)/$(3)/repair_$(6).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(3)/repair_$(6).log; exit 1; }
+	@grep -h '^repair: \(start\|final\|cells\)' $(BUILD)/$(1)/$(3)/repair_$(6).log
+endef
+
+# Slice repair, functional mode, then shift mode with fill and final views
+$(SI_SLICE)/repair/inputs.sum: $(SLICE)/final/final.odb flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) flow/trr_slice/settings.tcl \
+  flow/trr_slice_si/settings.tcl constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SI_SLICE)/repair/final.odb: $(SI_SLICE)/repair/inputs.sum
+	$(call run_repair,trr_slice_si,trr_slice,repair,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,func)
+$(SI_SLICE)/final/inputs.sum: $(SI_SLICE)/repair/final.odb flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) flow/trr_slice/settings.tcl \
+  flow/trr_slice_si/settings.tcl constraints/trr_slice_shift.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SI_SLICE)/final/final.odb: $(SI_SLICE)/final/inputs.sum
+	$(call run_repair,trr_slice_si,trr_slice,final,$(SI_SLICE)/repair/final.odb,constraints/trr_slice_shift.sdc,shift,$(SI_SLICE)/repair/start_cells.txt)
+$(SI_SLICE)/final/trr_slice.gds: $(SI_SLICE)/final/final.odb
+	$(call stream_gds,trr_slice,$(SI_SLICE)/final)
+$(eval $(call slice_views,trr_slice_si,constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc))
+
+# Top repair on the repaired slice's views, in the same two stages
+$(SI)/repair/inputs.sum: $(ECO)/eco/final.odb $(trr_slice_si_LIB) $(trr_slice_si_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) \
+  flow/trr/settings.tcl flow/trr_si/settings.tcl constraints/trr_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SI)/repair/final.odb: $(SI)/repair/inputs.sum
+	$(call run_repair,trr_si,trr,repair,$(ECO)/eco/final.odb,constraints/trr_func.sdc,func)
+$(SI)/final/inputs.sum: $(SI)/repair/final.odb $(trr_slice_si_LIB) $(trr_slice_si_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) \
+  flow/trr/settings.tcl flow/trr_si/settings.tcl constraints/trr_shift.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SI)/final/final.odb: $(SI)/final/inputs.sum
+	$(call run_repair,trr_si,trr,final,$(SI)/repair/final.odb,constraints/trr_shift.sdc,shift,$(SI)/repair/start_cells.txt)
+$(SI)/final/trr.gds: $(SI)/final/final.odb $(SI_SLICE)/final/trr_slice.gds
+	$(call stream_gds,trr,$(SI)/final,$(trr_slice_si_LEF),$(SI_SLICE)/final/trr_slice.gds)
+$(eval $(call top_views,trr_si,constraints/trr_func.sdc,constraints/trr_shift.sdc,flow/trr/settings.tcl flow/trr_si/settings.tcl,trr_slice_si))
+final-slice-si: $(SI_SLICE)/final/trr_slice.gds
+final-si: $(SI)/final/trr.gds $(SI)/synth/synth.v
+views-si: $(SI_SLICE)/views/views.done $(SI)/views/views.done
+	@cp constraints/trr_pins.csv $(SI)/views/trr_pins.csv
+views: views-si
+check-views-si: views-si
+	$(call check_views,trr_slice_si,)
+	$(call check_views,trr_si,trr_slice_si)
+check-views: check-views-si
+
+# Refill the configurations' lists of moved and removed start cells, on purpose, after a change to the repair
+frozen-except-si: $(SI)/final/final.odb
+	tclsh scripts/frozen_except.tcl $(SI_SLICE)/final/repair_cells.txt signoff/trr_slice_si.toml
+	tclsh scripts/frozen_except.tcl $(SI)/final/repair_cells.txt signoff/trr_si.toml
+
+# Coupling estimate of the repaired layouts in both modes
+crosstalk-si: $(SI)/final/final.odb
+	$(call run_crosstalk,trr_slice_si,$(SI_SLICE)/final/final.odb,constraints/trr_slice_func.sdc)
+	$(call run_crosstalk,trr_slice_si,$(SI_SLICE)/final/final.odb,constraints/trr_slice_shift.sdc,_shift)
+	$(call run_crosstalk,trr_si,$<,constraints/trr_func.sdc)
+	$(call run_crosstalk,trr_si,$<,constraints/trr_shift.sdc,_shift)
+
+# Own checks of the repaired top, with the repaired slices
+SI_SLICE_NETLIST = $(SI_SLICE)/final/final.v
+scan-shift-si: $(SI)/final/final.odb
+	SCAN_LEVEL=trr_slice SCAN_NETLIST=$(SI_SLICE_NETLIST) SCAN_WORK=$(SI_SLICE)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+	SCAN_LEVEL=trr SCAN_NETLIST=$(SI)/final/final.v SCAN_BLOCK_NETLISTS=$(SI_SLICE_NETLIST) SCAN_WORK=$(SI)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+
+four-state-si: $(SI)/synth/synth.v
+	FOUR_STATE_TOP=$(SI)/synth/synth.v FOUR_STATE_WORK=$(SI)/four_state SIMULATE=$(SIMULATE) $(PIN) tclsh scripts/four_state_reset.tcl
+
+flat-timing-si: $(SI)/final/final.odb
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(SI)/final/final.v FLAT_TOP_SPEF=$(SI)/final/final.spef \
+	  FLAT_SLICE_NETLIST=$(SI_SLICE_NETLIST) FLAT_SLICE_SPEF=$(SI_SLICE)/final/final.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(SI)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(SI)/flat_$$corner$$mode.log; done; done; exit $$status
+
+check-targets-si: $(SI)/final/final.odb
+	TARGET_NETLIST=$(SI)/final/final.v TARGET_SLICE_NETLIST=$(SI_SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+
+check-utilization-si: $(SI_SLICE)/final/final.odb
+	tclsh scripts/check_utilization.tcl $(SLICE)/detail_place/detail_place.summary $(SI_SLICE)/final/repaired.summary
+
+long-routes-si: $(SI)/final/final.odb
+	$(call run_long_routes,trr_si,$<,constraints/trr_func.sdc)
+
+own-checks-si: scan-shift-si four-state-si flat-timing-si check-targets-si check-utilization-si long-routes-si
+
+# Whole sign-off of the repaired part alone
+# Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record.
+SI_FLOW_NETLISTS = $(SI_SLICE)/final/final.v $(SI)/synth/synth.v $(SI)/final/final.v
+signoff-si: final-si
+	signoff run signoff/trr_slice_si.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trr_si.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-withdrawn-signoff WITHDRAWN_SIGNOFF_DIRS="$(BUILD)/signoff/trr_slice_si $(BUILD)/signoff/trr_si" SIGNOFF_NETLISTS_OF_FLOW="$(SI_FLOW_NETLISTS)"
+	$(MAKE) own-checks-si
 
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.
@@ -522,11 +668,12 @@ check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitc
 # Withdrawn shape check on every netlist that sign-off reads
 # These are each level's synthesized and final netlists, and those that the sign-off command writes from the final
 # layout and for gate-level simulation. No netlist is optional here: a missing one fails the check.
-WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr $(BUILD)/signoff/trr_error_clear $(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g
+WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr $(BUILD)/signoff/trr_error_clear $(BUILD)/signoff/trr_slice_si $(BUILD)/signoff/trr_si \
+  $(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g
 SIGNOFF_WRITTEN_NETLISTS := layout/final.v layout/final.pg.v gatesim/synth/flat.sv gatesim/final/flat.sv
 GRADE_FLOW_NETLISTS = $(GRADE_SLICE)/synth/synth.v $(GRADE_SLICE)/final/final.v $(GRADE)/synth/synth.v $(GRADE)/final/final.v
 SIGNOFF_NETLISTS_OF_FLOW ?= $(SLICE)/synth/synth.v $(SLICE)/final/final.v $(TOP)/synth/synth.v $(TOP)/final/final.v $(ECO)/synth/synth.v $(ECO)/eco/final.v \
-  $(GRADE_FLOW_NETLISTS)
+  $(GRADE_FLOW_NETLISTS) $(SI_FLOW_NETLISTS)
 SIGNOFF_NETLISTS = $(SIGNOFF_NETLISTS_OF_FLOW) $(foreach folder,$(WITHDRAWN_SIGNOFF_DIRS),$(addprefix $(folder)/,$(SIGNOFF_WRITTEN_NETLISTS)))
 check-withdrawn-signoff:
 	tclsh scripts/check_withdrawn_shape.tcl $(SIGNOFF_NETLISTS)
@@ -614,13 +761,16 @@ own-checks-1g: scan-shift-1g four-state-1g flat-timing-1g check-targets-1g check
 # Coupling-aware timing estimate of a routed layout: part, database, constraints
 # The layout tool's coupling terms alone, at the slow and fast corner, without and with coupling. The database is not
 # saved. These figures are the layout tool's estimate: sign-off does not time crosstalk.
+# A fourth argument names the folder's suffix, for a second mode. CROSSTALK_COUNT sets how many ends each check lists.
+CROSSTALK_COUNT ?= 20
 define run_crosstalk
-	@echo "crosstalk: $(1) $(2)"
-	@mkdir -p $(BUILD)/crosstalk/$(1)
-	@DESIGN=$(1) OUT=$(BUILD)/crosstalk/$(1) INPUT=$(2) SDC=$(3) BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
-	  $(PNR) $(CROSSTALK_SCRIPT) > $(BUILD)/crosstalk/$(1)/crosstalk.log 2>&1 \
-	  || { tail -30 $(BUILD)/crosstalk/$(1)/crosstalk.log; exit 1; }
-	@grep -h '^crosstalk:' $(BUILD)/crosstalk/$(1)/crosstalk.log
+	@echo "crosstalk: $(1)$(4) $(2)"
+	@mkdir -p $(BUILD)/crosstalk/$(1)$(4)
+	@DESIGN=$(1) OUT=$(BUILD)/crosstalk/$(1)$(4) INPUT=$(2) SDC=$(3) COUNT=$(CROSSTALK_COUNT) \
+	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
+	  $(PNR) $(CROSSTALK_SCRIPT) > $(BUILD)/crosstalk/$(1)$(4)/crosstalk.log 2>&1 \
+	  || { tail -30 $(BUILD)/crosstalk/$(1)$(4)/crosstalk.log; exit 1; }
+	@grep -h '^crosstalk: [a-z]* [a-z]* with\|^crosstalk: [a-z]* [a-z]* without\|^crosstalk: done' $(BUILD)/crosstalk/$(1)$(4)/crosstalk.log
 endef
 crosstalk-slice: $(SLICE)/final/final.odb
 	$(call run_crosstalk,trr_slice,$<,$(trr_slice_FUNC))
@@ -633,6 +783,14 @@ crosstalk-slice-1g: $(GRADE_SLICE)/final/final.odb
 crosstalk-top-1g: $(GRADE)/final/final.odb
 	$(call run_crosstalk,trr_1g,$<,$(trr_1g_FUNC))
 crosstalk: crosstalk-eco crosstalk-slice-1g crosstalk-top-1g
+
+# The same estimate of the repair's start databases in both modes, with the worst 50 ends of each check
+crosstalk-start: $(SLICE)/final/final.odb $(ECO)/eco/final.odb
+	$(call run_crosstalk,trr_slice,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,_start)
+	$(call run_crosstalk,trr_slice,$(SLICE)/final/final.odb,constraints/trr_slice_shift.sdc,_start_shift)
+	$(call run_crosstalk,trr_error_clear,$(ECO)/eco/final.odb,constraints/trr_func.sdc,_start)
+	$(call run_crosstalk,trr_error_clear,$(ECO)/eco/final.odb,constraints/trr_shift.sdc,_start_shift)
+crosstalk-start: CROSSTALK_COUNT = 50
 
 # Long top-level routes of a routed top on extracted wires: part, database, constraints
 # The return bus to each slice and the pass-through are timed at the slow corner with the kit's extraction rules, then
@@ -677,11 +835,14 @@ signoff: final-top check-withdrawn
 	signoff run signoff/trr.toml $(SIGNOFF_ARGS)
 	$(MAKE) final-eco
 	signoff run signoff/trr_error_clear.toml $(SIGNOFF_ARGS)
+	$(MAKE) final-si
+	signoff run signoff/trr_slice_si.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trr_si.toml $(SIGNOFF_ARGS)
 	$(MAKE) final-1g
 	signoff run signoff/trr_slice_1g.toml $(SIGNOFF_ARGS)
 	signoff run signoff/trr_1g.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff
-	$(MAKE) own-checks own-checks-eco own-checks-1g
+	$(MAKE) own-checks own-checks-eco own-checks-si own-checks-1g
 
 # Whole sign-off of the 1 GHz grade alone
 # Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record, so that a release run without

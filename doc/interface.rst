@@ -294,6 +294,8 @@ Order where requests meet
      - a first-of-pass job while earlier tiles are in the slices
      - earlier tiles keep the data that they have already read; their later lookups see the invalidated cache and read memory again
 
+The round robin of the pointer cache is a fixed rotation over the walker and slices 0 to 3, in that order. After each lookup it serves the first waiting requester that follows the one just served. A slice takes the entries of its four lists that wait for a slot in the same way, starting from the list after the one it took last, and reads their blocks in that order. While all four lists wait, their vertex reads therefore go out for lists 0, 1, 2 and 3 in turn. You can see these orders only in the order of reads on AR, and no descriptor depends on them. The testbench checks them to hold the design to its own choice, and you should not rely on them.
+
 Registers
 ---------
 

@@ -67,6 +67,11 @@ step grade_top_synthesis make synth-top-1g
 step grade_top_early signoff run signoff/trr_1g.toml --early build/trr_1g/synth/synth.v --out "$out/trr_1g.early"
 step grade_equivalence make equivalence-grade
 
+# Release 1.3: lock and design rules of the crosstalk repair's configurations
+step si_sources make si-sources
+step si_slice_lock signoff run signoff/trr_slice_si.toml --only lock,design --out "$out/trr_slice_si.lock"
+step si_top_lock signoff run signoff/trr_si.toml --only lock,design --out "$out/trr_si.lock"
+
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,27 +1,33 @@
-# Frozen exceptions of the error-clear change
+# Frozen exceptions of a change
 
-# Write the cells that the change removed as the except list of the sign-off configuration's [frozen] table.
-# The list sits between two marker lines, which the script finds and refills.
+# Write the start cells that a change removed or moved as the except list of the sign-off configuration's [frozen]
+# table. The list sits between two marker lines, which the script finds and refills. A change that removes and moves
+# nothing gets an empty list.
 lassign $argv cells config
+if {![file exists $cells]} {
+  puts stderr "frozen: no cell list $cells"
+  exit 1
+}
 set removed {}
 set file [open $cells]
 while {[gets $file line] >= 0} {
-  if {[lindex $line 0] eq "removed"} {
+  if {[lindex $line 0] in {removed moved}} {
     lappend removed [lindex $line 1]
   }
 }
 close $file
-if {![llength $removed]} {
-  puts stderr "frozen: no removed cells in $cells"
-  exit 1
-}
 
 # Refill the list between the markers
-set begin "# removed cells, written by scripts/frozen_except.tcl"
-set end "# end of removed cells"
+# The error-clear change only removes cells, and its markers say so.
 set file [open $config]
 set text [read $file]
 close $file
+set begin "# removed cells, written by scripts/frozen_except.tcl"
+set end "# end of removed cells"
+if {[string first $begin $text] < 0} {
+  set begin "# removed and moved cells, written by scripts/frozen_except.tcl"
+  set end "# end of removed and moved cells"
+}
 set first [string first $begin $text]
 set last [string first $end $text]
 if {$first < 0 || $last < $first} {
@@ -41,4 +47,4 @@ set text "[string range $text 0 [expr {$first + [string length $begin]}]]$body[s
 set file [open $config w]
 puts -nonewline $file $text
 close $file
-puts "frozen: [llength $removed] removed cells listed in $config"
+puts "frozen: [llength $removed] removed or moved cells listed in $config"
