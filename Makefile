@@ -22,7 +22,7 @@ export FLOW := flow
         crosstalk-slice crosstalk-top crosstalk-eco crosstalk-slice-1g crosstalk-top-1g crosstalk views-1g check-views-1g picture-1g \
         long-routes long-routes-eco long-routes-1g equivalence-grade si-sources synth-si final-slice-si final-si views-si check-views-si \
         frozen-except-si crosstalk-si crosstalk-start scan-shift-si four-state-si flat-timing-si check-targets-si check-utilization-si \
-        long-routes-si own-checks-si signoff-si FORCE
+        long-routes-si own-checks-si signoff-si picture-si FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -509,12 +509,13 @@ $(SI)/synth/synth.v: $(SI)/synth/inputs.sum $(ECO)/synth/synth.v
 	  else echo "synthesis: FAIL  $@ differs from $(ECO)/synth/synth.v"; rm -f $@; exit 1; fi
 synth-si: $(SI)/synth/synth.v
 
-# Repair one mode of a routed database: part, level, stage, input database, constraints, mode, start cell list
-# The first mode's stage writes the list of start cells, which the second reads.
+# Repair one mode of a routed database: part, level, stage, input database, constraints, mode, start cell list, start DEF
+# The first mode's stage writes the list of start cells, which the second reads. A start DEF is read with the repaired
+# blocks' abstracts in place of the input database.
 define run_repair
 	@echo "repair: $(1) $(6)"
 	@mkdir -p $(BUILD)/$(1)/$(3)
-	@DESIGN=$(2) PART=$(1) OUT=$(BUILD)/$(1)/$(3) INPUT=$(4) SDC=$(5) MODE=$(6) START_CELLS=$(7) \
+	@DESIGN=$(2) PART=$(1) OUT=$(BUILD)/$(1)/$(3) INPUT=$(4) SDC=$(5) MODE=$(6) START_CELLS=$(7) START_DEF=$(8) \
 	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
 	  $(PNR) $(REPAIR_SCRIPT) > $(BUILD)/$(1)/$(3)/repair_$(6).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(3)/repair_$(6).log; exit 1; }
 	@grep -h '^repair: \(start\|final\|cells\)' $(BUILD)/$(1)/$(3)/repair_$(6).log
@@ -522,12 +523,12 @@ endef
 
 # Slice repair, functional mode, then shift mode with fill and final views
 $(SI_SLICE)/repair/inputs.sum: $(SLICE)/final/final.odb flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) flow/trr_slice/settings.tcl \
-  flow/trr_slice_si/settings.tcl constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
+  flow/trr_slice_si/settings.tcl flow/crosstalk_settings.tcl constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 $(SI_SLICE)/repair/final.odb: $(SI_SLICE)/repair/inputs.sum
 	$(call run_repair,trr_slice_si,trr_slice,repair,$(SLICE)/final/final.odb,constraints/trr_slice_func.sdc,func)
 $(SI_SLICE)/final/inputs.sum: $(SI_SLICE)/repair/final.odb flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) flow/trr_slice/settings.tcl \
-  flow/trr_slice_si/settings.tcl constraints/trr_slice_shift.sdc FORCE
+  flow/trr_slice_si/settings.tcl flow/crosstalk_settings.tcl constraints/trr_slice_shift.sdc FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 $(SI_SLICE)/final/final.odb: $(SI_SLICE)/final/inputs.sum
 	$(call run_repair,trr_slice_si,trr_slice,final,$(SI_SLICE)/repair/final.odb,constraints/trr_slice_shift.sdc,shift,$(SI_SLICE)/repair/start_cells.txt)
@@ -536,13 +537,15 @@ $(SI_SLICE)/final/trr_slice.gds: $(SI_SLICE)/final/final.odb
 $(eval $(call slice_views,trr_slice_si,constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc))
 
 # Top repair on the repaired slice's views, in the same two stages
-$(SI)/repair/inputs.sum: $(ECO)/eco/final.odb $(trr_slice_si_LIB) $(trr_slice_si_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) \
-  flow/trr/settings.tcl flow/trr_si/settings.tcl constraints/trr_func.sdc $(KIT_DONE) FORCE
+# The top starts from release 1.1's DEF read with the repaired slice's abstract, and first routes again the nets that
+# meet the slice's new edge shapes.
+$(SI)/repair/inputs.sum: $(ECO)/eco/final.odb $(trr_slice_si_LEF) $(trr_slice_si_LIB) $(trr_slice_si_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) \
+  flow/trr/settings.tcl flow/trr_si/settings.tcl flow/crosstalk_settings.tcl constraints/trr_func.sdc $(KIT_DONE) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 $(SI)/repair/final.odb: $(SI)/repair/inputs.sum
-	$(call run_repair,trr_si,trr,repair,$(ECO)/eco/final.odb,constraints/trr_func.sdc,func)
-$(SI)/final/inputs.sum: $(SI)/repair/final.odb $(trr_slice_si_LIB) $(trr_slice_si_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) \
-  flow/trr/settings.tcl flow/trr_si/settings.tcl constraints/trr_shift.sdc FORCE
+	$(call run_repair,trr_si,trr,repair,$(ECO)/eco/final.odb,constraints/trr_func.sdc,func,,$(ECO)/eco/final.def)
+$(SI)/final/inputs.sum: $(SI)/repair/final.odb $(trr_slice_si_LEF) $(trr_slice_si_LIB) $(trr_slice_si_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) \
+  flow/trr/settings.tcl flow/trr_si/settings.tcl flow/crosstalk_settings.tcl constraints/trr_shift.sdc FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 $(SI)/final/final.odb: $(SI)/final/inputs.sum
 	$(call run_repair,trr_si,trr,final,$(SI)/repair/final.odb,constraints/trr_shift.sdc,shift,$(SI)/repair/start_cells.txt)
@@ -810,6 +813,12 @@ long-routes-eco: $(ECO)/eco/final.odb
 	$(call run_long_routes,trr_error_clear,$<,constraints/trr_func.sdc)
 long-routes-1g: $(GRADE)/final/final.odb
 	$(call run_long_routes,trr_1g,$<,$(trr_1g_FUNC))
+
+# Layout picture of the repaired 800 MHz top, with the repair's cells marked
+picture-si: $(SI)/final/final.odb
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(SI)/final/final.def --lef $(PICTURE_LEFS) $(trr_slice_si_LEF) \
+	  --mark $(SI)/final/repair_cells.txt --png doc/images/trr_si_routed.png
 
 # Cache models, outside CI
 model:

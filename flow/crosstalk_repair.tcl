@@ -2,7 +2,19 @@
 
 source $::env(FLOW)/common.tcl
 source $::env(FLOW)/$part/settings.tcl
-open_clocked_stage $::env(INPUT)
+
+# Open the start layout
+# A top starts from its DEF with the repaired blocks' abstracts, so that its routes meet the blocks' new edge shapes.
+if {[info exists ::env(START_DEF)] && $::env(START_DEF) ne ""} {
+  read_corner_libs
+  read_lefs
+  read_def $::env(START_DEF)
+  set ::clock_tree_built 1
+  setup_timing
+  set_propagated_clock [all_clocks]
+} else {
+  open_clocked_stage $::env(INPUT)
+}
 set block [ord::get_db_block]
 set_routing_layers -signal $route_layers -clock $route_layers
 if {[info exists strap_resistance]} {
@@ -104,6 +116,26 @@ proc extract_wires {} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules {*}[hook_options extraction]
 }
 
+# Find the nets that break a rule at the start
+# The start layout was clean against the blocks' released abstracts, so these are the top's routes that meet the
+# repaired blocks' new shapes within a micron of their edges.
+drt::check_drc -output_file $out/start_drc.rpt
+set conflicts [dict create]
+set file [open $out/start_drc.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    set names [regexp -all -inline {net:(\S+)} $sources]
+    if {![llength $names]} {
+      error "repair: a rule is broken at the start with no net to route again: $line"
+    }
+    foreach {match name} $names {
+      dict set conflicts $name 1
+    }
+  }
+}
+close $file
+puts "repair: [dict size $conflicts] nets break a rule at the start: [dict keys $conflicts]"
+
 # Take fillers out for the change; they come back at the end
 remove_fillers
 extract_wires
@@ -163,6 +195,34 @@ proc touch_instance {inst} {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     touch [$iterm getNet]
   }
+}
+
+# Route the nets that break a rule again, before any timing change
+if {[dict size $conflicts]} {
+  global_route -start_incremental
+  foreach name [dict keys $conflicts] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "repair: net $name of the rule check is not in the layout"
+    }
+    touch $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/congestion_${mode}0.rpt
+  detailed_route -output_drc $out/route_drc_${mode}0.rpt -verbose 0
+  drt::check_drc -output_file $out/rerouted_drc.rpt
+  set file [open $out/rerouted_drc.rpt]
+  set broken [regexp -all {violation type} [read $file]]
+  close $file
+  puts "repair: [dict size $conflicts] nets routed again, $broken rule violations left"
+  if {$broken} {
+    error "repair: $broken rule violations after routing the nets again, see $out/rerouted_drc.rpt"
+  }
+  extract_wires
+  coupling 1
+  report_coupling rerouted
 }
 
 for {set round 1} {$round <= $repair_rounds} {incr round} {
@@ -287,6 +347,12 @@ global_connect
 check_placement -verbose
 source_hooks final
 drt::check_drc -output_file $out/drc.rpt
+set file [open $out/drc.rpt]
+set broken [regexp -all {violation type} [read $file]]
+close $file
+if {$broken} {
+  error "repair: $broken rule violations in the repaired layout, see $out/drc.rpt"
+}
 
 # Save before extraction, which drops the router's patches
 save_stage final 1

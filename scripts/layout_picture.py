@@ -14,6 +14,7 @@ MACRO = (200, 90, 60)
 BLOCK = (150, 150, 150)
 REGION = (40, 150, 70)
 OUTLINE = (40, 40, 40)
+MARK = (230, 30, 160)
 
 
 # Read the sizes of the masters in LEF files
@@ -74,6 +75,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", help="cell list whose lines name an instance second, such as a repair's cell list")
     arguments = parser.parse_args()
 
     sizes, blocks = read_sizes(arguments.lef)
@@ -141,6 +143,20 @@ def main():
             draw((left, bottom, right, top), OUTLINE, False)
     for region in regions:
         draw(region, REGION, False)
+
+    # Mark the listed cells as dots
+    if arguments.mark:
+        with open(arguments.mark) as listing:
+            marked = {line.split()[1] for line in listing if len(line.split()) > 1}
+        found = 0
+        for name, master, x, y, orient in instances:
+            if name in marked:
+                cell_width, cell_height = sizes[master]
+                draw((x - 0.8, y - 0.8, x + cell_width + 0.8, y + cell_height + 0.8), MARK, True)
+                found += 1
+        if found != len(marked):
+            raise SystemExit(f"picture: {len(marked) - found} of {len(marked)} marked cells are not in {arguments.layout}")
+        print(f"picture: {found} cells marked")
     draw(die, OUTLINE, False)
 
     write_png(arguments.png, image)
