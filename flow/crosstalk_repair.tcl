@@ -82,7 +82,7 @@ proc ends_under {check target} {
   set found [dict create]
   foreach corner $::corners {
     foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
-                   -unique_paths_to_endpoint -slack_max [sta::time_ui_sta $target]] {
+                   -unique_paths_to_endpoint -slack_max $target] {
       set name [get_full_name [$end pin]]
       set slack [ps [$end slack]]
       if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 0]} {
