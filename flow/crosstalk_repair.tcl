@@ -9,6 +9,10 @@ if {[info exists ::env(START_DEF)] && $::env(START_DEF) ne ""} {
   read_corner_libs
   read_lefs
   read_def $::env(START_DEF)
+
+  # Give the supplies their connection rules again, which a DEF does not carry
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   set ::clock_tree_built 1
   setup_timing
   set_propagated_clock [all_clocks]
@@ -344,6 +348,19 @@ report_stage repaired
 # Fill and check
 filler_placement $filler_cells
 global_connect
+
+# Stop on a supply pin left without its net
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "repair: $open_supplies supply pins are on no net after fill"
+}
 check_placement -verbose
 source_hooks final
 drt::check_drc -output_file $out/drc.rpt
