@@ -100,9 +100,9 @@ The APB registers keep their values over ``rst_n``, and the block copies them in
 Simulating the block
 ~~~~~~~~~~~~~~~~~~~~
 
-The RTL carries concurrent assertions. Those of the slices, and in the 1 GHz grade those of the top as well, are armed by the first ``clk`` edge that sees ``rst_n`` low, so your simulation may clock the block from any state before it asserts the reset.
+The RTL carries concurrent assertions. Those of the slices, and in the 1 GHz grade and release 1.3 those of the top as well, are armed by the first ``clk`` edge that sees ``rst_n`` low, so your simulation may clock the block from any state before it asserts the reset.
 
-In the 800 MHz part the top's checks in ``trr_ptr_cache`` and ``trr_axi_read`` are active from time zero and are disabled only while ``rst_n`` is low. If your simulation starts from a random or unknown state and clocks ``clk`` before it asserts ``rst_n``, or asserts ``rst_n`` in the same instant as a ``clk`` edge, these checks can fail on that first edge with a message such as ``trr_ptr_cache.sv:828: Assertion failed``. The design is not at fault, because the registers have not yet been reset. Assert ``rst_n`` before the first rising edge of ``clk``, or apply the grade's ``grade_1g/01_armed_checks.patch`` to your copy of release 1.1's RTL. The patch changes only code inside ``ifndef SYNTHESIS``, and the grade's netlists synthesize identically with it.
+In releases 1.0 and 1.1 the top's checks in ``trr_ptr_cache`` and ``trr_axi_read`` are active from time zero and are disabled only while ``rst_n`` is low. If your simulation starts from a random or unknown state and clocks ``clk`` before it asserts ``rst_n``, or asserts ``rst_n`` in the same instant as a ``clk`` edge, these checks can fail on that first edge with a message such as ``trr_ptr_cache.sv:828: Assertion failed``. The design is not at fault, because the registers have not yet been reset. Assert ``rst_n`` before the first rising edge of ``clk``, or apply the grade's ``grade_1g/01_armed_checks.patch`` to your copy of release 1.1's RTL. The patch changes only code inside ``ifndef SYNTHESIS``, and the grade's netlists synthesize identically with it.
 
 Raster pipe obligations
 -----------------------
@@ -326,3 +326,39 @@ The grade's Liberty views are timed at 1 GHz and written from the grade's own ro
 The grade's routed layouts are repaired on the layout tool's coupling-aware timing. Sign-off does not time crosstalk, so any figure from that estimate is the layout tool's and not a sign-off figure.
 
 The grade draws more power than the 800 MHz part, and its figures are in the Release 1.2 table of the README. The IR drop shares are those of the 800 MHz part, 2% in the top's grid and 1% inside each slice, judged at TT, with each macro counted at 3.125 mW in place of 2.5 mW. Your grid must still leave the block 3% of the supply on each rail.
+
+Release 1.3: the 800 MHz part with the crosstalk repair
+--------------------------------------------------------
+
+Take release 1.3 for an 800 MHz chip. It has release 1.1's function, pins, outline and constraints, and its layouts are those of release 1.1's top and the released slice with a repair against crosstalk. On the layout tool's coupling-aware estimate, release 1.1 misses hold by up to 21.4 ps at the pass-through's first stage and setup by up to 16.8 ps at two clock-gate enables, and its slices miss hold by up to 18.4 ps at the bank addresses. A hold miss of that size under coupling is a silicon risk, and sign-off does not time crosstalk, so it would not show in your own sign-off either. Release 1.3 meets setup and hold with coupling at SS and FF in both modes, and keeps or improves the sign-off slacks without coupling. The figures are in the Release 1.3 table of the README.
+
+The repair placed delay cells beside the registers and macro pins whose hold rested on long wires, and stronger drivers or buffers on a few long late nets. Every other cell of the released layouts kept its place and size, and only the nets of the new and resized cells were routed again. The sign-off configurations ``trr_slice_si`` and ``trr_si`` hold the result to the start layouts by their ``[frozen]`` tables, with ``logic`` among the kept items, so the function is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.1
+   * - register map, ports, pins, pin order, outline, constraints
+     - none. ``build/trr_si/views/trr_pins.csv`` is a copy of the pin table
+   * - ``trr.lef``, ``trr_slice.lef`` obstructions
+     - shapes within a micron of the edge move where nets near the edge were routed again
+   * - ``trr_CORNER.lib``, ``trr_slice_CORNER.lib``
+     - written again from the repaired layouts. The port timing moves where a delay cell now stands behind a port, as at the slice's tile and request inputs
+   * - ``trr.v``, ``trr_slice.v``, SPEF, GDS
+     - the added cells, the resized cells and the rerouted nets
+
+``make views`` writes the views into ``build/trr_si/views`` and ``build/trr_slice_si/views``, under the file names of the 800 MHz part. Read the two folders together, as for the other parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - top views
+     - slice views
+   * - 800 MHz, release 1.3
+     - ``build/trr_si/views``
+     - ``build/trr_slice_si/views``
+
+The top's RTL checks are armed at reset in release 1.3, as in the grade, by the grade's simulation-only patch applied to release 1.1's sources. The synthesized netlist of those sources is identical byte for byte to release 1.1's.
+

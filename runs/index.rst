@@ -248,6 +248,39 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r21 and r24
      - as r21 and r24
+   * - r29
+     - 4d2852c
+     - trr_slice and trr_error_clear, coupling estimate of the released layouts
+     - routed, estimate only
+     - with coupling: +18.2 / -16.8
+     - 
+     - with coupling: -18.4 / -18.7 (FF), -15.9 / -21.4 (SS)
+     -
+     -
+     - as r21
+     - as r21
+   * - r30
+     - 32651a3
+     - trr_slice_si and trr_si, crosstalk repair A3
+     - repaired, routed, GDS
+     - with coupling: +15.9 / +20.5; without: +111.9 / +214.8
+     - 0
+     - with coupling: +3.2 / +3.0 (FF), +14.2 / +4.4 (SS)
+     -
+     - 0
+     - as r21
+     - 22,947 / 23,418
+   * - r31
+     - e3a2548
+     - trr_slice_si and trr_si, recorded sign-off
+     - SIGNOFF PASS for both
+     - +119.1 / +231.0
+     - 0
+     - +7.0 / +8.0 (FF)
+     -
+     - 0
+     - as r21
+     - 22,947 / 23,418
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -275,3 +308,6 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r26_reset_race_and_long_routes
    r27_grade_tests_and_signoff
    r28_release_signoff
+   r29_crosstalk_culprits
+   r30_crosstalk_repair
+   r31_crosstalk_signoff

@@ -56,6 +56,25 @@ trr_error_clear,setup_slack_ns,0.226371
 trr_error_clear,synth_cells,15584
 trr_error_clear,timed_endpoints,35150
 trr_error_clear,wire_length_um,587450
+trr_si,bench_cycles,3374
+trr_si,bench_param_read_contended_max,5
+trr_si,bench_param_read_contended_min,5
+trr_si,bench_param_read_cycles,5
+trr_si,bench_param_read_min_cycles,5
+trr_si,bench_prims_per_cycle,4
+trr_si,cell_area_um2,4279.36
+trr_si,core_area_um2,86085.9
+trr_si,die_area_um2,86175.6
+trr_si,excepted_endpoints,672
+trr_si,exceptions,10
+trr_si,hold_slack_ns,0.007977
+trr_si,max_delays_ns,1.25
+trr_si,period_ns,1.25
+trr_si,power_mw,111.259
+trr_si,setup_slack_ns,0.231043
+trr_si,synth_cells,15584
+trr_si,timed_endpoints,35150
+trr_si,wire_length_um,588391
 trr_slice,bench_cycles,3483
 trr_slice,bench_param_read_contended_max,5
 trr_slice,bench_param_read_contended_min,5
@@ -92,3 +111,21 @@ trr_slice_1g,setup_slack_ns,0.048851
 trr_slice_1g,synth_cells,18764
 trr_slice_1g,timed_endpoints,33806
 trr_slice_1g,wire_length_um,208140
+trr_slice_si,bench_cycles,3483
+trr_slice_si,bench_param_read_contended_max,5
+trr_slice_si,bench_param_read_contended_min,5
+trr_slice_si,bench_param_read_cycles,5
+trr_slice_si,bench_param_read_min_cycles,5
+trr_slice_si,bench_prims_per_cycle,4
+trr_slice_si,cell_area_um2,4552.81
+trr_slice_si,core_area_um2,13449.8
+trr_slice_si,die_area_um2,13465.6
+trr_slice_si,excepted_endpoints,0
+trr_slice_si,exceptions,2
+trr_slice_si,hold_slack_ns,0.006997
+trr_slice_si,period_ns,1.25
+trr_slice_si,power_mw,22.8944
+trr_slice_si,setup_slack_ns,0.119105
+trr_slice_si,synth_cells,19226
+trr_slice_si,timed_endpoints,33806
+trr_slice_si,wire_length_um,202153

@@ -6,7 +6,7 @@ Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. I
 
 The picture is the routed top of run r17 (commit b645014), drawn by `make picture`, which also draws the routed slice ([doc/images/trr_slice_routed.png](doc/images/trr_slice_routed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
-**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is signed off: see [Release 1.2](#release-12). The rest of this page up to those sections describes release 1.0.
+**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is signed off: see [Release 1.2](#release-12). **Release 1.3** repairs the 800 MHz part against crosstalk on its routed layouts, as parts `trr_slice_si` and `trr_si`, and is the recommended 800 MHz hand-off: see [Release 1.3](#release-13). The rest of this page up to those sections describes release 1.0.
 
 **Status of release 1.0: signed off.** The sign-off command gives SIGNOFF PASS for `trr_slice` and for `trr` (run r18, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 331bbd1), and every own check passes in that run. `signoff/pending` is empty. The clone stood outside the project's usual folder, where the command finds no specification lock, so `lock` was not applicable in that run; it passes in the working checkout and in CI. This is release 1.0: the layouts and sign-off inputs of commit 331bbd1, which run r18 signed off; later commits change only the records and documents. Both levels are routed to GDS at full size, with no router violations. RTL freeze is declared at commit c7344cb; later changes are to the testbench, the layout, the constraints and the documents. The figures below are from that run, unless a row names another.
 
@@ -36,7 +36,7 @@ The picture is the routed top of run r17 (commit b645014), drawn by `make pictur
 
 The runs and their records are in [runs/](runs/index.rst). Every open item stands in `signoff/pending` with its figure.
 
-Known weaknesses, not failing any check: the top's hold slack at FF is +1.3 ps at sign-off and +3.4 ps in flat timing, which leaves little for the chip's own clock; the top's gate-level runs ended some bench runs at other cycle counts than the RTL (run r15), which run r19 traced to the order in which the simulator runs the testbench's processes, and which release 1.1's testbench removes; the top's abstract script repeats the slice's pin-merging code; the top's RTL checks in `trr_ptr_cache` and `trr_axi_read` are not armed at reset, so a simulation that clocks the top from an unknown state before or in the instant of its reset can stop on them (the 1 GHz grade arms them; see *Simulating the block* in [doc/integration.rst](doc/integration.rst)).
+Known weaknesses, not failing any check: the top's hold slack at FF is +1.3 ps at sign-off and +3.4 ps in flat timing, which leaves little for the chip's own clock; the top's gate-level runs ended some bench runs at other cycle counts than the RTL (run r15), which run r19 traced to the order in which the simulator runs the testbench's processes, and which release 1.1's testbench removes; the top's abstract script repeats the slice's pin-merging code; the top's RTL checks in `trr_ptr_cache` and `trr_axi_read` are not armed at reset in releases 1.0 and 1.1, so a simulation that clocks the top from an unknown state before or in the instant of its reset can stop on them (the 1 GHz grade and release 1.3 arm them; see *Simulating the block* in [doc/integration.rst](doc/integration.rst)).
 
 ## Release 1.1
 
@@ -60,7 +60,7 @@ The testbench of release 1.1 adds `+test=error_clear` and gives each process its
 | parameter read, uncontended and contended | 5 and 5 cycles | 5 and 5 cycles |
 | pins, pin order, outline, placement, clock tree, V7 to M9 | | unchanged (`[frozen]`) |
 
-Sign-off does not time crosstalk, and the 800 MHz part's flow buffers no nets against it. Release 1.2 ran the layout tool's coupling estimate once on release 1.1's final top and on the released slice (run r23, the layout tool's estimate, not a sign-off figure). It reads negative slack on both, which stands as a known weakness of the 800 MHz part:
+Sign-off does not time crosstalk, and the 800 MHz part's flow buffers no nets against it. Release 1.2 ran the layout tool's coupling estimate once on release 1.1's final top and on the released slice (run r23, the layout tool's estimate, not a sign-off figure, and again in run r29). It reads negative slack on both, which release 1.3 repairs:
 
 | released layout | setup at SS, without / with coupling | hold at SS | hold at FF | worst ends with coupling |
 |---|---|---|---|---|
@@ -124,6 +124,47 @@ Open in release 1.2, none of them failing a check:
 - `duplicates` finds the slice and top stage templates of the Makefile alike in shape (they replace the released slice and top rules, which repeated each other the same way); the repeats in `flow/` and `tools/` are those of release 1.1 (the stage scripts of the two levels, the ECO stage's final steps, the abstracts' pin merging, the LEF reads of the cone script), and the grade added none there.
 - From release 1.1: the change reroutes 2,073 nets for 942 of its own, the 800 MHz top's hold at FF is thin, and the 800 MHz top's RTL checks are not armed at reset.
 
+## Release 1.3
+
+Release 1.3 repairs the 800 MHz part against crosstalk. Sign-off does not time crosstalk, but the layout tool's coupling-aware estimate read hold misses of up to 21.4 ps on release 1.1's layouts (run r29), which is a silicon risk at hand-off. The repair is a scripted stage on the routed databases of the released slice and release 1.1's top (`flow/crosstalk_repair.tcl`, `make final-si`), as a block owner makes a late SI fix: it puts a delay cell beside each capture pin whose hold rests on a long wire, strengthens or buffers weak drivers of long late nets, places only those cells with every other cell held, and routes only their nets. Clock nets are left out, and no budget, uncertainty or derate changed. The slice is repaired first, and the top starts from release 1.1's DEF with the repaired slice's abstract, so that a top route that meets the slice's new edge shapes is routed again (runs r29, r30). The parts are `trr_slice_si` and `trr_si`, with the limits of the slice and the 1.1 top and `[frozen]` tables that keep logic, ports, pins, pin order, outline, placement and clock tree (and V7 to M9 at the top) against their start layouts.
+
+The top's sources are release 1.1's with the grade's patches, which arm the top's RTL checks at reset and add the grade's bench checks, and `si/01_credit_fill.patch`, which adds a phase to `+test=cache` in which the slices hold off returns while the cache keeps reading. Its synthesized netlist is identical byte for byte to release 1.1's (`make synth-si` checks it). A copy of the RTL whose pointer cache issues a read with one credit too few in hand (`tests/faults/broken_credit_check.patch`) fails that phase, and sign-off's `faults` check plants it on every run. *Paracas-TRR interface* now states the rotation that the bench's list-order and lookup-order checks rest on, and that these checks hold the design to its own choice.
+
+![Routed 800 MHz top of release 1.3: the repair's added and resized cells in magenta, most of them at the pass-through's first stage (west fence) and around the cache macros](doc/images/trr_si_routed.png)
+
+The picture is the repaired top of run r31 (commit e3a2548), drawn by `make picture-si`.
+
+**Status of release 1.3: signed off in its recorded run; the release run is in progress.** `make signoff-si SIGNOFF_ARGS=--record` at commit e3a2548 (run r31, 33 minutes) gave SIGNOFF PASS for `trr_slice_si` (29 checks) and `trr_si` (31 checks, `frozen`, `goals`, `faults` and `levels` among them), the withdrawn-shape check passed on their netlists, and the top's own checks passed: scan shift, four-state reset, flat timing at SS and FF in both modes, targets, slice utilization and long routes. `make check-views-si` reads the views back. The recorded figures are in `runs/signoff.csv`.
+
+| figure | release 1.1 (run r28) | release 1.3 (run r31) |
+|---|---|---|
+| sign-off setup slack, SS: slice / top | +120.0 / +226.4 ps | +119.1 / +231.0 ps |
+| sign-off hold slack, FF: slice / top | +4.3 / +3.6 ps | +7.0 / +8.0 ps |
+| sign-off hold slack, SS: slice / top | +20.3 / +5.3 ps | +22.7 / +24.3 ps |
+| coupling estimate, setup SS, func / shift: slice | +18.2 / +6985.5 ps | +15.9 / +6985.6 ps |
+| coupling estimate, setup SS, func / shift: top | -16.8 / +282.3 ps | +20.5 / +282.5 ps |
+| coupling estimate, hold SS, both modes: slice / top | -15.9 / -21.4 ps | +14.2 / +4.4 ps |
+| coupling estimate, hold FF, both modes: slice / top | -18.4 / -18.7 ps | +3.2 / +3.0 ps |
+| routed cells: slice / top | 22,857 / 23,135 | 22,947 / 23,418 |
+| cells added, resized, moved, removed: slice / top | | 90, 0, 0, 0 / 283, 5, 4, 0 (goals at most 100, 10, 10 / 300, 20, 20) |
+| nets rerouted: slice / top | | 158 / 1,015 (goals at most 500 / 1,500) |
+| power at TT (estimate): slice / top | 22.9 / 111.2 mW | 22.9 / 111.3 mW |
+| static IR drop (estimate): slice / top | 0.25% / 1.30% | 0.25% / 1.30% |
+| flat timing, setup SS / hold FF | not recorded / +2.6 ps (r21) | +111.9 / +8.6 ps, both modes pass at SS and FF (`make flat-timing-si`) |
+| long routes at the references' resistivity: return bus to slice 0 / pass-through | +385.0 / +206.5 ps | +377.3 / +206.5 ps (`make long-routes-si`) |
+
+The coupling figures are the layout tool's estimate (`make crosstalk-start crosstalk-si`), which sign-off does not make. Power and IR drop rest on the macro's typical-only view, so they are estimates.
+
+Open in release 1.3, none of them failing a check:
+
+- Hold with coupling ends at +3.2 ps in the slice and +3.0 ps at the top, the repair's own 3 ps target, by the layout tool's estimate.
+- One delay cell stands on the reset pin of `u_clk_reset_sync.stage2`, where coupling shortened a removal check; it is the only change on a reset path.
+- The estimate charges a net its whole coupling without naming the aggressor, so a long parallel run cannot be told apart from a weak driver on a long net. No net needed a non-default rule.
+- The new `+test=cache` phase checks the spacing of `m_axi_rready` drops, which follows from the cache's three read credits and two-stage read path. It tests that design choice, not an interface rule, and a harmless change to either would make it fail. The good design never fills the fourth entry of the cache's response buffer, so its invariant that a read never meets a full buffer can be reached by no test, the broken copy included.
+- The goals were written after a first trial of the repair script on both levels (run r29).
+- `duplicates` finds the repair's fill-and-save steps alike with the final stages of both levels and release 1.1's change (`flow/trr/final.tcl`, `flow/trr_slice/final.tcl`, `flow/trr_error_clear/eco.tcl`). Sharing them would change `flow/common.tcl`, which every released stage reads, so they stay.
+- Releases 1.0 and 1.1 keep their unarmed top checks and the other items listed above.
+
 ## Documents
 
 - [doc/interface.rst](doc/interface.rst): ports, formats, ordering, registers and resets.
@@ -134,7 +175,7 @@ Open in release 1.2, none of them failing a check:
 
 ## Building and testing
 
-You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade, with the equivalence of the grade's synthesized netlists with release 1.1's RTL.
+You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade, with the equivalence of the grade's synthesized netlists with release 1.1's RTL, and the lock and design rules of both release 1.3 configurations.
 
 | command | what it does |
 |---|---|
@@ -145,7 +186,7 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make picture` | the layout picture above |
 | `make views` | the hand-off views of both levels under `build/LEVEL/views`, and `make check-views` reads them back |
 | `make final-eco` | release 1.1: the patched RTL's synthesis, the changed registers, their cones and the ECO stage on the released top, to GDS |
-| `make signoff` | every stage of both levels, the release 1.1 change and the 1 GHz grade to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_1g` and `trr_1g` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the three tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage of both levels, the release 1.1 change, the release 1.3 repair and the 1 GHz grade to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si`, `trr_si`, `trr_slice_1g` and `trr_1g` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the four tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-1g`, `make signoff-1g` | release 1.2: the grade's stages to GDS, and its sign-off with its own checks (record its rows with `SIGNOFF_ARGS=--record`) |
 | `make own-checks-1g`, `make views-1g`, `make check-views-1g`, `make crosstalk` | the grade's own checks, views and their read-back, and the layout tool's coupling estimate of the 1.1 top and the grade |
 | `make equivalence-grade` | proves the grade's synthesized netlists against release 1.1's RTL |
@@ -153,5 +194,9 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make own-checks` | scan shift, four-state reset, flat timing, target, slice utilization and long-route checks |
 | `make own-checks-eco` | the same checks on the release 1.1 top |
 | `make frozen-except` | rewrites the removed cells of the change into the `[frozen]` table, after a change to the ECO's layout |
+| `make final-si`, `make signoff-si` | release 1.3: the crosstalk repair of the released slice and release 1.1's top to GDS, and their sign-off with the top's own checks (record their rows with `SIGNOFF_ARGS=--record`) |
+| `make crosstalk-start`, `make crosstalk-si` | the layout tool's coupling estimate of the repair's start and result, in both modes |
+| `make views-si`, `make check-views-si`, `make picture-si` | release 1.3's views and their read-back, and its layout picture |
+| `make own-checks-si`, `make frozen-except-si` | the own checks of release 1.3's top, and the moved and removed start cells written into both `[frozen]` tables |
 
 Build results go under `build/`, which can be a link to a larger disk.
