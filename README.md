@@ -134,7 +134,7 @@ The top's sources are release 1.1's with the grade's patches, which arm the top'
 
 The picture is the repaired top of run r31 (commit e3a2548), drawn by `make picture-si`.
 
-**Status of release 1.3: signed off in its recorded run; the release run is in progress.** `make signoff-si SIGNOFF_ARGS=--record` at commit e3a2548 (run r31, 33 minutes) gave SIGNOFF PASS for `trr_slice_si` (29 checks) and `trr_si` (31 checks, `frozen`, `goals`, `faults` and `levels` among them), the withdrawn-shape check passed on their netlists, and the top's own checks passed: scan shift, four-state reset, flat timing at SS and FF in both modes, targets, slice utilization and long routes. `make check-views-si` reads the views back. The recorded figures are in `runs/signoff.csv`.
+**Status of release 1.3: signed off in its recorded run; the release run from a clean clone is not yet made.** `make signoff-si SIGNOFF_ARGS=--record` at commit e3a2548 (run r31, 33 minutes) gave SIGNOFF PASS for `trr_slice_si` (29 checks) and `trr_si` (31 checks, `frozen`, `goals`, `faults` and `levels` among them), the withdrawn-shape check passed on their netlists, and the top's own checks passed: scan shift, four-state reset, flat timing at SS and FF in both modes, targets, slice utilization and long routes. `make check-views-si` reads the views back. The recorded figures are in `runs/signoff.csv`. The release run, `make signoff` without `--record` from a clean clone with an empty build folder over all seven configurations, was started at commit 51da109 and stopped after a minute for lack of session time, so `record` has not yet compared the new rows and the earlier five configurations have not been signed off again beside them. Until that run passes, release 1.3 is the recommended 800 MHz hand-off on the strength of run r31, and release 1.2's run r28 stands for the other parts.
 
 | figure | release 1.1 (run r28) | release 1.3 (run r31) |
 |---|---|---|
