@@ -6,7 +6,7 @@ Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. I
 
 The picture is the routed top of run r17 (commit b645014), drawn by `make picture`, which also draws the routed slice ([doc/images/trr_slice_routed.png](doc/images/trr_slice_routed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
-**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is signed off: see [Release 1.2](#release-12). **Release 1.3** repairs the 800 MHz part against crosstalk on its routed layouts, as parts `trr_slice_si` and `trr_si`, and is the recommended 800 MHz hand-off: see [Release 1.3](#release-13). The rest of this page up to those sections describes release 1.0.
+**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is signed off: see [Release 1.2](#release-12). **Release 1.3** repairs the 800 MHz part against crosstalk on its routed layouts, as parts `trr_slice_si` and `trr_si`, is signed off in the release run of all seven configurations (run r32) and is the recommended 800 MHz hand-off: see [Release 1.3](#release-13). The rest of this page up to those sections describes release 1.0.
 
 **Status of release 1.0: signed off.** The sign-off command gives SIGNOFF PASS for `trr_slice` and for `trr` (run r18, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 331bbd1), and every own check passes in that run. `signoff/pending` is empty. The clone stood outside the project's usual folder, where the command finds no specification lock, so `lock` was not applicable in that run; it passes in the working checkout and in CI. This is release 1.0: the layouts and sign-off inputs of commit 331bbd1, which run r18 signed off; later commits change only the records and documents. Both levels are routed to GDS at full size, with no router violations. RTL freeze is declared at commit c7344cb; later changes are to the testbench, the layout, the constraints and the documents. The figures below are from that run, unless a row names another.
 
@@ -134,9 +134,9 @@ The top's sources are release 1.1's with the grade's patches, which arm the top'
 
 The picture is the repaired top of run r31 (commit e3a2548), drawn by `make picture-si`.
 
-**Status of release 1.3: signed off in its recorded run; the release run from a clean clone is not yet made.** `make signoff-si SIGNOFF_ARGS=--record` at commit e3a2548 (run r31, 33 minutes) gave SIGNOFF PASS for `trr_slice_si` (29 checks) and `trr_si` (31 checks, `frozen`, `goals`, `faults` and `levels` among them), the withdrawn-shape check passed on their netlists, and the top's own checks passed: scan shift, four-state reset, flat timing at SS and FF in both modes, targets, slice utilization and long routes. `make check-views-si` reads the views back. The recorded figures are in `runs/signoff.csv`. The release run, `make signoff` without `--record` from a clean clone with an empty build folder over all seven configurations, was started at commit 51da109 and stopped after a minute for lack of session time, so `record` has not yet compared the new rows and the earlier five configurations have not been signed off again beside them. Until that run passes, release 1.3 is the recommended 800 MHz hand-off on the strength of run r31, and release 1.2's run r28 stands for the other parts.
+**Status of release 1.3: signed off, the recommended 800 MHz hand-off.** The release run, `make signoff` without `--record` from a clean clone of commit 48ae9f5 with an empty build folder (run r32, 113 minutes), gave SIGNOFF PASS for all seven configurations: `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si` (30 checks), `trr_si` (32 checks, `frozen`, `goals`, `faults` and `levels` among them), `trr_slice_1g` and `trr_1g`. `record` compared each with `runs/signoff.csv` and passed, the withdrawn-shape check passed on every sign-off netlist, and every own check passed on the four tops: scan shift, four-state reset, flat timing at SS and FF in both modes, targets, slice utilization and long routes. `signoff/pending` is empty. Release 1.3's rows of `runs/signoff.csv` were recorded in run r31 (`make signoff-si SIGNOFF_ARGS=--record` at commit e3a2548); commits after it change only records, documents and the layout picture, and run r32 rebuilt the same figures. On the same clone after the run, `make crosstalk-si` gave the coupling figures below again, and `make views-si check-views-si` wrote release 1.3's views and read them back.
 
-| figure | release 1.1 (run r28) | release 1.3 (run r31) |
+| figure | release 1.1 (run r28) | release 1.3 (runs r31 and r32) |
 |---|---|---|
 | sign-off setup slack, SS: slice / top | +120.0 / +226.4 ps | +119.1 / +231.0 ps |
 | sign-off hold slack, FF: slice / top | +4.3 / +3.6 ps | +7.0 / +8.0 ps |
