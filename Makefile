@@ -22,7 +22,9 @@ export FLOW := flow
         crosstalk-slice crosstalk-top crosstalk-eco crosstalk-slice-1g crosstalk-top-1g crosstalk views-1g check-views-1g picture-1g \
         long-routes long-routes-eco long-routes-1g equivalence-grade si-sources synth-si final-slice-si final-si views-si check-views-si \
         frozen-except-si crosstalk-si crosstalk-start scan-shift-si four-state-si flat-timing-si check-targets-si check-utilization-si \
-        long-routes-si own-checks-si signoff-si picture-si FORCE
+        long-routes-si own-checks-si signoff-si picture-si final-slice-spare final-spare views-spare check-views-spare \
+        frozen-except-spare crosstalk-spare spare-maps check-spares scan-shift-spare flat-timing-spare check-targets-spare \
+        check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -42,8 +44,9 @@ define stamp
 endef
 
 # Run one layout stage: part, stage, input database or netlist, constraints, corner, mode
-# A grade of a level (NAME_1g) or its crosstalk repair (NAME_si) runs the level's stage scripts with its own settings.
-stage_scripts = $(patsubst %_si,%,$(patsubst %_1g,%,$(1)))
+# A grade of a level (NAME_1g), its crosstalk repair (NAME_si) or its spares (NAME_spare) runs the level's stage scripts
+# with its own settings.
+stage_scripts = $(patsubst %_spare,%,$(patsubst %_si,%,$(patsubst %_1g,%,$(1))))
 define run_stage
 	@echo "flow: $(1) $(2)$(if $(5), $(5))$(if $(6), $(6))"
 	@mkdir -p $(BUILD)/$(1)/$(2)
@@ -608,6 +611,134 @@ signoff-si: final-si
 	signoff run signoff/trr_si.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff WITHDRAWN_SIGNOFF_DIRS="$(BUILD)/signoff/trr_slice_si $(BUILD)/signoff/trr_si" SIGNOFF_NETLISTS_OF_FLOW="$(SI_FLOW_NETLISTS)"
 	$(MAKE) own-checks-si
+
+# Release 1.4: spare cells in the 800 MHz part
+# Groups of spare gates and flops go into release 1.3's routed slice and top with every other cell held, and only their
+# tie nets are routed. Sources, bench and patches are release 1.3's, so the synthesized netlists are release 1.3's too.
+SPARE_SLICE := $(BUILD)/trr_slice_spare
+SPARE := $(BUILD)/trr_spare
+SPARE_SCRIPT := flow/spare_insert.tcl
+trr_slice_spare_FUNC := constraints/trr_slice_func.sdc
+trr_spare_FUNC := constraints/trr_func.sdc
+trr_spare_BLOCK_LEFS = $(trr_slice_spare_LEF)
+trr_spare_BLOCK_LIBS = $(trr_slice_spare_LIB)
+
+# Insert the spares of one part: part, level, input database, constraints, start DEF
+define run_spare
+	@echo "spare: $(1)"
+	@mkdir -p $(BUILD)/$(1)/final
+	@DESIGN=$(2) PART=$(1) OUT=$(BUILD)/$(1)/final INPUT=$(3) SDC=$(4) START_DEF=$(5) \
+	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
+	  $(PNR) $(SPARE_SCRIPT) > $(BUILD)/$(1)/final/spare.log 2>&1 || { tail -30 $(BUILD)/$(1)/final/spare.log; exit 1; }
+	@grep -h '^spare: [0-9]* groups\|^spare: cells\|^stage: \(slow\|fast\)' $(BUILD)/$(1)/final/spare.log
+endef
+
+# Slice with spares, and its views
+$(SPARE_SLICE)/final/inputs.sum: $(SI_SLICE)/final/final.odb flow/common.tcl $(PNR_HOOKS) $(SPARE_SCRIPT) flow/trr_slice/settings.tcl \
+  flow/trr_slice_spare/settings.tcl flow/spare_settings.tcl constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SPARE_SLICE)/final/final.odb: $(SPARE_SLICE)/final/inputs.sum
+	$(call run_spare,trr_slice_spare,trr_slice,$(SI_SLICE)/final/final.odb,constraints/trr_slice_func.sdc,)
+$(SPARE_SLICE)/final/trr_slice.gds: $(SPARE_SLICE)/final/final.odb
+	$(call stream_gds,trr_slice,$(SPARE_SLICE)/final)
+$(eval $(call slice_views,trr_slice_spare,constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc))
+
+# Top with spares on the spare slice's views
+# The top starts from release 1.3's DEF read with the spare slice's abstract, so that a route that meets the slice's
+# new shapes is routed again.
+$(SPARE)/final/inputs.sum: $(SI)/final/final.odb $(trr_slice_spare_LEF) $(trr_slice_spare_LIB) $(trr_slice_spare_CORNER_LIBS) flow/common.tcl \
+  $(PNR_HOOKS) $(SPARE_SCRIPT) flow/trr/settings.tcl flow/trr_spare/settings.tcl flow/spare_settings.tcl constraints/trr_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(SPARE)/final/final.odb: $(SPARE)/final/inputs.sum
+	$(call run_spare,trr_spare,trr,$(SI)/final/final.odb,constraints/trr_func.sdc,$(SI)/final/final.def)
+$(SPARE)/final/trr.gds: $(SPARE)/final/final.odb $(SPARE_SLICE)/final/trr_slice.gds
+	$(call stream_gds,trr,$(SPARE)/final,$(trr_slice_spare_LEF),$(SPARE_SLICE)/final/trr_slice.gds)
+$(eval $(call top_views,trr_spare,constraints/trr_func.sdc,constraints/trr_shift.sdc,flow/trr/settings.tcl flow/trr_spare/settings.tcl,trr_slice_spare))
+final-slice-spare: $(SPARE_SLICE)/final/trr_slice.gds
+final-spare: $(SPARE)/final/trr.gds $(SI)/synth/synth.v
+
+# Spare maps and their reach
+# SPARE_MAP may name another map, such as a case under tests/cases, for the slice's check.
+SPARE_MAP_SCRIPT := scripts/spare_map.py
+define spare_map
+	@python3 $(SPARE_MAP_SCRIPT) write --part $(1) --def $(BUILD)/$(1)/final/final.def --lef $(PICTURE_LEFS) \
+	  --map $(BUILD)/$(1)/final/spare_map.csv --figures $(BUILD)/$(1)/final/spare_figures.txt
+endef
+define check_spare_map
+	@python3 $(SPARE_MAP_SCRIPT) check --part $(1) --def $(BUILD)/$(1)/final/final.def --lef $(PICTURE_LEFS) --map $(2)
+endef
+$(SPARE_SLICE)/final/spare_map.csv: $(SPARE_SLICE)/final/final.odb $(SPARE_MAP_SCRIPT)
+	$(call spare_map,trr_slice_spare)
+$(SPARE)/final/spare_map.csv: $(SPARE)/final/final.odb $(SPARE_MAP_SCRIPT)
+	$(call spare_map,trr_spare)
+spare-maps: $(SPARE_SLICE)/final/spare_map.csv $(SPARE)/final/spare_map.csv
+SPARE_MAP ?= $(SPARE_SLICE)/final/spare_map.csv
+check-spares: spare-maps
+	$(call check_spare_map,trr_slice_spare,$(SPARE_MAP))
+	$(call check_spare_map,trr_spare,$(SPARE)/final/spare_map.csv)
+
+# Hand-off views, with the spare maps
+views-spare: $(SPARE_SLICE)/views/views.done $(SPARE)/views/views.done spare-maps
+	@cp constraints/trr_pins.csv $(SPARE)/views/trr_pins.csv
+	@cp $(SPARE_SLICE)/final/spare_map.csv $(SPARE_SLICE)/views/trr_slice_spare_map.csv
+	@cp $(SPARE)/final/spare_map.csv $(SPARE)/views/trr_spare_map.csv
+views: views-spare
+check-views-spare: views-spare
+	$(call check_views,trr_slice_spare,)
+	$(call check_views,trr_spare,trr_slice_spare)
+	@test -s $(SPARE_SLICE)/views/trr_slice_spare_map.csv && test -s $(SPARE)/views/trr_spare_map.csv \
+	  && echo "views: spare maps present" || { echo "views: FAIL  a spare map is missing"; exit 1; }
+check-views: check-views-spare
+
+# Refill the configurations' lists of excepted cells, on purpose, after a change to the insertion
+frozen-except-spare: $(SPARE)/final/final.odb
+	tclsh scripts/frozen_except.tcl $(SPARE_SLICE)/final/spare_cells.txt signoff/trr_slice_spare.toml
+	tclsh scripts/frozen_except.tcl $(SPARE)/final/spare_cells.txt signoff/trr_spare.toml
+
+# Coupling estimate of the layouts with spares in both modes
+crosstalk-spare: $(SPARE)/final/final.odb
+	$(call run_crosstalk,trr_slice_spare,$(SPARE_SLICE)/final/final.odb,constraints/trr_slice_func.sdc)
+	$(call run_crosstalk,trr_slice_spare,$(SPARE_SLICE)/final/final.odb,constraints/trr_slice_shift.sdc,_shift)
+	$(call run_crosstalk,trr_spare,$<,constraints/trr_func.sdc)
+	$(call run_crosstalk,trr_spare,$<,constraints/trr_shift.sdc,_shift)
+
+# Own checks of the top with spares, with the spare slices
+SPARE_SLICE_NETLIST = $(SPARE_SLICE)/final/final.v
+scan-shift-spare: $(SPARE)/final/final.odb
+	SCAN_LEVEL=trr_slice SCAN_NETLIST=$(SPARE_SLICE_NETLIST) SCAN_WORK=$(SPARE_SLICE)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+	SCAN_LEVEL=trr SCAN_NETLIST=$(SPARE)/final/final.v SCAN_BLOCK_NETLISTS=$(SPARE_SLICE_NETLIST) SCAN_WORK=$(SPARE)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+
+flat-timing-spare: $(SPARE)/final/final.odb
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(SPARE)/final/final.v FLAT_TOP_SPEF=$(SPARE)/final/final.spef \
+	  FLAT_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) FLAT_SLICE_SPEF=$(SPARE_SLICE)/final/final.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(SPARE)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(SPARE)/flat_$$corner$$mode.log; done; done; exit $$status
+
+check-targets-spare: $(SPARE)/final/final.odb
+	TARGET_NETLIST=$(SPARE)/final/final.v TARGET_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+
+check-utilization-spare: $(SPARE_SLICE)/final/final.odb
+	tclsh scripts/check_utilization.tcl $(SLICE)/detail_place/detail_place.summary $(SPARE_SLICE)/final/spared.summary
+
+long-routes-spare: $(SPARE)/final/final.odb
+	$(call run_long_routes,trr_spare,$<,constraints/trr_func.sdc)
+
+own-checks-spare: scan-shift-spare four-state-si flat-timing-spare check-targets-spare check-utilization-spare long-routes-spare check-spares
+
+# Whole sign-off of the part with spares alone
+# Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record.
+SPARE_FLOW_NETLISTS = $(SPARE_SLICE)/final/final.v $(SPARE)/final/final.v
+signoff-spare: final-spare
+	signoff run signoff/trr_slice_spare.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trr_spare.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-withdrawn-signoff WITHDRAWN_SIGNOFF_DIRS="$(BUILD)/signoff/trr_slice_spare $(BUILD)/signoff/trr_spare" SIGNOFF_NETLISTS_OF_FLOW="$(SPARE_FLOW_NETLISTS)"
+	$(MAKE) own-checks-spare
+
+# Layout picture of the 800 MHz top with spares, with the spare cells marked
+picture-spare: $(SPARE)/final/final.odb
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(SPARE)/final/final.def --lef $(PICTURE_LEFS) $(trr_slice_spare_LEF) \
+	  --mark $(SPARE)/final/spare_cells.txt --png doc/images/trr_spare_routed.png
 
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.

@@ -2,32 +2,43 @@
 
 # Write the start cells that a change removed or moved as the except list of the sign-off configuration's [frozen]
 # table. The list sits between two marker lines, which the script finds and refills. A change that removes and moves
-# nothing gets an empty list.
+# nothing gets an empty list. Where the markers name spare cells, the list holds the added flops instead, which the
+# logic and clock-tree checks count although their clocks are tied.
 lassign $argv cells config
 if {![file exists $cells]} {
   puts stderr "frozen: no cell list $cells"
   exit 1
 }
-set removed {}
-set file [open $cells]
-while {[gets $file line] >= 0} {
-  if {[lindex $line 0] in {removed moved}} {
-    lappend removed [lindex $line 1]
-  }
-}
-close $file
-
-# Refill the list between the markers
-# The error-clear change only removes cells, and its markers say so.
 set file [open $config]
 set text [read $file]
 close $file
+
+# Pick the markers
+# The error-clear change only removes cells, and its markers say so.
+set spares 0
 set begin "# removed cells, written by scripts/frozen_except.tcl"
 set end "# end of removed cells"
 if {[string first $begin $text] < 0} {
   set begin "# removed and moved cells, written by scripts/frozen_except.tcl"
   set end "# end of removed and moved cells"
 }
+if {[string first $begin $text] < 0} {
+  set begin "# spare flops, written by scripts/frozen_except.tcl"
+  set end "# end of spare flops"
+  set spares 1
+}
+
+# Read the cells to list
+set removed {}
+set file [open $cells]
+while {[gets $file line] >= 0} {
+  if {$spares ? ([lindex $line 0] eq "added" && [regexp {^(SDF|DFF)} [lindex $line 2]]) : ([lindex $line 0] in {removed moved})} {
+    lappend removed [lindex $line 1]
+  }
+}
+close $file
+
+# Refill the list between the markers
 set first [string first $begin $text]
 set last [string first $end $text]
 if {$first < 0 || $last < $first} {
@@ -47,4 +58,4 @@ set text "[string range $text 0 [expr {$first + [string length $begin]}]]$body[s
 set file [open $config w]
 puts -nonewline $file $text
 close $file
-puts "frozen: [llength $removed] removed or moved cells listed in $config"
+puts "frozen: [llength $removed] [expr {$spares ? "spare flops" : "removed or moved cells"}] listed in $config"
