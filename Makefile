@@ -661,11 +661,11 @@ final-spare: $(SPARE)/final/trr.gds $(SI)/synth/synth.v
 # SPARE_MAP may name another map, such as a case under tests/cases, for the slice's check.
 SPARE_MAP_SCRIPT := scripts/spare_map.py
 define spare_map
-	@python3 $(SPARE_MAP_SCRIPT) write --part $(1) --def $(BUILD)/$(1)/final/final.def --lef $(PICTURE_LEFS) \
+	@python3 $(SPARE_MAP_SCRIPT) write --part $(1) --def $(BUILD)/$(1)/final/final.def --lef $(PICTURE_LEFS) $($(1)_BLOCK_LEFS) \
 	  --map $(BUILD)/$(1)/final/spare_map.csv --figures $(BUILD)/$(1)/final/spare_figures.txt
 endef
 define check_spare_map
-	@python3 $(SPARE_MAP_SCRIPT) check --part $(1) --def $(BUILD)/$(1)/final/final.def --lef $(PICTURE_LEFS) --map $(2)
+	@python3 $(SPARE_MAP_SCRIPT) check --part $(1) --def $(BUILD)/$(1)/final/final.def --lef $(PICTURE_LEFS) $($(1)_BLOCK_LEFS) --map $(2)
 endef
 $(SPARE_SLICE)/final/spare_map.csv: $(SPARE_SLICE)/final/final.odb $(SPARE_MAP_SCRIPT)
 	$(call spare_map,trr_slice_spare)
@@ -803,11 +803,11 @@ check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitc
 # These are each level's synthesized and final netlists, and those that the sign-off command writes from the final
 # layout and for gate-level simulation. No netlist is optional here: a missing one fails the check.
 WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr $(BUILD)/signoff/trr_error_clear $(BUILD)/signoff/trr_slice_si $(BUILD)/signoff/trr_si \
-  $(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g
+  $(BUILD)/signoff/trr_slice_spare $(BUILD)/signoff/trr_spare $(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g
 SIGNOFF_WRITTEN_NETLISTS := layout/final.v layout/final.pg.v gatesim/synth/flat.sv gatesim/final/flat.sv
 GRADE_FLOW_NETLISTS = $(GRADE_SLICE)/synth/synth.v $(GRADE_SLICE)/final/final.v $(GRADE)/synth/synth.v $(GRADE)/final/final.v
 SIGNOFF_NETLISTS_OF_FLOW ?= $(SLICE)/synth/synth.v $(SLICE)/final/final.v $(TOP)/synth/synth.v $(TOP)/final/final.v $(ECO)/synth/synth.v $(ECO)/eco/final.v \
-  $(GRADE_FLOW_NETLISTS) $(SI_FLOW_NETLISTS)
+  $(GRADE_FLOW_NETLISTS) $(SI_FLOW_NETLISTS) $(SPARE_FLOW_NETLISTS)
 SIGNOFF_NETLISTS = $(SIGNOFF_NETLISTS_OF_FLOW) $(foreach folder,$(WITHDRAWN_SIGNOFF_DIRS),$(addprefix $(folder)/,$(SIGNOFF_WRITTEN_NETLISTS)))
 check-withdrawn-signoff:
 	tclsh scripts/check_withdrawn_shape.tcl $(SIGNOFF_NETLISTS)
@@ -978,11 +978,14 @@ signoff: final-top check-withdrawn
 	$(MAKE) final-si
 	signoff run signoff/trr_slice_si.toml $(SIGNOFF_ARGS)
 	signoff run signoff/trr_si.toml $(SIGNOFF_ARGS)
+	$(MAKE) final-spare
+	signoff run signoff/trr_slice_spare.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trr_spare.toml $(SIGNOFF_ARGS)
 	$(MAKE) final-1g
 	signoff run signoff/trr_slice_1g.toml $(SIGNOFF_ARGS)
 	signoff run signoff/trr_1g.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff
-	$(MAKE) own-checks own-checks-eco own-checks-si own-checks-1g
+	$(MAKE) own-checks own-checks-eco own-checks-si own-checks-spare own-checks-1g
 
 # Whole sign-off of the 1 GHz grade alone
 # Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record, so that a release run without

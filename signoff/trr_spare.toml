@@ -114,6 +114,23 @@ layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.4 adds spare groups to release 1.3's top; the cells under except are the spare flops, which the logic and clock-tree checks count as added registers although their clocks are tied"
 # spare flops, written by scripts/frozen_except.tcl
 except = [
+  "spare_000_flop0", "spare_000_flop1", "spare_001_flop0", "spare_001_flop1", "spare_002_flop0", "spare_002_flop1", "spare_003_flop0", "spare_003_flop1",
+  "spare_004_flop0", "spare_004_flop1", "spare_005_flop0", "spare_005_flop1", "spare_006_flop0", "spare_006_flop1", "spare_007_flop0", "spare_007_flop1",
+  "spare_008_flop0", "spare_008_flop1", "spare_009_flop0", "spare_009_flop1", "spare_010_flop0", "spare_010_flop1", "spare_011_flop0", "spare_011_flop1",
+  "spare_012_flop0", "spare_012_flop1", "spare_013_flop0", "spare_013_flop1", "spare_014_flop0", "spare_014_flop1", "spare_015_flop0", "spare_015_flop1",
+  "spare_016_flop0", "spare_016_flop1", "spare_017_flop0", "spare_017_flop1", "spare_018_flop0", "spare_018_flop1", "spare_019_flop0", "spare_019_flop1",
+  "spare_020_flop0", "spare_020_flop1", "spare_021_flop0", "spare_021_flop1", "spare_022_flop0", "spare_022_flop1", "spare_023_flop0", "spare_023_flop1",
+  "spare_024_flop0", "spare_024_flop1", "spare_025_flop0", "spare_025_flop1", "spare_026_flop0", "spare_026_flop1", "spare_027_flop0", "spare_027_flop1",
+  "spare_028_flop0", "spare_028_flop1", "spare_029_flop0", "spare_029_flop1", "spare_030_flop0", "spare_030_flop1", "spare_031_flop0", "spare_031_flop1",
+  "spare_032_flop0", "spare_032_flop1", "spare_033_flop0", "spare_033_flop1", "spare_034_flop0", "spare_034_flop1", "spare_035_flop0", "spare_035_flop1",
+  "spare_036_flop0", "spare_036_flop1", "spare_037_flop0", "spare_037_flop1", "spare_038_flop0", "spare_038_flop1", "spare_039_flop0", "spare_039_flop1",
+  "spare_040_flop0", "spare_040_flop1", "spare_041_flop0", "spare_041_flop1", "spare_042_flop0", "spare_042_flop1", "spare_043_flop0", "spare_043_flop1",
+  "spare_044_flop0", "spare_044_flop1", "spare_045_flop0", "spare_045_flop1", "spare_046_flop0", "spare_046_flop1", "spare_047_flop0", "spare_047_flop1",
+  "spare_048_flop0", "spare_048_flop1", "spare_049_flop0", "spare_049_flop1", "spare_050_flop0", "spare_050_flop1", "spare_051_flop0", "spare_051_flop1",
+  "spare_052_flop0", "spare_052_flop1", "spare_053_flop0", "spare_053_flop1", "spare_054_flop0", "spare_054_flop1", "spare_055_flop0", "spare_055_flop1",
+  "spare_056_flop0", "spare_056_flop1", "spare_057_flop0", "spare_057_flop1", "spare_058_flop0", "spare_058_flop1", "spare_059_flop0", "spare_059_flop1",
+  "spare_060_flop0", "spare_060_flop1", "spare_061_flop0", "spare_061_flop1", "spare_062_flop0", "spare_062_flop1", "spare_063_flop0", "spare_063_flop1",
+  "spare_064_flop0", "spare_064_flop1", "spare_065_flop0", "spare_065_flop1", "spare_066_flop0", "spare_066_flop1",
 ]
 # end of spare flops
 
