@@ -24,7 +24,7 @@ export FLOW := flow
         frozen-except-si crosstalk-si crosstalk-start scan-shift-si four-state-si flat-timing-si check-targets-si check-utilization-si \
         long-routes-si own-checks-si signoff-si picture-si final-slice-spare final-spare views-spare check-views-spare \
         frozen-except-spare crosstalk-spare spare-maps check-spares scan-shift-spare flat-timing-spare check-targets-spare \
-        check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare FORCE
+        check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare metal-change-trial FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -623,18 +623,32 @@ trr_spare_FUNC := constraints/trr_func.sdc
 trr_spare_BLOCK_LEFS = $(trr_slice_spare_LEF)
 trr_spare_BLOCK_LIBS = $(trr_slice_spare_LIB)
 
-# Insert the spares of one part: part, level, input database, constraints, start DEF
+# Plan the groups of one part and their cells' places on its start layout: part, start DEF, block LEFs
+SPARE_MAP_SCRIPT := scripts/spare_map.py
+define spare_sites
+	@mkdir -p $(BUILD)/$(1)/sites
+	@python3 $(SPARE_MAP_SCRIPT) sites --part $(1) --def $(2) --lef $(PICTURE_LEFS) $(3) --map $(BUILD)/$(1)/sites/spare_sites.txt \
+	  > $(BUILD)/$(1)/sites/sites.log 2>&1 || { tail -5 $(BUILD)/$(1)/sites/sites.log; exit 1; }
+	@grep -h '^spare: [0-9]* groups' $(BUILD)/$(1)/sites/sites.log
+endef
+
+# Insert the spares of one part at their planned places: part, level, input database, constraints, start DEF
 define run_spare
 	@echo "spare: $(1)"
 	@mkdir -p $(BUILD)/$(1)/final
-	@DESIGN=$(2) PART=$(1) OUT=$(BUILD)/$(1)/final INPUT=$(3) SDC=$(4) START_DEF=$(5) \
+	@DESIGN=$(2) PART=$(1) OUT=$(BUILD)/$(1)/final INPUT=$(3) SDC=$(4) START_DEF=$(5) SPARE_SITES=$(BUILD)/$(1)/sites/spare_sites.txt \
 	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
 	  $(PNR) $(SPARE_SCRIPT) > $(BUILD)/$(1)/final/spare.log 2>&1 || { tail -30 $(BUILD)/$(1)/final/spare.log; exit 1; }
 	@grep -h '^spare: [0-9]* groups\|^spare: cells\|^stage: \(slow\|fast\)' $(BUILD)/$(1)/final/spare.log
 endef
 
 # Slice with spares, and its views
-$(SPARE_SLICE)/final/inputs.sum: $(SI_SLICE)/final/final.odb flow/common.tcl $(PNR_HOOKS) $(SPARE_SCRIPT) flow/trr_slice/settings.tcl \
+$(SPARE_SLICE)/sites/inputs.sum: $(SI_SLICE)/final/final.odb $(SPARE_MAP_SCRIPT) flow/trr_slice/settings.tcl flow/trr_slice_spare/settings.tcl \
+  flow/spare_settings.tcl $(KIT_DONE) FORCE
+	$(call stamp,)
+$(SPARE_SLICE)/sites/spare_sites.txt: $(SPARE_SLICE)/sites/inputs.sum
+	$(call spare_sites,trr_slice_spare,$(SI_SLICE)/final/final.def,)
+$(SPARE_SLICE)/final/inputs.sum: $(SI_SLICE)/final/final.odb $(SPARE_SLICE)/sites/spare_sites.txt flow/common.tcl $(PNR_HOOKS) $(SPARE_SCRIPT) flow/trr_slice/settings.tcl \
   flow/trr_slice_spare/settings.tcl flow/spare_settings.tcl constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 $(SPARE_SLICE)/final/final.odb: $(SPARE_SLICE)/final/inputs.sum
@@ -646,7 +660,12 @@ $(eval $(call slice_views,trr_slice_spare,constraints/trr_slice_func.sdc,constra
 # Top with spares on the spare slice's views
 # The top starts from release 1.3's DEF read with the spare slice's abstract, so that a route that meets the slice's
 # new shapes is routed again.
-$(SPARE)/final/inputs.sum: $(SI)/final/final.odb $(trr_slice_spare_LEF) $(trr_slice_spare_LIB) $(trr_slice_spare_CORNER_LIBS) flow/common.tcl \
+$(SPARE)/sites/inputs.sum: $(SI)/final/final.odb $(trr_slice_spare_LEF) $(SPARE_MAP_SCRIPT) flow/trr/settings.tcl flow/trr_spare/settings.tcl \
+  flow/spare_settings.tcl $(KIT_DONE) FORCE
+	$(call stamp,)
+$(SPARE)/sites/spare_sites.txt: $(SPARE)/sites/inputs.sum
+	$(call spare_sites,trr_spare,$(SI)/final/final.def,$(trr_slice_spare_LEF))
+$(SPARE)/final/inputs.sum: $(SI)/final/final.odb $(SPARE)/sites/spare_sites.txt $(trr_slice_spare_LEF) $(trr_slice_spare_LIB) $(trr_slice_spare_CORNER_LIBS) flow/common.tcl \
   $(PNR_HOOKS) $(SPARE_SCRIPT) flow/trr/settings.tcl flow/trr_spare/settings.tcl flow/spare_settings.tcl constraints/trr_func.sdc $(KIT_DONE) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 $(SPARE)/final/final.odb: $(SPARE)/final/inputs.sum
@@ -659,7 +678,6 @@ final-spare: $(SPARE)/final/trr.gds $(SI)/synth/synth.v
 
 # Spare maps and their reach
 # SPARE_MAP may name another map, such as a case under tests/cases, for the slice's check.
-SPARE_MAP_SCRIPT := scripts/spare_map.py
 define spare_map
 	@python3 $(SPARE_MAP_SCRIPT) write --part $(1) --def $(BUILD)/$(1)/final/final.def --lef $(PICTURE_LEFS) $($(1)_BLOCK_LEFS) \
 	  --map $(BUILD)/$(1)/final/spare_map.csv --figures $(BUILD)/$(1)/final/spare_figures.txt
@@ -733,6 +751,18 @@ signoff-spare: final-spare
 	signoff run signoff/trr_spare.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff WITHDRAWN_SIGNOFF_DIRS="$(BUILD)/signoff/trr_slice_spare $(BUILD)/signoff/trr_spare" SIGNOFF_NETLISTS_OF_FLOW="$(SPARE_FLOW_NETLISTS)"
 	$(MAKE) own-checks-spare
+
+# Metal-only change trial on the top with spares, not released
+# An inverter pair of one group goes into a net by wiring alone, and sign-off's frozen check then holds the base layers
+# and the logic against the top with spares.
+METAL_TRIAL := $(BUILD)/metal_trial
+metal-change-trial: $(SPARE)/final/final.odb
+	@mkdir -p $(METAL_TRIAL)/top
+	@DESIGN=trr PART=trr_spare OUT=$(METAL_TRIAL)/top INPUT=$< SDC=constraints/trr_func.sdc CHANGE=tests/metal_change/inverter_pair.change \
+	  BLOCK_LEFS="$(trr_spare_BLOCK_LEFS)" BLOCK_LIBS="$(trr_spare_BLOCK_LIBS)" \
+	  $(PNR) flow/spare_change.tcl > $(METAL_TRIAL)/top/change.log 2>&1 || { tail -30 $(METAL_TRIAL)/top/change.log; exit 1; }
+	@grep -h '^change:\|^stage: \(slow\|fast\)' $(METAL_TRIAL)/top/change.log
+	signoff run tests/metal_change/trr_spare_metal.toml --only frozen --out $(METAL_TRIAL)/signoff
 
 # Layout picture of the 800 MHz top with spares, with the spare cells marked
 picture-spare: $(SPARE)/final/final.odb

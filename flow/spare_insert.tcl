@@ -41,12 +41,6 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-# Tell a logic cell from fill, taps and macros
-proc is_logic {inst} {
-  set master [$inst getMaster]
-  expr {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}
-}
-
 # Find the nets that break a rule at the start
 # The start layout was clean against the blocks' earlier abstracts, so these are routes that meet a block's new shapes.
 drt::check_drc -output_file $out/start_drc.rpt
@@ -66,119 +60,45 @@ while {[gets $file line] >= 0} {
 close $file
 puts "spare: [dict size $conflicts] nets break a rule at the start: [dict keys $conflicts]"
 
-# Plan the group sites
-# Each square of the pitch that holds logic cells gets a group at the middle of their bounding box, and a square where
-# the late-change units hold a large share is split into four of the dense pitch.
-proc square_of {x y pitch} {
-  list [expr {int(floor($x / $pitch))}] [expr {int(floor($y / $pitch))}]
-}
-set squares [dict create]
-foreach inst [$block getInsts] {
-  if {![is_logic $inst]} continue
-  set box [$inst getBBox]
-  set x [expr {[$box xCenter] / double($dbu)}]
-  set y [expr {[$box yCenter] / double($dbu)}]
-  set dense 0
-  foreach pattern $spare_dense_units {
-    if {[string match $pattern [$inst getName]]} {
-      set dense 1
-      break
-    }
-  }
-  dict lappend squares [square_of $x $y $spare_pitch] [list $x $y $dense]
-}
-set sites {}
-proc add_site {cells dense} {
-  set xs [lmap cell $cells {lindex $cell 0}]
-  set ys [lmap cell $cells {lindex $cell 1}]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-  lappend ::sites [list $x $y $dense [llength $cells]]
-}
-foreach key [lsort -dictionary [dict keys $squares]] {
-  set cells [dict get $squares $key]
-  set dense_count [llength [lsearch -all -index 2 $cells 1]]
-  if {$dense_count < $spare_dense_share * [llength $cells]} {
-    add_site $cells 0
-    continue
-  }
-  set quarters [dict create]
-  foreach cell $cells {
-    dict lappend quarters [square_of [lindex $cell 0] [lindex $cell 1] $spare_dense_pitch] $cell
-  }
-  foreach quarter [lsort -dictionary [dict keys $quarters]] {
-    add_site [dict get $quarters $quarter] 1
-  }
-}
-set per_group [expr {2 + [tcl::mathop::+ {*}[lmap {type master count} $spare_group {set count}]]}]
-puts "spare: [llength $sites] groups planned ([llength [lsearch -all -index 2 $sites 1]] at the dense pitch),\
- $per_group cells each with their ties"
-set file [open $out/sites.txt w]
-foreach site $sites {
-  puts $file $site
-}
-close $file
-if {[info exists ::env(SPARE_PLAN_ONLY)] && $::env(SPARE_PLAN_ONLY) ne ""} {
-  exit 0
-}
-
 # Take fillers out for the change; they come back at the end
 remove_fillers
 
-# Create each group at its site
-# Inputs, scan inputs, enables and flop clocks go to the group's own tie cells, one for the gates and one for the
-# flops, so that no clock tree gains a sink. Outputs stay open.
+# Create each spare at its planned place
+# The places come from the start layout's free rows, chosen where the fewest M2 wires pass over them. Inputs, scan
+# inputs, enables and flop clocks go to the group's own tie cells, one for the gates and one for the flops, so that no
+# clock tree gains a sink. Outputs stay open.
 set spares {}
-set spare_nets {}
-set index 0
-foreach site $sites {
-  lassign $site x y dense
-  set prefix [format "spare_%03d" $index]
-  set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-  set ties [dict create]
-  foreach kind {logic flop} {
-    set net [odb::dbNet_create $block ${prefix}_low_$kind]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] ${prefix}_tie_$kind]
-    [$tie findITerm L] connect $net
-    $tie setLocation {*}$location
-    $tie setPlacementStatus PLACED
-    dict set ties $kind $net
-    lappend spares $tie
-    lappend spare_nets $net
+set spare_nets [dict create]
+set file [open $::env(SPARE_SITES)]
+while {[gets $file line] >= 0} {
+  lassign $line name master_name x y orient
+  if {![regexp {^(spare_[0-9]+)_(.*)$} $name -> prefix kind]} {
+    error "spare: $name in $::env(SPARE_SITES) is no spare name"
   }
-  foreach {type master_name count} $spare_group {
-    set master [[ord::get_db] findMaster $master_name]
-    for {set copy 0} {$copy < $count} {incr copy} {
-      set name [expr {$count > 1 ? "${prefix}_$type$copy" : "${prefix}_$type"}]
-      set inst [odb::dbInst_create $block $master $name]
-      set net [dict get $ties [expr {$type eq "flop" ? "flop" : "logic"}]]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $net
-        }
-      }
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
-      lappend spares $inst
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  foreach tie {logic flop} {
+    if {![dict exists $spare_nets ${prefix}_low_$tie]} {
+      dict set spare_nets ${prefix}_low_$tie [odb::dbNet_create $block ${prefix}_low_$tie]
     }
   }
-  incr index
+  if {[string match tie_* $kind]} {
+    [$inst findITerm L] connect [dict get $spare_nets ${prefix}_low_[string range $kind 4 end]]
+  } else {
+    set net [dict get $spare_nets ${prefix}_low_[expr {[string match flop* $kind] ? "flop" : "logic"}]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      }
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend spares $inst
 }
+close $file
+set spare_nets [dict values $spare_nets]
 puts "spare: [llength $spares] cells and [llength $spare_nets] tie nets created"
-
-# Place the spares alone
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
-  if {![string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 check_placement -verbose
 
 # Keep every spare as it is

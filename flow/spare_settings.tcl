@@ -26,3 +26,8 @@ set spare_dense_pitch 20.0
 set spare_dense_share 0.10
 set spare_reach 50.0
 set spare_dense_reach 30.0
+
+# Placement of a group's cells
+# Each cell takes the free sites within spare_window (Manhattan) of its group's site that the fewest M2 wires cross, so that the
+# router reaches its pins without moving the wires of other nets.
+set spare_window 5.0

@@ -72,6 +72,10 @@ step si_sources make si-sources
 step si_slice_lock signoff run signoff/trr_slice_si.toml --only lock,design --out "$out/trr_slice_si.lock"
 step si_top_lock signoff run signoff/trr_si.toml --only lock,design --out "$out/trr_si.lock"
 
+# Release 1.4: lock and design rules of the spare configurations
+step spare_slice_lock signoff run signoff/trr_slice_spare.toml --only lock,design --out "$out/trr_slice_spare.lock"
+step spare_top_lock signoff run signoff/trr_spare.toml --only lock,design --out "$out/trr_spare.lock"
+
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -28,7 +28,8 @@ def read_settings(part):
         text = open(path).read()
         for match in re.finditer(r"^set (spare_\w+) (\{[^}]*\}|\S+)", text, re.M):
             values[match.group(1)] = match.group(2).strip("{}").split()
-    for name in ("spare_reach", "spare_dense_reach", "spare_dense_units", "spare_group", "spare_tie"):
+    for name in ("spare_reach", "spare_dense_reach", "spare_dense_units", "spare_group", "spare_tie", "spare_pitch",
+                 "spare_dense_pitch", "spare_dense_share", "spare_window"):
         if name not in values:
             fail(f"no {name} in the settings of {part}")
     return values
@@ -94,6 +95,170 @@ def leakage(masters, corner):
         fail(f"no {corner} leakage for {' '.join(missing)}")
     return values
 
+FILL = re.compile(r"^(FILLER|DECAP)")
+
+
+def read_layout(path):
+    """Read a DEF's rows, components, fences and the M2 shapes of its signal nets, in database units"""
+    text = open(path).read()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = [(int(x), int(y), orient, int(count), int(step)) for x, y, orient, count, step in
+            re.findall(r"^ROW \S+ \S+ (\d+) (\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
+    fences = [tuple(map(int, box)) for box in
+              re.findall(r"^\s*- \S+ \( (\d+) (\d+) \) \( (\d+) (\d+) \) \+ TYPE FENCE", text, re.M)]
+    start, end = text.find("\nCOMPONENTS"), text.find("END COMPONENTS")
+    components = [(name.replace("\\", ""), master, int(x), int(y), orient) for name, master, x, y, orient in
+                  re.findall(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                             text[start:end])]
+    start, end = text.find("\nNETS"), text.find("END NETS")
+    shapes = []
+    for path_text in re.findall(r"(?:ROUTED|NEW) (M\d[^\n]*)", text[start:end]):
+        tokens = re.findall(r"\(([^)]*)\)|([A-Za-z]\w*)", path_text)
+        layer = path_text.split()[0]
+        point = None
+        for coordinates, word in tokens[1:] if tokens and tokens[0][1] == layer else tokens:
+            if coordinates:
+                values = coordinates.split()
+                if len(values) == 4:
+                    continue
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                if point and layer == "M2":
+                    shapes.append((min(point[0], x) - 9, min(point[1], y) - 9, max(point[0], x) + 9, max(point[1], y) + 9))
+                point = (x, y)
+            elif word and point:
+                layers = re.match(r"[Vv][Ii][Aa](\d)_?(\d)", word)
+                if layers and "2" in layers.groups():
+                    shapes.append((point[0] - 20, point[1] - 20, point[0] + 20, point[1] + 20))
+                if layers:
+                    other = {f"M{layers.group(1)}", f"M{layers.group(2)}"} - {layer}
+                    layer = other.pop() if other else layer
+    return scale, rows, fences, components, shapes
+
+
+def plan_sites(settings, scale, logic):
+    """Plan the group sites: the middle of the logic cells of each square, split where the late-change units crowd"""
+    pitch = float(settings["spare_pitch"][0])
+    dense_pitch = float(settings["spare_dense_pitch"][0])
+    share = float(settings["spare_dense_share"][0])
+    units = settings["spare_dense_units"]
+    squares = {}
+    for name, master, x, y in logic:
+        dense = any(fnmatch.fnmatchcase(name, unit) for unit in units)
+        squares.setdefault((int(x // pitch), int(y // pitch)), []).append((x, y, dense))
+    sites = []
+    for key in sorted(squares):
+        cells = squares[key]
+        parts = [cells]
+        if sum(cell[2] for cell in cells) >= share * len(cells):
+            quarters = {}
+            for cell in cells:
+                quarters.setdefault((int(cell[0] // dense_pitch), int(cell[1] // dense_pitch)), []).append(cell)
+            parts = [quarters[quarter] for quarter in sorted(quarters)]
+        for part in parts:
+            xs = [cell[0] for cell in part]
+            ys = [cell[1] for cell in part]
+            sites.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2, len(parts) > 1))
+    return sites
+
+
+def place_groups(settings, sizes, layout, sites, output):
+    """Pick each spare's place: free rows near its group's site, where the fewest M2 wires pass over it"""
+    scale, rows, fences, components, shapes = layout
+    site_width = rows[0][4]
+    height = round(sizes[settings["spare_tie"][0]][1] * scale)
+    # Join the row segments of each height, which stop at macros, into one span of the die's site grid
+    by_row = {}
+    for x, y, orient, count, step in rows:
+        low, high = by_row.get(y, (x, y, orient, 0, step))[0], x + count * step
+        if y in by_row:
+            high = max(high, by_row[y][0] + by_row[y][3] * step)
+            low = min(low, x)
+        by_row[y] = (low, y, orient, (high - low) // step, step)
+    free = {y: bytearray([2]) * row[3] for y, row in by_row.items()}
+    for x, y, orient, count, step in rows:
+        first = (x - by_row[y][0]) // step
+        free[y][first:first + count] = bytearray(count)
+    for name, master, x, y, orient in components:
+        if y not in by_row or master not in sizes:
+            continue
+        first = (x - by_row[y][0]) // site_width
+        last = first + round(sizes[master][0] * scale) // site_width
+        value = 1 if FILL.match(master) else 2
+        for index in range(max(first, 0), min(last, len(free[y]))):
+            free[y][index] = max(free[y][index], value) if value == 2 else (free[y][index] or 1)
+    for x0, y0, x1, y1 in fences:
+        for y in free:
+            if y0 <= y < y1:
+                for index in range((x0 - by_row[y][0]) // site_width, min((x1 - by_row[y][0]) // site_width + 1, len(free[y]))):
+                    free[y][index] = 2
+    bottom = min(free)
+    cover = {y: [0.0] * len(free[y]) for y in free}
+    for x0, y0, x1, y1 in shapes:
+        for row in range(max(0, (y0 - bottom) // height), (y1 - 1 - bottom) // height + 1):
+            y = bottom + row * height
+            if y not in cover:
+                continue
+            origin = by_row[y][0]
+            for index in range(max(0, (x0 - origin) // site_width), min(len(cover[y]), (x1 - origin) // site_width + 1)):
+                left = origin + index * site_width
+                cover[y][index] += max(0, min(x1, left + site_width) - max(x0, left)) / scale
+
+    def crowding(y, x0, x1):
+        origin = by_row[y][0]
+        return sum(cover[y][(x0 - origin) // site_width:(x1 - origin) // site_width])
+
+    def pick(centre, width, window):
+        best = None
+        for y in free:
+            if abs(y + height / 2 - centre[1]) > window:
+                continue
+            origin = by_row[y][0]
+            low = max(0, int((centre[0] - window - origin) // site_width))
+            high = min(len(free[y]) - width, int((centre[0] + window - origin) // site_width))
+            for index in range(low, high + 1):
+                if any(free[y][index + offset] != 1 for offset in range(width)):
+                    continue
+                x = origin + index * site_width
+                distance = (abs(x + width * site_width / 2 - centre[0]) + abs(y + height / 2 - centre[1])) / scale
+                if distance > window / scale:
+                    continue
+                score = 2 * crowding(y, x, x + width * site_width) + 0.5 * distance
+                if best is None or score < best[0]:
+                    best = (score, y, index, x)
+        return best
+
+    group = []
+    for index in range(0, len(settings["spare_group"]), 3):
+        kind, master, count = settings["spare_group"][index:index + 3]
+        for copy in range(int(count)):
+            group.append((f"{kind}{copy}" if int(count) > 1 else kind, master))
+    group += [("tie_logic", settings["spare_tie"][0]), ("tie_flop", settings["spare_tie"][0])]
+    group.sort(key=lambda cell: -sizes[cell[1]][0])
+    window = float(settings["spare_window"][0]) * scale
+    lines = []
+    for number, (site_x, site_y, dense) in enumerate(sites):
+        centre = (site_x * scale, site_y * scale)
+        for kind, master in group:
+            width = round(sizes[master][0] * scale) // site_width
+            best = None
+            for reach_window in (window, 2 * window, 4 * window, 8 * window):
+                best = pick(centre, width, reach_window)
+                if best:
+                    break
+            if best is None:
+                fail(f"no free place for spare_{number:03d}_{kind} within {8 * window / scale:.1f} um of its site")
+            score, y, index, x = best
+            for offset in range(width):
+                free[y][index + offset] = 2
+            orient = {"N": "R0", "FS": "MX"}[by_row[y][2]]
+            lines.append(f"spare_{number:03d}_{kind} {master} {x} {y} {orient} {crowding(y, x, x + width * site_width):.3f}")
+    with open(output, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    crowded = sum(1 for line in lines if float(line.split()[-1]) > 0)
+    print(f"spare: {len(sites)} groups ({sum(site[2] for site in sites)} at the dense pitch), {len(lines)} cells placed,"
+          f" {crowded} under M2 wires, written to {output}")
+
 
 def reach(cells, spares, units):
     """Find, for each spare type, the largest distance from a logic cell to its nearest spare of that type"""
@@ -127,11 +292,11 @@ def spare_type(suffix, types):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=("write", "check"))
+    parser.add_argument("action", choices=("sites", "write", "check"))
     parser.add_argument("--part", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--map", required=True)
+    parser.add_argument("--map", help="the spare map, or with sites the placement list to write", required=True)
     parser.add_argument("--figures")
     options = parser.parse_args()
 
@@ -141,6 +306,13 @@ def main():
     placed = read_cells(options.def_path, sizes)
     logic = [cell for cell in placed if not SKIPPED.match(cell[1]) and not cell[0].startswith("spare_")]
     group_types = {settings["spare_group"][index] for index in range(0, len(settings["spare_group"]), 3)}
+
+    # Plan the groups and place their cells on the start layout
+    if options.action == "sites":
+        layout = read_layout(options.def_path)
+        sites = plan_sites(settings, layout[0], logic)
+        place_groups(settings, sizes, layout, sites, options.map)
+        return
 
     # Write the map from the layout
     if options.action == "write":
