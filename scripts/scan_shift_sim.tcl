@@ -124,6 +124,7 @@ proc clock_port {iterm} {
 set lengths {}
 set inversions {}
 set total 0
+set chained {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set parity 0
@@ -147,6 +148,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       give_up "chain $chain loops back to [$object getName]"
     }
     dict set members [$object getName] 1
+    dict set chained [$object getName] 1
     incr length
     dict set clocks [clock_port [$object findITerm CLK]] 1
     set output [$object findITerm QN]
@@ -163,16 +165,42 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan: chain $chain holds $length flops on [join [dict keys $clocks] {, }], [expr {$parity ? "inverting" : "not inverting"}]"
 }
 
+# Tell a spare flop that is tied off
+# Every input, the clock included, sits on a net that only a tie-low cell drives, and the output drives nothing.
+proc tied_off {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![string match TIELO* [[[$other getInst] getMaster] getName]]} {
+          return 0
+        }
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Count scan flops outside every chain
+# Tied-off spare flops stay off the chains until a metal change uses them.
 set scan_flops 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     incr scan_flops
+    if {![dict exists $chained [$inst getName]] && [tied_off $inst]} {
+      incr spares
+    }
   }
 }
-puts "scan: $total of $scan_flops scan flops lie on the $chains chains"
-if {$total != $scan_flops} {
-  puts "scan: FAIL  [expr {$scan_flops - $total}] scan flops are on no chain"
+puts "scan: $total of $scan_flops scan flops lie on the $chains chains, $spares tied-off spare flops lie on none"
+if {$total + $spares != $scan_flops} {
+  puts "scan: FAIL  [expr {$scan_flops - $total - $spares}] scan flops are on no chain and are not tied off"
   incr failures
 }
 
