@@ -129,3 +129,40 @@ trr_slice_si,setup_slack_ns,0.119105
 trr_slice_si,synth_cells,19226
 trr_slice_si,timed_endpoints,33806
 trr_slice_si,wire_length_um,202153
+trr_slice_spare,bench_cycles,3483
+trr_slice_spare,bench_param_read_contended_max,5
+trr_slice_spare,bench_param_read_contended_min,5
+trr_slice_spare,bench_param_read_cycles,5
+trr_slice_spare,bench_param_read_min_cycles,5
+trr_slice_spare,bench_prims_per_cycle,4
+trr_slice_spare,cell_area_um2,4607.11
+trr_slice_spare,core_area_um2,13449.8
+trr_slice_spare,die_area_um2,13465.6
+trr_slice_spare,excepted_endpoints,0
+trr_slice_spare,exceptions,2
+trr_slice_spare,hold_slack_ns,0.007719
+trr_slice_spare,period_ns,1.25
+trr_slice_spare,power_mw,22.8952
+trr_slice_spare,setup_slack_ns,0.119994
+trr_slice_spare,synth_cells,19226
+trr_slice_spare,timed_endpoints,33806
+trr_slice_spare,wire_length_um,202500
+trr_spare,bench_cycles,3374
+trr_spare,bench_param_read_contended_max,5
+trr_spare,bench_param_read_contended_min,5
+trr_spare,bench_param_read_cycles,5
+trr_spare,bench_param_read_min_cycles,5
+trr_spare,bench_prims_per_cycle,4
+trr_spare,cell_area_um2,4409.28
+trr_spare,core_area_um2,86085.9
+trr_spare,die_area_um2,86175.6
+trr_spare,excepted_endpoints,672
+trr_spare,exceptions,10
+trr_spare,hold_slack_ns,0.007977
+trr_spare,max_delays_ns,1.25
+trr_spare,period_ns,1.25
+trr_spare,power_mw,111.264
+trr_spare,setup_slack_ns,0.230824
+trr_spare,synth_cells,15584
+trr_spare,timed_endpoints,35150
+trr_spare,wire_length_um,589147
