@@ -712,3 +712,107 @@ LVT stays the base flavour, and SLVT is allowed on at most 25% of the cells of e
 The top's clock tree balances each slice's clock pin by the insertion delay of the slice's timing view, but its own registers, most of them behind clock gates, arrive later. Flat timing counts the block's port budgets from the mean clock arrival over all registers, four fifths of them in the slices, so the imbalance moves the input ports' hold reference. Each slice's clock pin therefore gets a short chain of clock buffers after the tree is built (one for slice 0, three for the others), which puts the slices' registers within about 20 ps of the top's own.
 
 The grade's routed layouts are repaired on the layout tool's coupling-aware timing. Only the routed layouts are repaired this way, because sign-off does not time crosstalk. A routed setup margin of 10 ps is kept beyond that estimate. The routed hold margin is 0, because coupling-aware hold already holds what the neighbours take, and a margin of 5 ps padded 280 ends that met hold once more. The repair can be bounded by end, not by net: it cures every net that it finds thrown by its neighbours, and the cells it adds are counted in run r23 (1,482 in the slice and 1,336 at the top). Figures from the coupling estimate are the layout tool's estimate and not sign-off figures. The 800 MHz part keeps its released repair, without crosstalk cures and with no routed setup margin.
+
+Spare cells
+-----------
+
+Release 1.4 puts groups of spare gates and flops into release 1.3's routed slice and top, so that a late functional fix can be made in the metal layers alone once the base layers of a chip are released. The spares are added on the routed databases with every other cell held, so nothing that release 1.3 signed off moves. A later release that uses them changes only wires and vias.
+
+Group contents
+~~~~~~~~~~~~~~
+
+A late change in this design most often gates or qualifies a control signal, inverts or delays one, picks between two sources, or adds a state bit. Each group therefore holds the cells below, all LVT, so the SLVT share of either level stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - in a group
+     - use
+   * - ``inv``
+     - INVx2_ASAP7_75t_L
+     - 2
+     - inversion, an inverter pair as a delay or buffer, the select of a multiplexer
+   * - ``invx4``
+     - INVx4_ASAP7_75t_L
+     - 1
+     - an inverting driver of a long ECO route
+   * - ``buf``
+     - BUFx4f_ASAP7_75t_L
+     - 1
+     - a buffer for a long ECO route
+   * - ``nand2``, ``nor2``
+     - NAND2x2_ASAP7_75t_L, NOR2x2_ASAP7_75t_L
+     - 1 each
+     - gating and qualifying a signal
+   * - ``ao21``, ``oa21``
+     - AO21x2_ASAP7_75t_L, OA21x2_ASAP7_75t_L
+     - 1 each
+     - an AND-OR and an OR-AND term of a next-state function
+   * - ``mux2``
+     - AO22x2_ASAP7_75t_L
+     - 1
+     - a two-input multiplexer with one ``inv`` as its select, because the kit has no multiplexer cell
+   * - ``xor2``
+     - XOR2x2_ASAP7_75t_L
+     - 1
+     - a parity or compare bit
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - a new state or pipeline bit, the scan flop that the design's chains use
+   * - ``tie``
+     - TIELOx1_ASAP7_75t_L
+     - 2
+     - the group's own ties, one for the gates and one for the flops
+
+A group is 12 spares and 2 tie cells, 7.2 um of row. The gates drive x2 or more so that each carries an ECO route of the reach below. The tie cell of the gates drives every gate input of its group, and that of the flops drives the flops' D, SI, SE and CLK, so no clock tree gains a sink and no scan chain changes. Outputs are left open. Every spare is marked ``dont_touch`` in the database. Its name is ``spare_NNN_TYPE`` with the group's index (for example ``spare_012_nand2``, ``spare_012_flop1``), and its ties are ``spare_NNN_tie_logic`` and ``spare_NNN_tie_flop`` on nets ``spare_NNN_low_logic`` and ``spare_NNN_low_flop``. In the top's netlist the slice's spares sit under each slice instance (``u_slice2/spare_012_nand2``).
+
+Reach
+~~~~~
+
+A change that takes a spare routes a wire from the changed logic to the spare and back, so a spare at a distance d costs an ECO route of about 2d. At SS that route adds R x c x L + r x c x L\ :sup:`2` / 2, with the kit's average signal wire (r = 32.3 ohm/um, c = 0.173 fF/um) and the BUFx4f's drive at SS (R = 1.28 ps/fF, from its Liberty table between 23 and 46 fF at a 10 ps input slew). For a 100 um route this is 22.2 + 28.0 = 50.2 ps, 4.0% of the 1.25 ns period, and for a 60 um route 13.3 + 10.1 = 23.4 ps, 1.9%.
+
+The reach is therefore 50 um (Manhattan) from every logic cell to the nearest spare of each type, so the route of a change and one spare gate (25 to 35 ps at SS) fit in the slice's worst setup slack of release 1.3 (+119.1 ps) with about a quarter of it left. Late control changes are most likely in the units that sequence the work: the walker, the pointer cache, the AXI read port and the APB registers at the top, and the list readers, the merge and the vertex fetch in the slice. Their cells get a reach of 30 um, so that a change there costs at most 2% of the period in wire.
+
+Groups are placed on a grid. Each 40 um square that holds logic cells gets a group at the middle of those cells' bounding box, and a square where at least 10% of the logic cells belong to the late-change units is split into four squares of 20 um, each with a group. A cell is then at most one square's pitch from its group's site, which leaves 10 um of each reach for the spread of a group's cells around the site. Each spare takes the free sites within 5 um (Manhattan) of its site that the fewest M2 wires of the routed layout cross, so that the router reaches its pins without moving the wires of other nets (run r33).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - groups (at the 20 um pitch)
+     - 28 (24)
+     - 67 (44)
+   * - spares and ties
+     - 392
+     - 938
+   * - area of spares and ties
+     - 54.3 um2, 1.19% of the logic cells' 4,552.8 um2
+     - 129.9 um2, 3.04% of the logic cells' 4,279.4 um2
+   * - leakage of spares and ties at TT / SS
+     - 0.64 / 6.17 uW
+     - 1.53 / 14.76 uW
+   * - tie nets
+     - 56
+     - 134
+
+The block holds 4 x 392 + 938 = 2,506 spare and tie cells. The leakage is the mean over each cell's input states in the kit's Liberty, and against the slice's 22.9 mW and the top's 111.3 mW at TT it is too small to show in the power figure. The counts come from the plan run on release 1.3's layouts before the first insertion (run r33), and ``scripts/spare_map.py`` plans the sites and measures area, leakage and reach on the result.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+A spare flop stays off the scan chains while it is unused, so scan shift, the chains' lengths and the test patterns are those of release 1.3. A metal change that uses one cuts its CLK from the tie net and joins it to the nearest clock leaf net of the same gating, whose buffer then drives one more flop input (about 0.6 fF). To keep full scan, the change also stitches the flop into the chain that passes nearest: the link into the next flop's SI is cut and routed through the spare's SI and QN, and SE joins that chain's scan enable. ASAP7's scan flop has only QN, so the chain gains one bit and one inversion, which the scan shift check of that release reads from its netlist.
+
+Utilization
+~~~~~~~~~~~
+
+The slice's 52% floorplan figure and its own check judge the placed design (53.0%), which release 1.4 does not change, so that check passes on the same placed figure. With spares, the routed slice before fill is at 55.5% (release 1.3: 55.1%), and the routed top at 69.4% with its slices and macros (release 1.3: 69.25%). The outline, the channels and the floorplan stay as they are.
+
+Goals
+~~~~~
+
+The configurations ``trr_slice_spare`` and ``trr_spare`` bound the change by the plan: cells added at most 392 and 938, no start cell moved, resized or removed, and nets routed at most four a group (the two tie nets and up to two neighbours that the router moves to reach the new pins), 112 and 268.

@@ -292,6 +292,28 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r21, r24 and r31
      - as r21, r24 and r31
+   * - r33
+     - ffa8b84
+     - trr_slice_spare and trr_spare, spare insertion and recorded sign-off
+     - SIGNOFF PASS for both (A2); A1 missed the top's goal on nets rerouted
+     - +120.0 / +230.8
+     - 0
+     - +7.7 / +8.0 (FF)
+     -
+     - 0
+     - as r21
+     - 23,339 / 24,356
+   * - r34
+     - f2dfecd
+     - trr_spare, metal-only change trial (not released)
+     - frozen PASS on base layers and logic
+     - +214.5 (stage)
+     - 0
+     - +8.6 (stage, FF)
+     -
+     - 0
+     - as r21
+     - 24,356
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -323,3 +345,5 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r30_crosstalk_repair
    r31_crosstalk_signoff
    r32_release_signoff
+   r33_spare_insertion
+   r34_metal_change_trial
