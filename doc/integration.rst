@@ -330,7 +330,7 @@ The grade draws more power than the 800 MHz part, and its figures are in the Rel
 Release 1.3: the 800 MHz part with the crosstalk repair
 --------------------------------------------------------
 
-Take release 1.3 for an 800 MHz chip. It has release 1.1's function, pins, outline and constraints, and its layouts are those of release 1.1's top and the released slice with a repair against crosstalk. On the layout tool's coupling-aware estimate, release 1.1 misses hold by up to 21.4 ps at the pass-through's first stage and setup by up to 16.8 ps at two clock-gate enables, and its slices miss hold by up to 18.4 ps at the bank addresses. A hold miss of that size under coupling is a silicon risk, and sign-off does not time crosstalk, so it would not show in your own sign-off either. Release 1.3 meets setup and hold with coupling at SS and FF in both modes, and keeps or improves the sign-off slacks without coupling. The figures are in the Release 1.3 table of the README. Release 1.3 is signed off: the release run of all seven configurations (run r32) gave SIGNOFF PASS for ``trr_slice_si`` and ``trr_si`` beside the other releases' parts.
+Release 1.3 has release 1.1's function, pins, outline and constraints, and its layouts are those of release 1.1's top and the released slice with a repair against crosstalk. On the layout tool's coupling-aware estimate, release 1.1 misses hold by up to 21.4 ps at the pass-through's first stage and setup by up to 16.8 ps at two clock-gate enables, and its slices miss hold by up to 18.4 ps at the bank addresses. A hold miss of that size under coupling is a silicon risk, and sign-off does not time crosstalk, so it would not show in your own sign-off either. Release 1.3 meets setup and hold with coupling at SS and FF in both modes, and keeps or improves the sign-off slacks without coupling. The figures are in the Release 1.3 table of the README. Release 1.3 is signed off: the release run of all seven configurations (run r32) gave SIGNOFF PASS for ``trr_slice_si`` and ``trr_si`` beside the other releases' parts.
 
 The repair placed delay cells beside the registers and macro pins whose hold rested on long wires, and stronger drivers or buffers on a few long late nets. Every other cell of the released layouts kept its place and size, and only the nets of the new and resized cells were routed again. The sign-off configurations ``trr_slice_si`` and ``trr_si`` hold the result to the start layouts by their ``[frozen]`` tables, with ``logic`` among the kept items, so the function is release 1.1's.
 
@@ -362,3 +362,26 @@ The repair placed delay cells beside the registers and macro pins whose hold res
 
 The top's RTL checks are armed at reset in release 1.3, as in the grade, by the grade's simulation-only patch applied to release 1.1's sources. The synthesized netlist of those sources is identical byte for byte to release 1.1's.
 
+
+Release 1.4: spare cells
+------------------------
+
+Take release 1.4 for an 800 MHz chip. It is release 1.3 with spare gates and flops in both levels, so that a late fix to this block can be made in the metal layers while the chip's base layers stay. Release 1.4 is signed off: the release run of all nine configurations (run r35) gave SIGNOFF PASS for ``trr_slice_spare`` and ``trr_spare`` beside the other releases' parts. It has release 1.3's function, pins, outline, constraints and timing. The spares were placed into release 1.3's routed layouts in free rows with every other cell and place kept. Only their tie nets were routed, and the router moved the wires of 9 nets in the slice and 35 at the top beside them. The sign-off configurations ``trr_slice_spare`` and ``trr_spare`` hold the result to release 1.3's layouts by their ``[frozen]`` tables.
+
+Each group holds two INVx2, an INVx4, a BUFx4f, a NAND2x2, a NOR2x2, an AO21x2, an OA21x2, an AO22x2 (a multiplexer with one of the inverters as select), an XOR2x2 and two SDFHx1 scan flops, all LVT, with two TIELOx1 of its own. The slice has 28 groups and the top 67, so every logic cell is within 50 um (Manhattan) of a spare of each type, and the cells of the walker, pointer cache, AXI read port, APB registers, list readers, merge and vertex fetch within 30 um. The inputs, scan inputs, enables and clocks of a group are tied low and its outputs are open, so the spares switch nothing and no clock tree or scan chain includes them. *Paracas-TRR plan* (Spare cells) derives the contents and the reach, and describes how a used spare flop joins a clock leaf and a scan chain.
+
+Instances are named ``spare_NNN_TYPE`` with the group's index, for example ``spare_012_nand2`` or ``spare_012_flop1``, and the slice's spares appear under each slice instance of the top (``u_slice2/spare_012_nand2``). Every spare is ``dont_touch`` in the layout databases. Keep them so in your own flow, because a tool that sweeps cells with open outputs removes them.
+
+The spare map of each level lists every spare with its cell, group, type and centre in um, and ``make check-spares`` measures each type's reach on it. ``make views`` writes it beside the other views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - top views
+     - slice views
+   * - 800 MHz, release 1.4
+     - ``build/trr_spare/views`` (spare map ``trr_spare_map.csv``)
+     - ``build/trr_slice_spare/views`` (spare map ``trr_slice_spare_map.csv``)
+
+The views of release 1.4 differ from release 1.3's only by the spares. The netlists, SPEF and GDS hold the spares and their tie nets. The abstracts' shapes and the port timing of the Liberty views are written again from the layouts with spares.

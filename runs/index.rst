@@ -314,6 +314,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r21
      - 24,356
+   * - r35
+     - f2dfecd
+     - all nine, release run from a clean clone
+     - SIGNOFF PASS for all nine; record compared
+     - +120.0 / +231.0 / +226.4 / +119.1 / +231.0 / +120.0 / +230.8 / +48.9 / +112.2
+     - 0
+     - +4.3 / +1.3 / +3.6 / +7.0 / +8.0 / +7.7 / +8.0 / +8.4 / +7.4 (FF)
+     -
+     - 0
+     - as r21, r24, r31 and r33
+     - as r21, r24, r31 and r33
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -347,3 +358,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r32_release_signoff
    r33_spare_insertion
    r34_metal_change_trial
+   r35_release_signoff

@@ -2,11 +2,21 @@
 
 Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. It takes tile jobs from the binning front end, reads each tile's region header and its four object lists through a shared pointer cache, and feeds four raster pipes with one primitive descriptor a cycle each, together with the vertex parameters of those primitives. The block is a top level `trr` with four copies of the hardened slice `trr_slice` and 18 `fakeram_256x64` macros, built on ASAP7 for 800 MHz, and since release 1.2 also as a 1 GHz speed grade of the same function and outline.
 
+| release | parts | commit | run | state | what it is for |
+|---|---|---|---|---|---|
+| 1.0 | `trr_slice`, `trr` | 331bbd1 | r18 | signed off | the first 800 MHz block |
+| 1.1 | `trr_slice`, `trr_error_clear` | bc5535e | r21 | signed off | adds the `ERROR_CLEAR` register |
+| 1.2 | `trr_slice_1g`, `trr_1g` | 1fb2044 | r28 | signed off | the 1 GHz speed grade of release 1.1's function |
+| 1.3 | `trr_slice_si`, `trr_si` | 48ae9f5 | r32 | signed off | release 1.1 at 800 MHz, repaired against crosstalk |
+| 1.4 | `trr_slice_spare`, `trr_spare` | f2dfecd | r35 | signed off | release 1.3 with spare cells for metal-only fixes: **the 800 MHz hand-off to take** |
+
+Take release 1.4 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Each later section of this page gives a release's status, figures and open items.
+
 ![Routed top level: four slices (grey) along the south edge, the two cache macros (red) in the spine, the two fenced pass-through regions (green), standard cells shaded by density](doc/images/trr_routed.png)
 
 The picture is the routed top of run r17 (commit b645014), drawn by `make picture`, which also draws the routed slice ([doc/images/trr_slice_routed.png](doc/images/trr_slice_routed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
-**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is signed off: see [Release 1.2](#release-12). **Release 1.3** repairs the 800 MHz part against crosstalk on its routed layouts, as parts `trr_slice_si` and `trr_si`, is signed off in the release run of all seven configurations (run r32) and is the recommended 800 MHz hand-off: see [Release 1.3](#release-13). The rest of this page up to those sections describes release 1.0.
+**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is signed off: see [Release 1.2](#release-12). **Release 1.3** repairs the 800 MHz part against crosstalk on its routed layouts, as parts `trr_slice_si` and `trr_si`, is signed off in the release run of all seven configurations (run r32): see [Release 1.3](#release-13). **Release 1.4** adds spare gates and flops to release 1.3's routed layouts, as parts `trr_slice_spare` and `trr_spare`, is signed off in the release run of all nine configurations (run r35) and is the recommended 800 MHz hand-off: see [Release 1.4](#release-14). The rest of this page up to those sections describes release 1.0.
 
 **Status of release 1.0: signed off.** The sign-off command gives SIGNOFF PASS for `trr_slice` and for `trr` (run r18, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 331bbd1), and every own check passes in that run. `signoff/pending` is empty. The clone stood outside the project's usual folder, where the command finds no specification lock, so `lock` was not applicable in that run; it passes in the working checkout and in CI. This is release 1.0: the layouts and sign-off inputs of commit 331bbd1, which run r18 signed off; later commits change only the records and documents. Both levels are routed to GDS at full size, with no router violations. RTL freeze is declared at commit c7344cb; later changes are to the testbench, the layout, the constraints and the documents. The figures below are from that run, unless a row names another.
 
@@ -134,7 +144,7 @@ The top's sources are release 1.1's with the grade's patches, which arm the top'
 
 The picture is the repaired top of run r31 (commit e3a2548), drawn by `make picture-si`.
 
-**Status of release 1.3: signed off, the recommended 800 MHz hand-off.** The release run, `make signoff` without `--record` from a clean clone of commit 48ae9f5 with an empty build folder (run r32, 113 minutes), gave SIGNOFF PASS for all seven configurations: `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si` (30 checks), `trr_si` (32 checks, `frozen`, `goals`, `faults` and `levels` among them), `trr_slice_1g` and `trr_1g`. `record` compared each with `runs/signoff.csv` and passed, the withdrawn-shape check passed on every sign-off netlist, and every own check passed on the four tops: scan shift, four-state reset, flat timing at SS and FF in both modes, targets, slice utilization and long routes. `signoff/pending` is empty. Release 1.3's rows of `runs/signoff.csv` were recorded in run r31 (`make signoff-si SIGNOFF_ARGS=--record` at commit e3a2548); commits after it change only records, documents and the layout picture, and run r32 rebuilt the same figures. On the same clone after the run, `make crosstalk-si` gave the coupling figures below again, and `make views-si check-views-si` wrote release 1.3's views and read them back.
+**Status of release 1.3: signed off.** Release 1.4 is release 1.3 with spare cells and replaces it as the 800 MHz hand-off. The release run, `make signoff` without `--record` from a clean clone of commit 48ae9f5 with an empty build folder (run r32, 113 minutes), gave SIGNOFF PASS for all seven configurations: `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si` (30 checks), `trr_si` (32 checks, `frozen`, `goals`, `faults` and `levels` among them), `trr_slice_1g` and `trr_1g`. `record` compared each with `runs/signoff.csv` and passed, the withdrawn-shape check passed on every sign-off netlist, and every own check passed on the four tops: scan shift, four-state reset, flat timing at SS and FF in both modes, targets, slice utilization and long routes. `signoff/pending` is empty. Release 1.3's rows of `runs/signoff.csv` were recorded in run r31 (`make signoff-si SIGNOFF_ARGS=--record` at commit e3a2548); commits after it change only records, documents and the layout picture, and run r32 rebuilt the same figures. On the same clone after the run, `make crosstalk-si` gave the coupling figures below again, and `make views-si check-views-si` wrote release 1.3's views and read them back.
 
 | figure | release 1.1 (run r28) | release 1.3 (runs r31 and r32) |
 |---|---|---|
@@ -165,6 +175,49 @@ Open in release 1.3, none of them failing a check:
 - `duplicates` finds the repair's fill-and-save steps alike with the final stages of both levels and release 1.1's change (`flow/trr/final.tcl`, `flow/trr_slice/final.tcl`, `flow/trr_error_clear/eco.tcl`). Sharing them would change `flow/common.tcl`, which every released stage reads, so they stay.
 - Releases 1.0 and 1.1 keep their unarmed top checks and the other items listed above.
 
+## Release 1.4
+
+Release 1.4 adds spare cells to the 800 MHz part, so that a late functional fix to this block can be made in the metal layers alone once the chip's base layers are released. It is a placement change on release 1.3's routed databases (`flow/spare_insert.tcl`, `make final-spare`): groups of 12 LVT spares (two INVx2, an INVx4, a BUFx4f, a NAND2x2, a NOR2x2, an AO21x2, an OA21x2, an AO22x2 as a multiplexer, an XOR2x2 and two SDFHx1 scan flops) with two tie cells of their own are placed in free rows, each spare where the fewest M2 wires cross it, with every other cell held, and only their tie nets are routed. Inputs, scan inputs, enables and flop clocks are tied low and outputs are open, so the spares switch nothing, the spare flops are on no clock tree and no scan chain, and every spare is `dont_touch`. The slice has 28 groups and the top 67, so that every logic cell lies within 50 um of a spare of each type, and the cells of the walker, pointer cache, AXI read port, APB registers, list readers, merge and vertex fetch within 30 um. The plan derives the contents and the reach ([doc/plan.rst](doc/plan.rst), Spare cells). Sources, bench and patches are release 1.3's. The parts `trr_slice_spare` and `trr_spare` have the limits of the slice and the 1.1 top and `[frozen]` tables that keep logic, ports, pins, pin order, outline, placement and clock tree (and V7 to M9 at the top) against release 1.3's layouts, with the spare flops listed under `except` because the logic and clock-tree checks count them as added registers.
+
+A spare map of each level (`build/trr_slice_spare/views/trr_slice_spare_map.csv`, `build/trr_spare/views/trr_spare_map.csv`) lists every spare with its cell, group, type and place. `make check-spares` measures each type's reach on it and fails when a group is taken out (`tests/cases/spare_map_group_removed.csv`). The metal-only change stage (`flow/spare_change.tcl`) takes a change as cuts and connections between nets and spare pins, keeps every cell, place and fill shape and routes only the changed nets. Its trial put an inverter pair of spares into one top net, and sign-off's `frozen` check with `base_layers` and `logic` kept passed on the result (run r34, `make metal-change-trial`). The trial is not released.
+
+![Routed 800 MHz top of release 1.4: the top's 67 spare groups in magenta, in the north strip around the cache and along the south edge; the slices' own groups lie inside the grey slices](doc/images/trr_spare_routed.png)
+
+The picture is the top of run r33 (commit ffa8b84), drawn by `make picture-spare`.
+
+**Status of release 1.4: signed off, the recommended 800 MHz hand-off.** The release run, `make signoff` without `--record` from a clean clone of commit f2dfecd with an empty build folder (run r35, 149 minutes), gave SIGNOFF PASS for all nine configurations: `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si`, `trr_si`, `trr_slice_spare` (30 checks), `trr_spare` (32 checks, `frozen`, `goals`, `faults`, `levels` and `record` among them), `trr_slice_1g` and `trr_1g`. `record` compared each with `runs/signoff.csv` and passed, the withdrawn-shape check passed on every sign-off netlist, and every own check passed on the five tops. `signoff/pending` is empty. Release 1.4's rows were recorded in run r33 (`make signoff-spare SIGNOFF_ARGS=--record` at commit ffa8b84, rows committed in 8a3d827); the commits after it up to f2dfecd change the own scan check and add the change stage, and those after f2dfecd only records and documents. The figures below are from runs r33 and r35; the coupling estimate is `make crosstalk-spare` on the same layouts.
+
+| figure | release 1.3 (runs r31 and r32) | release 1.4 (runs r33 and r35) |
+|---|---|---|
+| sign-off setup slack, SS: slice / top | +119.1 / +231.0 ps | +120.0 / +230.8 ps |
+| sign-off hold slack, FF: slice / top | +7.0 / +8.0 ps | +7.7 / +8.0 ps |
+| sign-off hold slack, SS: slice / top | +22.7 / +24.3 ps | +22.7 / +24.6 ps |
+| coupling estimate, setup SS, func / shift: slice | +15.9 / +6985.6 ps | +16.1 / +6985.8 ps |
+| coupling estimate, setup SS, func / shift: top | +20.5 / +282.5 ps | +20.5 / +282.3 ps |
+| coupling estimate, hold SS, both modes: slice / top | +14.2 / +4.4 ps | +14.3 / +4.4 ps |
+| coupling estimate, hold FF, both modes: slice / top | +3.2 / +3.0 ps | +3.3 / +3.0 ps |
+| routed cells: slice / top | 22,947 / 23,418 | 23,339 / 24,356 |
+| spares and ties: slice / top | | 392 / 938 in 28 / 67 groups (goal at most 392 / 938) |
+| spares by type, a slice / the top | | INVx2 56 / 134, INVx4, BUFx4f, NAND2x2, NOR2x2, AO21x2, OA21x2, AO22x2, XOR2x2 28 / 67 each, SDFHx1 56 / 134, TIELOx1 56 / 134 |
+| cells moved, resized, removed | | 0, 0, 0 at both levels (goals 0) |
+| nets rerouted: slice / top | 158 / 1,015 | 65 / 169, tie nets included (goals at most 112 / 268) |
+| farthest logic cell from a spare of each type: slice / top | | 37.0 / 40.1 um (reach 50 um); late-change cells 26.5 / 20.8 um (reach 30 um) |
+| routed utilization before fill: slice / top with slices and macros | 55.1% / 69.25% | 55.5% / 69.4% |
+| slice utilization at placement (its own check) | 53.0% | 53.0%, unchanged |
+| power at TT (estimate): slice / top | 22.9 / 111.3 mW | 22.9 / 111.3 mW (spares' leakage 0.64 / 1.53 uW) |
+| static IR drop (estimate): slice / top | 0.25% / 1.30% | 0.25% / 1.30% |
+| flat timing, setup SS / hold FF | +111.9 / +8.6 ps | +111.7 / +8.6 ps, both modes pass at SS and FF (`make flat-timing-spare`) |
+| long routes at the references' resistivity: return bus to slice 0 / pass-through | +377.3 / +206.5 ps | +377.2 / +206.5 ps |
+
+Open in release 1.4, none of them failing a check:
+
+- The spare flops are not on the scan chains, and no bench test reaches a spare, whose outputs are open. A metal change that uses a flop must join it to a clock leaf and a chain, as the plan describes; the trial used two inverters only.
+- The metal-only change stage has been tried once, at the top, and not on the slice; only sign-off's `frozen` check ran on its result.
+- The first insertion (run r33, attempt A1) missed the top's goal on nets rerouted (312 against 268), because the placer put spares under M2 wires that the router then moved. The released insertion places spares where the fewest M2 wires cross and meets every goal.
+- The own scan shift check now passes scan flops on no chain when they are tied off; a spare flop on a clock still fails it (`tests/cases/scan_spare_clocked.v`).
+- `duplicates` finds the insertion's and the change stage's opening, rule check and save steps alike with each other and with the crosstalk repair's (`flow/crosstalk_repair.tcl`), and the own-check targets of release 1.4 in the Makefile alike with release 1.3's. Sharing the stage steps would change the released repair stage, and release 1.4's stages were left as the release run built them; the bad-input netlist `tests/cases/scan_spare_clocked.v` repeats most of `tests/cases/scan_chain_held_flop.v` on purpose.
+- Release 1.3's open items stand: hold with coupling ends near 3 ps by the estimate, one delay cell stands on a reset pin, and the `+test=cache` phase tests a design choice.
+
 ## Documents
 
 - [doc/interface.rst](doc/interface.rst): ports, formats, ordering, registers and resets.
@@ -175,7 +228,7 @@ Open in release 1.3, none of them failing a check:
 
 ## Building and testing
 
-You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade, with the equivalence of the grade's synthesized netlists with release 1.1's RTL, and the lock and design rules of both release 1.3 configurations.
+You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade, with the equivalence of the grade's synthesized netlists with release 1.1's RTL, and the lock and design rules of both release 1.3 and both release 1.4 configurations.
 
 | command | what it does |
 |---|---|
@@ -186,7 +239,7 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make picture` | the layout picture above |
 | `make views` | the hand-off views of both levels under `build/LEVEL/views`, and `make check-views` reads them back |
 | `make final-eco` | release 1.1: the patched RTL's synthesis, the changed registers, their cones and the ECO stage on the released top, to GDS |
-| `make signoff` | every stage of both levels, the release 1.1 change, the release 1.3 repair and the 1 GHz grade to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si`, `trr_si`, `trr_slice_1g` and `trr_1g` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the four tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage of both levels, the release 1.1 change, the release 1.3 repair, the release 1.4 spares and the 1 GHz grade to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si`, `trr_si`, `trr_slice_spare`, `trr_spare`, `trr_slice_1g` and `trr_1g` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the five tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-1g`, `make signoff-1g` | release 1.2: the grade's stages to GDS, and its sign-off with its own checks (record its rows with `SIGNOFF_ARGS=--record`) |
 | `make own-checks-1g`, `make views-1g`, `make check-views-1g`, `make crosstalk` | the grade's own checks, views and their read-back, and the layout tool's coupling estimate of the 1.1 top and the grade |
 | `make equivalence-grade` | proves the grade's synthesized netlists against release 1.1's RTL |
@@ -198,5 +251,9 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make crosstalk-start`, `make crosstalk-si` | the layout tool's coupling estimate of the repair's start and result, in both modes |
 | `make views-si`, `make check-views-si`, `make picture-si` | release 1.3's views and their read-back, and its layout picture |
 | `make own-checks-si`, `make frozen-except-si` | the own checks of release 1.3's top, and the moved and removed start cells written into both `[frozen]` tables |
+| `make final-spare`, `make signoff-spare` | release 1.4: the spares' sites, their insertion into release 1.3's slice and top, to GDS, and their sign-off with the top's own checks (record their rows with `SIGNOFF_ARGS=--record`) |
+| `make views-spare`, `make check-views-spare`, `make picture-spare`, `make crosstalk-spare` | release 1.4's views with the spare maps and their read-back, its layout picture and the layout tool's coupling estimate in both modes |
+| `make check-spares`, `make own-checks-spare`, `make frozen-except-spare` | the spare maps' reach against the plan (`SPARE_MAP` names another slice map), the own checks of release 1.4's top, and the spare flops written into both `[frozen]` tables |
+| `make metal-change-trial` | the metal-only change trial on release 1.4's top and sign-off's `frozen` check of it (not released) |
 
 Build results go under `build/`, which can be a link to a larger disk.
