@@ -31,4 +31,4 @@ Verdicts
 
 Release 1.3 and release 1.4 share one synthesized top, so the four-state check ran once for both. ``record`` passing means that every figure of release 1.4 equals its row of run r33, so the table of run r33 stands for this run too.
 
-Not run in this run: the coupling estimate (``make crosstalk-spare``), the views (``make views-spare check-views-spare``) and the metal-change trial, which ran in the project's checkout on the layouts of the same commit (runs r33 and r34).
+Not run in this run: the coupling estimate (``make crosstalk-spare``), the views (``make views-spare check-views-spare``) and the metal-change trial, which ran in the project's checkout on the layouts of the same commit (runs r33 and r34). The CI steps (``.ci/run`` with an empty home folder) then passed from another clean clone of commit 46219b7: 29 steps, none failed, in 19 minutes 24 seconds.
