@@ -18,9 +18,20 @@ if ! command -v poppy > /dev/null; then
     exit 2
 fi
 
+# Take further tops from TOP, and plusargs and a time scale from the environment
+tops=()
+for name in $top; do
+    tops+=(--top "$name")
+done
+read -r -a plusargs <<< "${SIM_PLUSARGS:-}"
+timescale=()
+if [ -n "${SIM_TIMESCALE:-}" ]; then
+    timescale=(--timescale "$SIM_TIMESCALE")
+fi
+
 # Run in four states from X, without the cells' timing
-timeout "$limit" poppy sim -f "$files" --top "$top" --seed "$seed" -nospecify \
-    --threads "${SIM_THREADS:-2}" > "$log" 2>&1
+timeout "$limit" poppy sim -f "$files" "${tops[@]}" --seed "$seed" -nospecify "${timescale[@]}" \
+    --threads "${SIM_THREADS:-2}" "${plusargs[@]}" > "$log" 2>&1
 status=$?
 if [ $status -eq 124 ]; then
     echo "simulate: stopped after $limit s" | tee -a "$log" >&2
