@@ -353,12 +353,12 @@ The registers are on the APB port, at the byte addresses below. Configuration re
      - ``ERROR_ADDR_HI``
      - r, ``clk``
      - 0
-     - [7:0] bits [39:32] of that address. [31] valid: a read has failed since then
+     - [7:0] bits [39:32] of that address. [30] overflow, from release 1.5: two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so at least one of them is not captured (see Overflow). [31] valid: a read has failed since then. Writes are ignored
    * - 0x024
      - ``ID``
      - r
-     - 0x54525202
-     - [31:0] block identifier and version. Release 1.0 reads 0x54525201
+     - 0x54525203
+     - [31:0] block identifier and version. Release 1.0 reads 0x54525201, releases 1.1 to 1.4 read 0x54525202 and release 1.5 reads 0x54525203
    * - 0x028
      - ``ERROR_CLEAR``
      - w, ``clk``
@@ -390,7 +390,40 @@ For a write that completes with ``apb_pslverr`` = 0, this gives three outcomes a
    * - after the completion of the write
      - counted, and captured if it is the first failed read since ``rst_n`` or the last address clear
 
-A clear of the count alone leaves the captured address as it was, and a clear of the address alone leaves the count. The captured address is that of the first failed read to reach the error counter, which is not always the first to be accepted, because the two kinds of read take different times to get there. Of failed reads that reach the counter in the same cycle, the vertex blocks of slices 0 to 3 come first in that order, then the line fill.
+A clear of the count alone leaves the captured address as it was, and a clear of the address alone leaves the count. The captured address is that of the first failed read to reach the error counter, which is not always the first to be accepted, because the two kinds of read take different times to get there.
+
+Which failed reads can reach the counter on one edge follows from the read port. The port accepts at most one beat a cycle, and the return bus passes the vertex beats on, in order, to one slice a cycle (a beat that waits behind a pointer-cache response stops the port for that cycle). Every slice takes the same number of edges from the bus to its failed-read report, and every report takes the same path to the counter. So the last beats of two vertex blocks leave the bus on different edges and reach the counter on different edges: two vertex blocks never reach it on the same edge. A line fill takes a different and varying time (see above), so a vertex block and a line fill can reach it on one edge; two line fills cannot, since the fill buffer writes one fill's last beat at a time. At most two failed reads therefore reach the counter on one edge, one vertex block and one line fill, and when they do, the vertex block is the one captured. The RTL itself orders any same-edge failures as slices 0 to 3, then the line fill, but only the vertex-block-before-fill case can occur.
+
+Overflow
+~~~~~~~~
+
+From release 1.5, ``ERROR_ADDR_HI[30]``, ``overflow``, is 1 when two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so that at least one of them is not in ``ERROR_ADDR``. It follows the capture's own edge rules, edge by edge in ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - on a ``clk`` edge with
+     - ``overflow`` after the edge
+   * - ``rst_n`` in effect (the synchronized reset)
+     - 0
+   * - an address clear taking effect, and no failed read reaching the capture, or one
+     - 0. One such failure is captured, as the capture's rules say, and is not an overflow
+   * - an address clear taking effect, and two or more failed reads reaching the capture
+     - 1. The first is captured and the others are lost
+   * - no address clear, two or more failed reads reaching the capture
+     - 1, whether an address was held before or not
+   * - no address clear, one failed read reaching the capture while an address is held (valid = 1)
+     - 1
+   * - no address clear, otherwise
+     - unchanged
+
+A count clear alone (bit 0 of ``ERROR_CLEAR`` without bit 1) leaves ``overflow`` as it was. A clear of both bits acts as an address clear on ``overflow``. ``overflow`` = 1 always comes with valid = 1. Since at most one vertex block and one line fill reach the capture on one edge, the two-failure rows arise only from that pair.
+
+At the ports, a failed read that reaches the capture on the clear's own edge cannot be told from one that reaches it an edge later: both leave the captured address and ``overflow`` the same. The three outcomes of the table above hold for ``overflow`` as for the address: a failed read whose last beat is accepted 16 or more ``clk`` cycles before the setup edge of an address clear is cleared from it; one accepted after the write completes counts towards it.
+
+``overflow`` lives in the ``clk`` domain with the rest of ``ERROR_ADDR_HI`` and is read through the same status handshake, with the same latency: a read of ``ERROR_ADDR_HI`` returns valid, overflow and address bits from one ``clk`` cycle. ``rst_n`` alone clears it, like the error address; ``presetn`` alone leaves it, as it leaves every ``clk`` register. While the ``pclk`` side sees the ``clk`` side in reset, a read of ``ERROR_ADDR_HI`` completes at once with ``apb_pslverr`` = 1 and reads 0, as before. Writes to ``ERROR_ADDR_HI`` are ignored, as before.
+
+``ID`` reads 0x54525203 in release 1.5, so that software can tell it from release 1.4 (0x54525202), which has no ``overflow`` bit and reads 0 there.
 
 Resets
 ------
@@ -418,9 +451,9 @@ Edge numbers count rising ``clk`` edges. A0 is the first edge after ``rst_n`` fa
    * - after the configuration copy lands
      - ``job_ready`` follows ``CTRL.enable`` again. The ``clk`` side asks for the copy itself, so this holds after ``rst_n`` alone
 
-``rst_n`` clears every job, tile, lookup, read and slot. Reads in flight are lost, so the L2 must reset with ``rst_n`` (AXI4 resets both ends of a link together). Each raster pipe must also reset with ``rst_n``: it discards every descriptor, read and pending free from before the reset, because after it every slot is free and a late free would release a new block's slot. ``TILES_DONE``, ``ERROR_COUNT`` and the error address clear. The APB registers keep their values.
+``rst_n`` clears every job, tile, lookup, read and slot. Reads in flight are lost, so the L2 must reset with ``rst_n`` (AXI4 resets both ends of a link together). Each raster pipe must also reset with ``rst_n``: it discards every descriptor, read and pending free from before the reset, because after it every slot is free and a late free would release a new block's slot. ``TILES_DONE``, ``ERROR_COUNT``, the error address and, from release 1.5, ``overflow`` clear. The APB registers keep their values.
 
-A write to ``ERROR_CLEAR`` whose setup edge comes before ``rst_n`` falls and which has not completed by then, or whose setup edge comes within two ``pclk`` cycles after ``rst_n`` rises, completes within 8 ``pclk`` cycles after ``rst_n`` rises. The second case arises because the ``pclk`` side sees ``rst_n`` only through its synchronizer. It completes with ``apb_pslverr`` = 0 if the ``pclk`` side saw the clear take effect, or did not see the ``clk`` side in reset at all, and with ``apb_pslverr`` = 1 otherwise. Either way ``ERROR_COUNT`` and the error address are 0 after the reset. A failed read whose last beat is accepted after ``rst_n`` rises and before the write completes may or may not be cleared.
+A write to ``ERROR_CLEAR`` whose setup edge comes before ``rst_n`` falls and which has not completed by then, or whose setup edge comes within two ``pclk`` cycles after ``rst_n`` rises, completes within 8 ``pclk`` cycles after ``rst_n`` rises. The second case arises because the ``pclk`` side sees ``rst_n`` only through its synchronizer. It completes with ``apb_pslverr`` = 0 if the ``pclk`` side saw the clear take effect, or did not see the ``clk`` side in reset at all, and with ``apb_pslverr`` = 1 otherwise. Either way ``ERROR_COUNT``, the error address and ``overflow`` are 0 after the reset. A failed read whose last beat is accepted after ``rst_n`` rises and before the write completes may or may not be cleared.
 
 ``presetn`` alone
 ~~~~~~~~~~~~~~~~~
@@ -446,7 +479,7 @@ After ``presetn`` rises, the ``pclk`` side needs four ``pclk`` edges to leave re
 Both resets
 ~~~~~~~~~~~
 
-Each domain behaves as above. The ``clk`` side leaves reset without a configuration and asks for one. A write to ``ERROR_CLEAR`` that the resets cut never completes, and ``ERROR_COUNT`` and the error address are 0 after them. ``job_ready`` stays 0 until a copy lands with ``CTRL.enable`` = 1, which needs an APB write after ``presetn``.
+Each domain behaves as above. The ``clk`` side leaves reset without a configuration and asks for one. A write to ``ERROR_CLEAR`` that the resets cut never completes, and ``ERROR_COUNT``, the error address and ``overflow`` are 0 after them. ``job_ready`` stays 0 until a copy lands with ``CTRL.enable`` = 1, which needs an APB write after ``presetn``.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
