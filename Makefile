@@ -24,7 +24,10 @@ export FLOW := flow
         frozen-except-si crosstalk-si crosstalk-start scan-shift-si four-state-si flat-timing-si check-targets-si check-utilization-si \
         long-routes-si own-checks-si signoff-si picture-si final-slice-spare final-spare views-spare check-views-spare \
         frozen-except-spare crosstalk-spare spare-maps check-spares scan-shift-spare flat-timing-spare check-targets-spare \
-        check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare metal-change-trial FORCE
+        check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare metal-change-trial \
+        overflow-sources synth-overflow final-overflow frozen-except-overflow check-spares-overflow masks-overflow masks-moved-cell \
+        views-overflow check-views-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
+        check-targets-overflow long-routes-overflow own-checks-overflow signoff-overflow FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -44,9 +47,9 @@ define stamp
 endef
 
 # Run one layout stage: part, stage, input database or netlist, constraints, corner, mode
-# A grade of a level (NAME_1g), its crosstalk repair (NAME_si) or its spares (NAME_spare) runs the level's stage scripts
-# with its own settings.
-stage_scripts = $(patsubst %_spare,%,$(patsubst %_si,%,$(patsubst %_1g,%,$(1))))
+# A grade of a level (NAME_1g), its crosstalk repair (NAME_si), its spares (NAME_spare) or the overflow change of the
+# top (trr_error_overflow) runs the level's stage scripts with its own settings.
+stage_scripts = $(patsubst trr_error_overflow,trr,$(patsubst %_spare,%,$(patsubst %_si,%,$(patsubst %_1g,%,$(1)))))
 define run_stage
 	@echo "flow: $(1) $(2)$(if $(5), $(5))$(if $(6), $(6))"
 	@mkdir -p $(BUILD)/$(1)/$(2)
@@ -770,6 +773,125 @@ picture-spare: $(SPARE)/final/final.odb
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(SPARE)/final/final.def --lef $(PICTURE_LEFS) $(trr_slice_spare_LEF) \
 	  --mark $(SPARE)/final/spare_cells.txt --png doc/images/trr_spare_routed.png
 
+# Release 1.5: the overflow flag, as a metal-only change on release 1.4's routed top
+# The patches of metal/ are applied to a copy of release 1.4's sources. The change's synthesis gives the netlist that
+# sign-off proves the changed layout against; the layout itself is release 1.4's, changed in its wiring alone.
+OVF := $(BUILD)/trr_error_overflow
+OVF_PATCHES := $(SI_PATCHES) $(sort $(wildcard metal/*.patch))
+OVF_RTL := $(addprefix $(OVF)/src/,$(TOP_RTL))
+trr_error_overflow_BLOCK_LEFS = $(trr_slice_spare_LEF)
+trr_error_overflow_BLOCK_LIBS = $(trr_slice_spare_LIB)
+
+$(OVF)/src/inputs.sum: $(ECO_SOURCES) $(OVF_PATCHES) FORCE
+	$(call stamp,)
+$(OVF)/src/patched.done: $(OVF)/src/inputs.sum
+	$(call patch_sources,$(OVF)/src,$(OVF_PATCHES),metal change)
+overflow-sources: $(OVF)/src/patched.done
+
+$(OVF)/synth/inputs.sum: $(OVF)/src/patched.done $(SYNTH_SCRIPT) constraints/trr_func.sdc $(SLICE_LIB) $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(OVF_RTL))
+$(OVF)/synth/synth.v: $(OVF)/synth/inputs.sum
+	@echo "synthesis: trr with the overflow flag"
+	@TOP=trr OUT=$(OVF)/synth SDC=constraints/trr_func.sdc RTL="$(OVF_RTL)" BLOCK_LIBS=$(SLICE_LIB) BLACKBOXES=trr_slice RESETS="rst_n presetn" \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(OVF)/synth/synth.log 2>&1 || { tail -30 $(OVF)/synth/synth.log; exit 1; }
+	@cat $(OVF)/synth/results.txt
+synth-overflow: $(OVF)/synth/synth.v
+
+# Metal-only change of release 1.4's routed top
+# The change file finds its nets from register pins and wires spare gates and a spare flop into them. Every cell and
+# fill cell keeps its place, and only the touched nets are routed again.
+OVF_CHANGE := flow/trr_error_overflow/overflow.change
+$(OVF)/final/inputs.sum: $(SPARE)/final/final.odb $(OVF_CHANGE) $(trr_slice_spare_LEF) $(trr_slice_spare_LIB) $(trr_slice_spare_CORNER_LIBS) \
+  flow/common.tcl $(PNR_HOOKS) flow/spare_change.tcl flow/trr/settings.tcl flow/trr_spare/settings.tcl flow/trr_error_overflow/settings.tcl \
+  flow/spare_settings.tcl constraints/trr_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(OVF)/final/final.odb: $(OVF)/final/inputs.sum
+	@echo "change: trr_error_overflow"
+	@DESIGN=trr PART=trr_error_overflow OUT=$(OVF)/final INPUT=$(SPARE)/final/final.odb SDC=constraints/trr_func.sdc CHANGE=$(OVF_CHANGE) \
+	  BLOCK_LEFS="$(trr_error_overflow_BLOCK_LEFS)" BLOCK_LIBS="$(trr_error_overflow_BLOCK_LIBS)" \
+	  $(PNR) flow/spare_change.tcl > $(OVF)/final/change.log 2>&1 || { tail -30 $(OVF)/final/change.log; exit 1; }
+	@grep -h '^change:\|^stage: \(slow\|fast\)' $(OVF)/final/change.log
+$(OVF)/final/trr.gds: $(OVF)/final/final.odb $(SPARE_SLICE)/final/trr_slice.gds
+	$(call stream_gds,trr,$(OVF)/final,$(trr_slice_spare_LEF),$(SPARE_SLICE)/final/trr_slice.gds)
+final-overflow: $(OVF)/final/trr.gds $(OVF)/synth/synth.v
+$(eval $(call top_views,trr_error_overflow,constraints/trr_func.sdc,constraints/trr_shift.sdc,flow/trr/settings.tcl flow/trr_spare/settings.tcl flow/trr_error_overflow/settings.tcl,trr_slice_spare))
+
+# Refill the configuration's list of clocked spares, on purpose, after a change to the change file
+frozen-except-overflow: $(OVF)/final/final.odb
+	tclsh scripts/frozen_except.tcl $(OVF)/final/clocked_spares.txt signoff/trr_error_overflow.toml
+
+# Spare map with the used spares marked, and the reach of the spares that remain
+$(OVF)/final/spare_map.csv: $(OVF)/final/final.odb $(SPARE_MAP_SCRIPT)
+	@python3 $(SPARE_MAP_SCRIPT) write --part trr_error_overflow --def $(OVF)/final/final.def --lef $(PICTURE_LEFS) $(trr_error_overflow_BLOCK_LEFS) \
+	  --map $@ --figures $(OVF)/final/spare_figures.txt --used $(OVF)/final/used_spares.txt
+check-spares-overflow: $(OVF)/final/spare_map.csv
+	$(call check_spare_map,trr_error_overflow,$<)
+
+# Mask list: the GDS layers that differ from release 1.4's top, none of them a base layer
+# A copy of release 1.4's GDS with one cell moved by a site must fail it.
+MASK_LIST := $(PYTHON_EXE) scripts/mask_list.py --top trr --name PLACEMENT_BLK=31/0 --name REGIONS=32/0
+$(OVF)/final/trr_mask_list.csv: $(SPARE)/final/trr.gds $(OVF)/final/trr.gds scripts/mask_list.py $(KIT_DONE)
+	@$(MASK_LIST) --old $(SPARE)/final/trr.gds --new $(OVF)/final/trr.gds --out $@
+masks-overflow: $(OVF)/final/trr_mask_list.csv
+masks-moved-cell: $(SPARE)/final/trr.gds
+	@mkdir -p $(BUILD)/mask_list
+	@$(PYTHON_EXE) tests/cases/make_moved_cell_gds.py --gds $(SPARE)/final/trr.gds --out $(BUILD)/mask_list/trr_moved_cell.gds
+	@$(MASK_LIST) --old $(SPARE)/final/trr.gds --new $(BUILD)/mask_list/trr_moved_cell.gds --out $(BUILD)/mask_list/trr_moved_cell.csv; \
+	  status=$$?; if [ $$status -eq 1 ]; then echo "mask list: the moved cell fails the list, as it must"; \
+	  else echo "mask list: FAIL  the moved cell gave exit $$status, not 1"; exit 1; fi
+
+# Hand-off views, with the spare map and the mask list
+views-overflow: $(OVF)/views/views.done $(OVF)/final/spare_map.csv masks-overflow
+	@cp constraints/trr_pins.csv $(OVF)/views/trr_pins.csv
+	@cp $(OVF)/final/spare_map.csv $(OVF)/views/trr_error_overflow_spare_map.csv
+	@cp $(OVF)/final/trr_mask_list.csv $(OVF)/views/trr_mask_list.csv
+views: views-overflow
+check-views-overflow: views-overflow
+	$(call check_views,trr_error_overflow,trr_slice_spare)
+	@test -s $(OVF)/views/trr_error_overflow_spare_map.csv && grep -q ',yes$$' $(OVF)/views/trr_error_overflow_spare_map.csv \
+	  && echo "views: spare map with the used spares present" || { echo "views: FAIL  the spare map or its used marks are missing"; exit 1; }
+	@test -s $(OVF)/views/trr_mask_list.csv && echo "views: mask list present" || { echo "views: FAIL  the mask list is missing"; exit 1; }
+check-views: check-views-overflow
+
+# Coupling estimate of the changed top in both modes
+crosstalk-overflow: $(OVF)/final/final.odb
+	$(call run_crosstalk,trr_error_overflow,$<,constraints/trr_func.sdc)
+	$(call run_crosstalk,trr_error_overflow,$<,constraints/trr_shift.sdc,_shift)
+
+# Same-edge cases of the overflow flag reached by the bench, counted by a monitor beside it
+overflow-reach: $(OVF)/src/patched.done $(KIT_DONE)
+	KIT=$(KIT) SIMULATE=$(SIMULATE) $(PIN) scripts/overflow_reach.sh
+
+# Own checks of the changed top, with the spare slices
+scan-shift-overflow: $(OVF)/final/final.odb
+	SCAN_LEVEL=trr SCAN_NETLIST=$(OVF)/final/final.v SCAN_BLOCK_NETLISTS=$(SPARE_SLICE_NETLIST) SCAN_WORK=$(OVF)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+
+four-state-overflow: $(OVF)/synth/synth.v
+	FOUR_STATE_TOP=$(OVF)/synth/synth.v FOUR_STATE_WORK=$(OVF)/four_state SIMULATE=$(SIMULATE) $(PIN) tclsh scripts/four_state_reset.tcl
+
+flat-timing-overflow: $(OVF)/final/final.odb
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(OVF)/final/final.v FLAT_TOP_SPEF=$(OVF)/final/final.spef \
+	  FLAT_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) FLAT_SLICE_SPEF=$(SPARE_SLICE)/final/final.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(OVF)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(OVF)/flat_$$corner$$mode.log; done; done; exit $$status
+
+check-targets-overflow: $(OVF)/final/final.odb
+	TARGET_NETLIST=$(OVF)/final/final.v TARGET_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+
+long-routes-overflow: $(OVF)/final/final.odb
+	$(call run_long_routes,trr_error_overflow,$<,constraints/trr_func.sdc)
+
+own-checks-overflow: scan-shift-overflow four-state-overflow flat-timing-overflow check-targets-overflow long-routes-overflow check-spares-overflow \
+  masks-overflow masks-moved-cell overflow-reach
+
+# Whole sign-off of the changed top alone
+# Its row of runs/signoff.csv is recorded by this target with SIGNOFF_ARGS=--record.
+OVF_FLOW_NETLISTS = $(OVF)/synth/synth.v $(OVF)/final/final.v
+signoff-overflow: final-overflow final-spare
+	signoff run signoff/trr_error_overflow.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-withdrawn-signoff WITHDRAWN_SIGNOFF_DIRS="$(BUILD)/signoff/trr_error_overflow" SIGNOFF_NETLISTS_OF_FLOW="$(OVF_FLOW_NETLISTS)"
+	$(MAKE) own-checks-overflow
+
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.
 $(SLICE)/ci/inputs.sum: $(SLICE)/scan_stitch/scan_stitch.odb flow/common.tcl $(PNR_HOOKS) flow/trr_slice/ci.tcl constraints/trr_slice_func.sdc FORCE
@@ -833,11 +955,11 @@ check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitc
 # These are each level's synthesized and final netlists, and those that the sign-off command writes from the final
 # layout and for gate-level simulation. No netlist is optional here: a missing one fails the check.
 WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr $(BUILD)/signoff/trr_error_clear $(BUILD)/signoff/trr_slice_si $(BUILD)/signoff/trr_si \
-  $(BUILD)/signoff/trr_slice_spare $(BUILD)/signoff/trr_spare $(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g
+  $(BUILD)/signoff/trr_slice_spare $(BUILD)/signoff/trr_spare $(BUILD)/signoff/trr_error_overflow $(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g
 SIGNOFF_WRITTEN_NETLISTS := layout/final.v layout/final.pg.v gatesim/synth/flat.sv gatesim/final/flat.sv
 GRADE_FLOW_NETLISTS = $(GRADE_SLICE)/synth/synth.v $(GRADE_SLICE)/final/final.v $(GRADE)/synth/synth.v $(GRADE)/final/final.v
 SIGNOFF_NETLISTS_OF_FLOW ?= $(SLICE)/synth/synth.v $(SLICE)/final/final.v $(TOP)/synth/synth.v $(TOP)/final/final.v $(ECO)/synth/synth.v $(ECO)/eco/final.v \
-  $(GRADE_FLOW_NETLISTS) $(SI_FLOW_NETLISTS) $(SPARE_FLOW_NETLISTS)
+  $(GRADE_FLOW_NETLISTS) $(SI_FLOW_NETLISTS) $(SPARE_FLOW_NETLISTS) $(OVF_FLOW_NETLISTS)
 SIGNOFF_NETLISTS = $(SIGNOFF_NETLISTS_OF_FLOW) $(foreach folder,$(WITHDRAWN_SIGNOFF_DIRS),$(addprefix $(folder)/,$(SIGNOFF_WRITTEN_NETLISTS)))
 check-withdrawn-signoff:
 	tclsh scripts/check_withdrawn_shape.tcl $(SIGNOFF_NETLISTS)
@@ -1011,11 +1133,13 @@ signoff: final-top check-withdrawn
 	$(MAKE) final-spare
 	signoff run signoff/trr_slice_spare.toml $(SIGNOFF_ARGS)
 	signoff run signoff/trr_spare.toml $(SIGNOFF_ARGS)
+	$(MAKE) final-overflow
+	signoff run signoff/trr_error_overflow.toml $(SIGNOFF_ARGS)
 	$(MAKE) final-1g
 	signoff run signoff/trr_slice_1g.toml $(SIGNOFF_ARGS)
 	signoff run signoff/trr_1g.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff
-	$(MAKE) own-checks own-checks-eco own-checks-si own-checks-spare own-checks-1g
+	$(MAKE) own-checks own-checks-eco own-checks-si own-checks-spare own-checks-overflow own-checks-1g
 
 # Whole sign-off of the 1 GHz grade alone
 # Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record, so that a release run without

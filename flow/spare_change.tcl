@@ -61,12 +61,67 @@ dict for {name place} $start_places {
 }
 close $file
 
+# Find a pin of the start layout, or a port
+proc find_pin {name where} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$where names no port $name"
+    }
+    return $bterm
+  }
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "$where names no cell [string range $name 0 [expr {$slash - 1}]]"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "$where names no pin $name"
+  }
+  return $iterm
+}
+
+# Walk back from a pin through the drivers' named inputs to a net
+# Each step is MASTER/PIN: the net's driver must be a MASTER, and the walk goes on from its input PIN. A net has one
+# driver, so the walk finds one net or stops.
+proc walk_back {start steps where} {
+  set net [[find_pin $start $where] getNet]
+  set trail [$net getName]
+  foreach step $steps {
+    lassign [split $step /] master pin
+    set drivers [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : ""}
+    }] {}]
+    if {[llength $drivers] != 1} {
+      error "$where: net [$net getName] has [llength $drivers] cell drivers, so the walk from $start stops"
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {[[$inst getMaster] getName] ne $master} {
+      error "$where: net [$net getName] is driven by [$inst getName] ([[$inst getMaster] getName]), not by a $master"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$where: [$inst getName] has no input $pin on a net"
+    }
+    set net [$iterm getNet]
+    append trail " < [$inst getName]/$pin < [$net getName]"
+  }
+  return [list $net $trail]
+}
+
 # Read the change
-# Lines are "cut INSTANCE PIN", "connect INSTANCE PIN NET", "allow cell INSTANCE" and "allow clock NET". Names are
+# Lines are "cut INSTANCE PIN", "connect INSTANCE PIN NET", "allow cell INSTANCE", "allow clock NET", "new NET" and
+# "layers Mn-Mm", the layers on which the touched nets are routed again.
+# "net NAME pin INSTANCE/PIN", "net NAME back INSTANCE/PIN MASTER/PIN ..." and "cell NAME driver INSTANCE/PIN|NET"
+# find a generated net or cell from a register pin, a port or a spare pin, and a later word $NAME stands for it. Names are
 # written as the database gives them, backslashes included.
 set edits {}
 set allowed_cells {}
 set allowed_clocks {}
+set new_nets {}
+set found [dict create]
 set file [open $change]
 set number 0
 while {[gets $file line] >= 0} {
@@ -74,7 +129,68 @@ while {[gets $file line] >= 0} {
   set words [regexp -all -inline {\S+} [regsub {#.*$} $line {}]]
   if {![llength $words]} continue
   set where "change: $change line $number"
+  set words [lmap word $words {
+    if {[string index $word 0] ne "\$"} {
+      set word
+    } elseif {[dict exists $found [string range $word 1 end]]} {
+      dict get $found [string range $word 1 end]
+    } else {
+      error "$where uses $word before it is found"
+    }
+  }]
   switch -- [lindex $words 0] {
+    net {
+      lassign $words - name how start
+      if {$how eq "pin" && [llength $words] == 4} {
+        set net [[find_pin $start $where] getNet]
+        if {$net eq "NULL"} {
+          error "$where: $start is on no net"
+        }
+        set trail [$net getName]
+      } elseif {$how eq "back" && [llength $words] >= 5} {
+        lassign [walk_back $start [lrange $words 4 end] $where] net trail
+      } else {
+        error "$where should read \"net NAME pin INSTANCE/PIN\" or \"net NAME back INSTANCE/PIN MASTER/PIN ...\""
+      }
+      dict set found $name [$net getName]
+      puts "change: net $name is [$net getName], found from $start: $trail"
+    }
+    cell {
+      lassign $words - name how start
+      if {$how ne "driver" || [llength $words] != 4} {
+        error "$where should read \"cell NAME driver INSTANCE/PIN\" or \"cell NAME driver NET\""
+      }
+      if {[string first / $start] >= 0} {
+        set net [[find_pin $start $where] getNet]
+      } elseif {[set net [$block findNet $start]] eq "NULL"} {
+        error "$where names no net $start"
+      }
+      set drivers [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : ""}
+      }] {}]
+      if {[llength $drivers] != 1} {
+        error "$where: net [$net getName] on $start has [llength $drivers] cell drivers"
+      }
+      dict set found $name [lindex $drivers 0]
+      puts "change: cell $name is [lindex $drivers 0], the driver of $start"
+    }
+    layers {
+      if {[llength $words] != 2 || ![regexp {^M[0-9]+-M[0-9]+$} [lindex $words 1]]} {
+        error "$where should read \"layers Mn-Mm\""
+      }
+      lassign [split [string map {M ""} [lindex $words 1]] -] lowest highest
+      set change_top $highest
+      puts "change: touched nets are routed on [lindex $words 1]"
+    }
+    new {
+      if {[llength $words] != 2} {
+        error "$where should read \"new NET\""
+      }
+      if {[$block findNet [lindex $words 1]] ne "NULL"} {
+        error "$where: net [lindex $words 1] exists already"
+      }
+      lappend new_nets [lindex $words 1]
+    }
     cut - connect {
       set size [expr {[lindex $words 0] eq "cut" ? 3 : 4}]
       if {[llength $words] != $size} {
@@ -129,15 +245,6 @@ proc drivers_of {net} {
   return $drivers
 }
 
-# Give the worst slack through a pin at one corner
-proc pin_slack {pin corner delay} {
-  set paths [find_timing_paths -through [get_pins $pin] -path_delay $delay -corner $corner]
-  if {![llength $paths]} {
-    return "unconstrained"
-  }
-  format %.1f [get_property [lindex $paths 0] slack]
-}
-
 # Move a pin onto a net, or off its net for NULL
 # The database refuses any move on a kept cell or net, so their dont_touch is lifted for the move alone.
 proc move_pin {iterm net} {
@@ -160,14 +267,73 @@ proc move_pin {iterm net} {
   $inst setDoNotTouch $kept
 }
 
-# Note the start slack through the allowed cells' input pins
+# Give the worst setup and hold slack through a net, or of the paths to and from a clock net's sinks
+proc net_slacks {net} {
+  set slacks {}
+  foreach {corner delay} {slow max fast min} {
+    if {[is_clock_net $net]} {
+      set sinks {}
+      set clocks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set inst [$iterm getInst]
+          lappend clocks [sta::db_to_sta_pin $iterm]
+          foreach name {D SI} {
+            if {[$inst findITerm $name] ne "NULL"} {
+              lappend sinks [sta::db_to_sta_pin [$inst findITerm $name]]
+            }
+          }
+        }
+      }
+      set paths [concat [find_timing_paths -to $sinks -path_delay $delay -corner $corner] \
+        [find_timing_paths -from $clocks -path_delay $delay -corner $corner]]
+    } else {
+      set paths [find_timing_paths -through [get_nets [$net getName]] -path_delay $delay -corner $corner]
+    }
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend slacks [expr {$worst eq "" ? "unconstrained" : [format %.1f $worst]}]
+  }
+  return $slacks
+}
+
+# Tell a spare group's own tie net
+proc is_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Note the start slack through every existing net that the change touches, tie nets aside
 set watched [dict create]
 foreach edit $edits {
-  lassign $edit number verb instance pin
+  lassign $edit number verb instance pin net_name
   set inst [$block findInst $instance]
-  if {$instance in $allowed_cells && $inst ne "NULL" && [$inst findITerm $pin] ne "NULL"
-      && [[$inst findITerm $pin] isInputSignal] && ![dict exists $watched $instance/$pin]} {
-    dict set watched $instance/$pin [list [pin_slack $instance/$pin slow max] [pin_slack $instance/$pin fast min]]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    continue
+  }
+  set net [expr {$verb eq "cut" ? [[$inst findITerm $pin] getNet] : [$block findNet $net_name]}]
+  if {$net ne "NULL" && ![is_tie_net $net] && ![dict exists $watched [$net getName]]} {
+    dict set watched [$net getName] [net_slacks $net]
+  }
+}
+
+# Keep the touched nets' global routes off the layers above the change's own
+# The router's layer range holds for every net of the layout, so narrowing it would make every route above illegal.
+# Taking the capacity of those layers away from the incremental global route steers only the touched nets.
+if {[info exists change_top]} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [regexp {^M([0-9]+)$} [$layer getName] - level] && $level > $change_top} {
+      set_global_routing_layer_adjustment [$layer getName] 1.0
+    }
   }
 }
 
@@ -201,6 +367,9 @@ foreach edit $edits {
       error "$where connects $instance/$pin, which is still on [$old getName]; cut it first"
     }
     set net [$block findNet $net_name]
+    if {$net eq "NULL" && $net_name ni $new_nets} {
+      error "$where names no net $net_name; a new net must be declared with \"new $net_name\""
+    }
   }
   if {$net ne "NULL" && [is_clock_net $net] && [$net getName] ni $allowed_clocks} {
     error "$where edits clock net [$net getName]; the change must say 'allow clock [$net getName]'"
@@ -300,12 +469,38 @@ write_spef $out/final.spef
 report_corners final
 report_stage final
 
-# Report the slack through the allowed pins and sum up
-dict for {pin slacks} $watched {
+# Report the slack through the touched and new nets and sum up
+dict for {name slacks} $watched {
   lassign $slacks setup hold
-  lappend summary "$pin setup at slow $setup -> [pin_slack $pin slow max] ps, hold at fast $hold -> [pin_slack $pin fast min] ps"
+  lassign [net_slacks [$block findNet $name]] end_setup end_hold
+  lappend summary "net $name setup at slow $setup -> $end_setup ps, hold at fast $hold -> $end_hold ps"
   puts "change: [lindex $summary end]"
 }
+foreach name $new_nets {
+  lassign [net_slacks [$block findNet $name]] end_setup end_hold
+  lappend summary "new net $name setup at slow $end_setup ps, hold at fast $end_hold ps"
+  puts "change: [lindex $summary end]"
+}
+
+# List the spares that the change takes, and the spare flops that join a clock tree
+set used {}
+foreach iterm $edited {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^spare_[0-9]{3}_} $name] && $name ni $used} {
+    lappend used $name
+  }
+}
+set file [open $out/used_spares.txt w]
+puts $file [join [lsort $used] \n]
+close $file
+set file [open $out/clocked_spares.txt w]
+foreach name [lsort $used] {
+  set clock [[$block findInst $name] findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && ![is_tie_net [$clock getNet]]} {
+    puts $file $name
+  }
+}
+close $file
 lappend summary "[llength $edits] edits, [llength $routed] nets routed, $broken rule violations"
 puts "change: [lindex $summary end]"
 set file [open $out/change.summary w]

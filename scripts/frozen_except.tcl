@@ -3,7 +3,8 @@
 # Write the start cells that a change removed or moved as the except list of the sign-off configuration's [frozen]
 # table. The list sits between two marker lines, which the script finds and refills. A change that removes and moves
 # nothing gets an empty list. Where the markers name spare cells, the list holds the added flops instead, which the
-# logic and clock-tree checks count although their clocks are tied.
+# logic and clock-tree checks count although their clocks are tied. Where they name clocked spares, the list holds the
+# spare flops that a metal-only change hangs on a clock leaf, one name a line in the cell list.
 lassign $argv cells config
 if {![file exists $cells]} {
   puts stderr "frozen: no cell list $cells"
@@ -27,12 +28,24 @@ if {[string first $begin $text] < 0} {
   set end "# end of spare flops"
   set spares 1
 }
+if {[string first $begin $text] < 0} {
+  set begin "# clocked spares, written by scripts/frozen_except.tcl"
+  set end "# end of clocked spares"
+  set spares 2
+}
 
 # Read the cells to list
 set removed {}
 set file [open $cells]
 while {[gets $file line] >= 0} {
-  if {$spares ? ([lindex $line 0] eq "added" && [regexp {^(SDF|DFF)} [lindex $line 2]]) : ([lindex $line 0] in {removed moved})} {
+  if {$spares == 2} {
+    if {[llength $line] == 1} {
+      lappend removed [lindex $line 0]
+    } elseif {[llength $line]} {
+      puts stderr "frozen: $cells should list one cell a line, not \"$line\""
+      exit 1
+    }
+  } elseif {$spares ? ([lindex $line 0] eq "added" && [regexp {^(SDF|DFF)} [lindex $line 2]]) : ([lindex $line 0] in {removed moved})} {
     lappend removed [lindex $line 1]
   }
 }
@@ -58,4 +71,4 @@ set text "[string range $text 0 [expr {$first + [string length $begin]}]]$body[s
 set file [open $config w]
 puts -nonewline $file $text
 close $file
-puts "frozen: [llength $removed] [expr {$spares ? "spare flops" : "removed or moved cells"}] listed in $config"
+puts "frozen: [llength $removed] [lindex {{removed or moved cells} {spare flops} {clocked spares}} $spares] listed in $config"

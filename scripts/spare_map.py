@@ -22,12 +22,19 @@ def fail(message):
 def read_settings(part):
     """Read the spare settings of a part from its flow settings, as plain 'set NAME VALUE' lines"""
     values = {}
-    for path in ("flow/spare_settings.tcl", f"flow/{part}/settings.tcl"):
+
+    # Read a file after the settings files that it sources
+    def read(path):
         if not os.path.exists(path):
             fail(f"no settings file {path}")
         text = open(path).read()
+        for match in re.finditer(r"^source \$::env\(FLOW\)/(\S+)", text, re.M):
+            read(f"flow/{match.group(1)}")
         for match in re.finditer(r"^set (spare_\w+) (\{[^}]*\}|\S+)", text, re.M):
             values[match.group(1)] = match.group(2).strip("{}").split()
+
+    read("flow/spare_settings.tcl")
+    read(f"flow/{part}/settings.tcl")
     for name in ("spare_reach", "spare_dense_reach", "spare_dense_units", "spare_group", "spare_tie", "spare_pitch",
                  "spare_dense_pitch", "spare_dense_share", "spare_window"):
         if name not in values:
@@ -298,6 +305,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--map", help="the spare map, or with sites the placement list to write", required=True)
     parser.add_argument("--figures")
+    parser.add_argument("--used", help="a list of the spares that a change has taken, one instance a line")
     options = parser.parse_args()
 
     settings = read_settings(options.part)
@@ -314,6 +322,15 @@ def main():
         place_groups(settings, sizes, layout, sites, options.map)
         return
 
+    # Read the spares that a change has taken
+    used = set()
+    if options.used:
+        if not os.path.exists(options.used):
+            fail(f"no list of used spares {options.used}")
+        used = {line.strip() for line in open(options.used) if line.strip()}
+        if not used:
+            fail(f"the list of used spares {options.used} is empty")
+
     # Write the map from the layout
     if options.action == "write":
         spares = []
@@ -329,10 +346,18 @@ def main():
                                "type": kind, "x": round(x, 3), "y": round(y, 3)})
         if not spares:
             fail(f"no spare cells in {options.def_path}")
+        unknown = used - {spare["instance"] for spare in spares}
+        if unknown:
+            fail(f"used spares not in the layout: {' '.join(sorted(unknown))}")
+        fields = ("instance", "cell", "group", "type", "x", "y")
+        if options.used:
+            fields += ("used",)
+            for spare in spares:
+                spare["used"] = "yes" if spare["instance"] in used else "no"
         with open(options.map, "w", newline="") as file:
             file.write(f"# Spare map of {options.part}, written by scripts/spare_map.py from {options.def_path}\n")
-            file.write("# x and y are each cell's centre in um\n")
-            writer = csv.DictWriter(file, fieldnames=("instance", "cell", "group", "type", "x", "y"))
+            file.write("# x and y are each cell's centre in um" + ("; used marks the spares that the change has taken" if options.used else "") + "\n")
+            writer = csv.DictWriter(file, fieldnames=fields)
             writer.writeheader()
             writer.writerows(sorted(spares, key=lambda spare: spare["instance"]))
         print(f"spare: {len(spares)} spares in {len({spare['group'] for spare in spares})} groups written to {options.map}")
@@ -344,18 +369,26 @@ def main():
     for row in csv.DictReader(rows):
         try:
             spares.append({"instance": row["instance"], "cell": row["cell"], "group": int(row["group"]),
-                           "type": row["type"], "x": float(row["x"]), "y": float(row["y"])})
+                           "type": row["type"], "x": float(row["x"]), "y": float(row["y"]),
+                           "used": row.get("used") or "no"})
         except (KeyError, TypeError, ValueError):
             fail(f"unreadable row in {options.map}: {row}")
+        if spares[-1]["used"] not in ("yes", "no"):
+            fail(f"unreadable used mark in {options.map}: {row}")
     if not spares:
         fail(f"no spares in {options.map}")
+    taken = [spare for spare in spares if spare["used"] == "yes"]
+    if taken:
+        print(f"spare: {len(taken)} spares used by the change, measured without them: "
+              + " ".join(spare["instance"] for spare in taken))
 
     # Measure the reach of each type
     bound = float(settings["spare_reach"][0])
     dense_bound = float(settings["spare_dense_reach"][0])
     units = settings["spare_dense_units"]
-    figures = reach(logic, [spare for spare in spares if spare["type"] != "tie"], units)
-    lines = [f"{len(logic)} logic cells, {len(spares)} spares and ties in {len({s['group'] for s in spares})} groups"]
+    figures = reach(logic, [spare for spare in spares if spare["type"] != "tie" and spare["used"] == "no"], units)
+    lines = [f"{len(logic)} logic cells, {len(spares)} spares and ties in {len({s['group'] for s in spares})} groups"
+             + (f", {len(taken)} spares used" if taken else "")]
     failures = []
     for kind in sorted(group_types - set(figures)):
         failures.append(f"no spare of type {kind} in the map")
