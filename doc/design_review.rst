@@ -332,3 +332,43 @@ The grade's first sign-off (run r24) failed one case that no review had listed. 
      - high for the grade's sign-off, none in the netlists
      - The grade patch arms the top's eight checks at the first ``clk`` edge that sees ``rst_n`` low, as the slices' are, in simulation code only. The grade netlists synthesize identically, and they are proved against release 1.1's RTL. The 800 MHz part keeps its unarmed checks, which the integration notes describe.
      - sign-off ``gatesim`` of ``trr_slice_1g`` (runs r26 to r28), ``make equivalence-grade`` in CI, and a broken copy in run r26 whose armed check still fires
+
+Release 1.5: overflow flag as a metal-only change
+-------------------------------------------------
+
+The request for the ``overflow`` bit and the new ID was worked through against release 1.4's RTL, netlist and routed top before the change file was written. The five cases below were found in the request and the released design. Tests are runs of release 1.5's testbench, and sign-off checks are those of ``signoff/trr_error_overflow.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MO-01
+     - A flag register that took the capture's enable would load only when the capture loads, that is while no address is held, so it would never rise on a second failure.
+     - high
+     - The flag takes the capture's clock and reset but not its enable, and rises on a failure while an address is held or on two failures on one edge.
+     - ``+test=error_clear`` (failure while an address is held), the planted fault ``tests/faults/overflow_same_edge.patch`` (sign-off ``faults``), RTL assertions in ``metal/01_overflow_rtl.patch``
+   * - MO-02
+     - The change stage routes every touched net again whole, so the changed masks, the rerouted-net count and the timing of the clock leaf's other sinks follow from every touched net, not only from the new branches.
+     - high
+     - The change plan counts all 27 touched nets, reads the layers of their start wiring, and lists the slack through each touched net before and after the change. The goal on rerouted nets counts them with an allowance for neighbours.
+     - *Paracas-TRR plan*, Metal change of release 1.5; the mask list (``make masks-overflow``); sign-off ``frozen`` layers and ``goals``
+   * - MO-03
+     - Two vertex blocks cannot reach the error capture on one edge, because the read port takes one beat a cycle and every slice's path to the capture is alike, so a bench case built on two vertex blocks would never happen.
+     - medium
+     - The specification states which failures can meet (a vertex block and a line fill), and the bench builds its same-edge cases from that pair.
+     - *Paracas-TRR interface*, Error clear and failed reads; ``make overflow-reach`` (two vertex blocks on one edge: 0)
+   * - MO-04
+     - A failure on a clear's own edge looks at the ports like one an edge later, so a bench that checks only the ports can pass without ever reaching the same-edge cases.
+     - medium
+     - A monitor beside the bench counts the same-edge cases from registers whose names every netlist keeps (``err_valid_q``, ``stat_index_q``, the request synchronizer) and fails a run that misses one. The RTL assertions judge the clear-edge rule.
+     - ``make overflow-reach``, RTL assertions in ``metal/01_overflow_rtl.patch``
+   * - MO-05
+     - Spares that a change has taken, still counted as available, hide a loss of reach for the next change.
+     - medium
+     - The spare map of release 1.5 marks the used spares, and the reach check measures only the spares that remain.
+     - ``make check-spares-overflow``

@@ -816,3 +816,128 @@ Goals
 ~~~~~
 
 The configurations ``trr_slice_spare`` and ``trr_spare`` bound the change by the plan: cells added at most 392 and 938, no start cell moved, resized or removed, and nets routed at most four a group (the two tie nets and up to two neighbours that the router moves to reach the new pins), 112 and 268.
+
+Metal change of release 1.5
+---------------------------
+
+Release 1.5 adds the ``overflow`` bit of ``ERROR_ADDR_HI`` and ID 0x54525203 (*Paracas-TRR interface*, Overflow) to release 1.4's routed top, in the metal layers alone. The RTL change is a patch under ``metal/`` on release 1.4's sources. The layout change is a change file that ``flow/spare_change.tcl`` applies to ``build/trr_spare/final`` (``make final-overflow``), and the slices stay release 1.4's.
+
+Gates
+~~~~~
+
+The new register's next state is reset ? 0 : clear ? two : (flag | two | held & failed), where two means two or more failures on the edge, held means an address is held and failed means any failure reaches the capture. Every term already exists as a net of release 1.4's netlist or as a register output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - net in release 1.4
+     - found from
+   * - not clear (address clear taking effect, inverted)
+     - ``eco_14366`` (OR4 of the answer and the status index)
+     - ``error_addr_valid_q``'s D, back through its OAI21, INV and AND3
+   * - not in reset
+     - ``net7335``
+     - D of ``slice_rst_stage1_q[0]``
+   * - no slice failure / no fill failure
+     - ``eco_14364`` / ``_04146_``
+     - ``error_addr_valid_q``'s D through OAI21, OR2, AO32 / QN of ``err_valid_q[4]``
+   * - held, inverted
+     - ``_07123_``
+     - QN of ``error_addr_valid_q``
+   * - carries of the failure count, inverted
+     - ``net10242``, ``net10244``
+     - ``error_count_q[1]``'s D, back through OA331, INV, BUF and AO21
+
+The failure count is a sum of five bits in two full adders, and two or more failures is exactly a carry out of either, so NAND2 of the inverted carries gives it. The flop stores the flag itself and drives only its QN, ``overflow_n``, so the gates take the inverted flag where they need it and no inverter is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - output net
+   * - ``spare_017_nand2``
+     - two = NAND(carry low n, carry high n)
+     - ``failures_two``
+   * - ``spare_011_mux2`` (AO22)
+     - not held-and-failed = no slice & no fill | held n
+     - ``failure_not_held``
+   * - ``spare_011_nand2``
+     - kept = NAND(overflow n, not held-and-failed)
+     - ``overflow_kept``
+   * - ``spare_011_ao21``
+     - set = not clear & kept | two
+     - ``overflow_set``
+   * - ``spare_011_oa21`` (both A inputs on one net)
+     - next = set & not in reset
+     - ``overflow_next``
+   * - ``spare_011_flop0``
+     - the flag, QN only
+     - ``overflow_n``
+   * - ``spare_009_oa21``
+     - bit 30 of the status word: (not word 4 | overflow n) & the bit's old term, ahead of the bit's existing inverter
+     - ``status_bit30``
+   * - ``spare_012_ao21`` (both A inputs on one net)
+     - bit 0 of the local read data: is ID | the bit's old term
+     - ``eco_14020``, with the old gate moved onto ``local_bit0_stored``
+
+Status word 4 is loaded by ``stat_data_q`` when the synchronized request is answered with index 4. The old bit-30 term of ``stat_data_q[30]`` (``_14220_``) is 0 there, and the select of word 4 already exists inverted as ``_14146_``, which bit 31 uses for ``valid``. ID bit 0 is bit 0 of the local read data, which both the setup and the reset branch of ``prdata_q`` read. The ID decode (``eco_14028``, word 9) already feeds bit 1.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The flop joins ``clknet_leaf_46_clk``, the ungated leaf of ``error_addr_valid_q`` (BUFx12f ``clkbuf_leaf_46_clk``, 26 sinks before, 27 after). It adds one SDFHx1 clock pin, about 0.6 fF, and 7.9 um of wire to the leaf (30.3 to 38.2 um). The flop enters the scan chain ahead of ``error_addr_valid_q``: QN of ``error_addr_q[1]`` now drives the spare's SI, and the spare's QN drives ``error_addr_valid_q``'s SI. That chain gains one bit and one inversion. SE joins ``net99``, the scan enable of ``stat_data_q[30]`` (33 loads, 13 x 6 um), because its span holds the group and it is short, while the scan enable of ``error_addr_valid_q`` has 59 loads.
+
+Groups 11, 9, 12 and 17 lie 4, 9, 10 and 3 um from the registers and gates that they serve. Taking spares from them leaves each type's reach on the remaining spares within the bounds above: the late-change reach of ``ao21`` rises from 19.4 to 25.9 um, ``nand2`` from 19.9 to 24.0 um and ``oa21`` from 18.7 to 22.2 um, under 30 um.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The change stage takes each touched net's wires off whole and routes it again. It has no way to keep a net's old wiring and add only a branch: the router treats a net that keeps its wires as routed and would leave the new pin open. Holding the old wires as special wiring and splicing a branch to them would change how the extraction and the checks read that net, and it was not tried. So the clock leaf, the scan link, the scan enable, the tie nets and every net that a spare taps are routed end to end, and each of them can change on every layer that its start wiring uses.
+
+The change touches 27 nets: 14 existing nets (``clknet_leaf_46_clk``, ``net99``, ``_04068_``, ``_04146_``, ``_07123_``, ``_14146_``, ``_14220_``, ``eco_14020``, ``eco_14028``, ``eco_14364``, ``eco_14366``, ``net10242``, ``net10244``, ``net7335``), the gate tie nets of groups 9, 11, 12 and 17 and the flop tie net of group 11, and 8 new nets. The start wiring of the existing nets uses M1 to M6 (``net7335``, the not-in-reset net, was chosen over ``eco_07969``, whose wiring reaches M7). The change file asks for the new routes on M2 to M6, so that M7 and everything above stay as they were. The mask layers that can change are therefore M1 to M6 and V1 to V5, and V6 to M9 are kept by ``[frozen]``.
+
+The change's new wires at the slow corner, with the slack through each net from the stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - route
+     - setup at SS
+     - hold at FF
+   * - ``failures_two`` (group 17 to group 11)
+     - 56.5 um
+     - +766.9 ps
+     - +96.6 ps
+   * - ``overflow_n`` (flop to NAND2, OA21 of group 9, chain)
+     - 30.2 um
+     - +989.4 ps
+     - +34.0 ps
+   * - ``status_bit30``
+     - 14.5 um
+     - +581.2 ps
+     - +57.7 ps
+   * - ``local_bit0_stored``
+     - 15.7 um
+     - +4494.7 ps
+     - +87.0 ps
+   * - ``overflow_kept``, ``overflow_set``, ``overflow_next``, ``failure_not_held``
+     - 4.7, 2.8, 1.6, 0.1 um
+     - +749.0 ps
+     - +65.8 ps
+
+A 56.5 um route costs about 16 ps at SS by the reach estimate above, against more than 700 ps of slack on every new path. The status word and ID paths end in ``pclk``-side registers with the 10 ns budget of the APB.
+
+Change file and attempts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/trr_error_overflow/overflow.change`` names nets by register pins, ports and spare pins. Where a net has only a generated name, it is found by a walk back from a register's D pin through the named input of each driver, with the driver's cell type given, and the stage stops on any other cell or a name that it can't find. It then frees the spares from their tie nets, connects them, moves the inverter of ``stat_data_q[30]`` and the old ID-bit gate onto the new nets, and checks that every touched net has one driver.
+
+The first layout attempt took the not-in-reset net from ``eco_07969`` and routed on M2 to M7. A second narrowed the router's layer range to M2 to M6. The range holds for every net of the layout, so the router took every existing M7 wire as illegal and stopped with 161,078 violations. The third, released, takes ``net7335`` and removes M7 and above from the capacity of the incremental global route, which steers only the touched nets. It routes the 27 nets with no violation in 22 s, with no cell added, moved, resized or removed. The detailed router still put five of the touched nets on M7 in places, which sign-off's ``frozen`` layers and the mask list show.
+
+Goals
+~~~~~
+
+``trr_error_overflow`` bounds the change by the plan: no cell added, removed, resized or moved, and at most 34 nets rerouted, the 27 touched nets and one neighbour for every four of them, the rate of the inverter-pair trial on this top (run r34).

@@ -112,8 +112,7 @@ proc walk_back {start steps where} {
 }
 
 # Read the change
-# Lines are "cut INSTANCE PIN", "connect INSTANCE PIN NET", "allow cell INSTANCE", "allow clock NET", "new NET" and
-# "layers Mn-Mm", the layers on which the touched nets are routed again.
+# Lines are "cut INSTANCE PIN", "connect INSTANCE PIN NET", "allow cell INSTANCE", "allow clock NET" and "new NET".
 # "net NAME pin INSTANCE/PIN", "net NAME back INSTANCE/PIN MASTER/PIN ..." and "cell NAME driver INSTANCE/PIN|NET"
 # find a generated net or cell from a register pin, a port or a spare pin, and a later word $NAME stands for it. Names are
 # written as the database gives them, backslashes included.
@@ -173,14 +172,6 @@ while {[gets $file line] >= 0} {
       }
       dict set found $name [lindex $drivers 0]
       puts "change: cell $name is [lindex $drivers 0], the driver of $start"
-    }
-    layers {
-      if {[llength $words] != 2 || ![regexp {^M[0-9]+-M[0-9]+$} [lindex $words 1]]} {
-        error "$where should read \"layers Mn-Mm\""
-      }
-      lassign [split [string map {M ""} [lindex $words 1]] -] lowest highest
-      set change_top $highest
-      puts "change: touched nets are routed on [lindex $words 1]"
     }
     new {
       if {[llength $words] != 2} {
@@ -323,17 +314,6 @@ foreach edit $edits {
   set net [expr {$verb eq "cut" ? [[$inst findITerm $pin] getNet] : [$block findNet $net_name]}]
   if {$net ne "NULL" && ![is_tie_net $net] && ![dict exists $watched [$net getName]]} {
     dict set watched [$net getName] [net_slacks $net]
-  }
-}
-
-# Keep the touched nets' global routes off the layers above the change's own
-# The router's layer range holds for every net of the layout, so narrowing it would make every route above illegal.
-# Taking the capacity of those layers away from the incremental global route steers only the touched nets.
-if {[info exists change_top]} {
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [regexp {^M([0-9]+)$} [$layer getName] - level] && $level > $change_top} {
-      set_global_routing_layer_adjustment [$layer getName] 1.0
-    }
   }
 }
 

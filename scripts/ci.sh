@@ -27,16 +27,44 @@ step() {
     grep -h '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/    /' || true
 }
 
+# Start a step in the background
+# The function checks run no make, so they go side by side with the make steps below and are counted at the end.
+started=""
+start_step() {
+    local name=$1
+    shift
+    echo "ci: $name: $* (in the background)"
+    ( begin=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo "$? $((SECONDS - begin))" > "$out/$name.rc" ) &
+    started="$started $name"
+}
+
+# Wait for the background steps and count their verdicts
+finish_steps() {
+    wait
+    for name in $started; do
+        local status=1 seconds=0
+        [ -s "$out/$name.rc" ] && read -r status seconds < "$out/$name.rc"
+        if [ "$status" -eq 0 ]; then
+            passed=$((passed + 1))
+            echo "ci: $name passed in $seconds s"
+        else
+            failed=$((failed + 1))
+            failures="$failures $name"
+            echo "ci: $name FAILED in $seconds s; last lines:"
+            tail -25 "$out/$name.log" | sed 's/^/    /'
+        fi
+        grep -h '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/    /' || true
+    done
+}
+
 # Build the kit copy first, since every later step reads it
 step kit make kit
 
-# Specification lock, design rules and testbench at both levels
-step slice_function signoff run signoff/trr_slice.toml --only lock,design,bench,mutants,coverage --out "$out/trr_slice.function"
-step top_function signoff run signoff/trr.toml --only lock,design,bench,mutants,coverage --out "$out/trr.function"
-
-# The same for the error-clear change, on the patched copy of the RTL and bench
+# Specification lock, design rules and testbench at both levels, and for the error-clear change on the patched copy
 step eco_sources make eco-sources
-step eco_function signoff run signoff/trr_error_clear.toml --only lock,design,bench,mutants,coverage --out "$out/trr_error_clear.function"
+start_step slice_function signoff run signoff/trr_slice.toml --only lock,design,bench,mutants,coverage --out "$out/trr_slice.function"
+start_step top_function signoff run signoff/trr.toml --only lock,design,bench,mutants,coverage --out "$out/trr.function"
+start_step eco_function signoff run signoff/trr_error_clear.toml --only lock,design,bench,mutants,coverage --out "$out/trr_error_clear.function"
 
 # Slice flow through global placement, with its structural checks
 step slice_flow make ci-flow
@@ -76,6 +104,12 @@ step si_top_lock signoff run signoff/trr_si.toml --only lock,design --out "$out/
 step spare_slice_lock signoff run signoff/trr_slice_spare.toml --only lock,design --out "$out/trr_slice_spare.lock"
 step spare_top_lock signoff run signoff/trr_spare.toml --only lock,design --out "$out/trr_spare.lock"
 
+# Release 1.5: lock and design rules of the overflow change, and the bench's reach of its same-edge cases
+step overflow_sources make overflow-sources
+step overflow_lock signoff run signoff/trr_error_overflow.toml --only lock,design --out "$out/trr_error_overflow.lock"
+step overflow_reach make overflow-reach
+
+finish_steps
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
