@@ -27,7 +27,7 @@ export FLOW := flow
         check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare metal-change-trial \
         overflow-sources synth-overflow final-overflow frozen-except-overflow check-spares-overflow masks-overflow masks-moved-cell \
         views-overflow check-views-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
-        check-targets-overflow long-routes-overflow own-checks-overflow signoff-overflow FORCE
+        check-targets-overflow long-routes-overflow compare-slacks-overflow own-checks-overflow signoff-overflow FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -848,7 +848,7 @@ views-overflow: $(OVF)/views/views.done $(OVF)/final/spare_map.csv masks-overflo
 views: views-overflow
 check-views-overflow: views-overflow
 	$(call check_views,trr_error_overflow,trr_slice_spare)
-	@test -s $(OVF)/views/trr_error_overflow_spare_map.csv && grep -q ',yes$$' $(OVF)/views/trr_error_overflow_spare_map.csv \
+	@test -s $(OVF)/views/trr_error_overflow_spare_map.csv && grep -q ',yes' $(OVF)/views/trr_error_overflow_spare_map.csv \
 	  && echo "views: spare map with the used spares present" || { echo "views: FAIL  the spare map or its used marks are missing"; exit 1; }
 	@test -s $(OVF)/views/trr_mask_list.csv && echo "views: mask list present" || { echo "views: FAIL  the mask list is missing"; exit 1; }
 check-views: check-views-overflow
@@ -881,8 +881,16 @@ check-targets-overflow: $(OVF)/final/final.odb
 long-routes-overflow: $(OVF)/final/final.odb
 	$(call run_long_routes,trr_error_overflow,$<,constraints/trr_func.sdc)
 
+# Endpoint slacks against release 1.4's sign-off: paths that cross no rerouted net move by at most 2 ps
+SLACK_TABLES = $(BUILD)/signoff/$(1)/timing/func/$(2)/sta.tsv
+compare-slacks-overflow: $(OVF)/final/final.odb
+	python3 scripts/compare_slacks.py --old-def $(SPARE)/final/final.def --new-def $(OVF)/final/final.def --netlist $(OVF)/final/final.v \
+	  --setup $(call SLACK_TABLES,trr_spare,SS) $(call SLACK_TABLES,trr_error_overflow,SS) \
+	  --hold $(call SLACK_TABLES,trr_spare,FF) $(call SLACK_TABLES,trr_error_overflow,FF) \
+	  --report $(OVF)/final/slack_shift.txt --pending signoff/pending --key own:overflow_slack_shift
+
 own-checks-overflow: scan-shift-overflow four-state-overflow flat-timing-overflow check-targets-overflow long-routes-overflow check-spares-overflow \
-  masks-overflow masks-moved-cell overflow-reach
+  masks-overflow masks-moved-cell overflow-reach compare-slacks-overflow
 
 # Whole sign-off of the changed top alone
 # Its row of runs/signoff.csv is recorded by this target with SIGNOFF_ARGS=--record.

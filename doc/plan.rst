@@ -894,11 +894,11 @@ Groups 11, 9, 12 and 17 lie 4, 9, 10 and 3 um from the registers and gates that 
 Routing and masks
 ~~~~~~~~~~~~~~~~~
 
-The change stage takes each touched net's wires off whole and routes it again. It has no way to keep a net's old wiring and add only a branch: the router treats a net that keeps its wires as routed and would leave the new pin open. Holding the old wires as special wiring and splicing a branch to them would change how the extraction and the checks read that net, and it was not tried. So the clock leaf, the scan link, the scan enable, the tie nets and every net that a spare taps are routed end to end, and each of them can change on every layer that its start wiring uses.
+The change stage takes each touched net's wires off whole before the incremental route, and routes the net again. It can't keep a net's old wiring and add only a branch. A scratch session could hold the old wires as special wiring and splice a branch to them, but that changes how the extraction and the checks read the net, and it was not tried. So the clock leaf, the scan link, the scan enable, the tie nets and every net that a spare taps are routed end to end, and each of them can change on every layer that its start wiring uses.
 
-The change touches 27 nets: 14 existing nets (``clknet_leaf_46_clk``, ``net99``, ``_04068_``, ``_04146_``, ``_07123_``, ``_14146_``, ``_14220_``, ``eco_14020``, ``eco_14028``, ``eco_14364``, ``eco_14366``, ``net10242``, ``net10244``, ``net7335``), the gate tie nets of groups 9, 11, 12 and 17 and the flop tie net of group 11, and 8 new nets. The start wiring of the existing nets uses M1 to M6 (``net7335``, the not-in-reset net, was chosen over ``eco_07969``, whose wiring reaches M7). The change file asks for the new routes on M2 to M6, so that M7 and everything above stay as they were. The mask layers that can change are therefore M1 to M6 and V1 to V5, and V6 to M9 are kept by ``[frozen]``.
+The change touches 27 nets: 14 existing nets (``clknet_leaf_46_clk``, ``net99``, ``_04068_``, ``_04146_``, ``_07123_``, ``_14146_``, ``_14220_``, ``eco_14020``, ``eco_14028``, ``eco_14364``, ``eco_14366``, ``net10242``, ``net10244``, ``net7335``), the gate tie nets of groups 9, 11, 12 and 17 and the flop tie net of group 11, and 8 new nets. The start wiring of the existing nets uses M1 to M6. ``net7335``, the not-in-reset net, was chosen over ``eco_07969``, whose wiring reaches M7. So M1 to M6 and V1 to V5 change in any case, and the new routes may add M7 and V6. The router put ``failures_two``, the 56.5 um route from group 17, and parts of four touched nets on M7. ``[frozen]`` keeps V7, M8, V8 and M9, and the mask list reads the changed layers from the GDS.
 
-The change's new wires at the slow corner, with the slack through each net from the stage's own extraction:
+The change's new wires, with the slack through each net from the stage's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -909,33 +909,54 @@ The change's new wires at the slow corner, with the slack through each net from 
      - hold at FF
    * - ``failures_two`` (group 17 to group 11)
      - 56.5 um
-     - +766.9 ps
-     - +96.6 ps
+     - +766.6 ps
+     - +97.7 ps
    * - ``overflow_n`` (flop to NAND2, OA21 of group 9, chain)
-     - 30.2 um
-     - +989.4 ps
-     - +34.0 ps
+     - 30.1 um
+     - +991.3 ps
+     - +33.2 ps
    * - ``status_bit30``
      - 14.5 um
-     - +581.2 ps
-     - +57.7 ps
+     - +585.0 ps
+     - +56.2 ps
    * - ``local_bit0_stored``
      - 15.7 um
-     - +4494.7 ps
-     - +87.0 ps
+     - +4497.8 ps
+     - +85.3 ps
    * - ``overflow_kept``, ``overflow_set``, ``overflow_next``, ``failure_not_held``
      - 4.7, 2.8, 1.6, 0.1 um
-     - +749.0 ps
-     - +65.8 ps
+     - +748.8 ps
+     - +65.2 ps
 
-A 56.5 um route costs about 16 ps at SS by the reach estimate above, against more than 700 ps of slack on every new path. The status word and ID paths end in ``pclk``-side registers with the 10 ns budget of the APB.
+A 56.5 um route costs about 16 ps at SS by the reach estimate above, against more than 700 ps of slack on every new path. The status word and ID paths end in ``pclk``-side registers with the 10 ns budget of the APB. The clock leaf's sinks keep +15.4 ps of hold at FF (+15.0 before), and setup through the leaf falls from +375.6 to +340.2 ps, because the new flop's own loop is the leaf's worst setup path.
 
 Change file and attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/trr_error_overflow/overflow.change`` names nets by register pins, ports and spare pins. Where a net has only a generated name, it is found by a walk back from a register's D pin through the named input of each driver, with the driver's cell type given, and the stage stops on any other cell or a name that it can't find. It then frees the spares from their tie nets, connects them, moves the inverter of ``stat_data_q[30]`` and the old ID-bit gate onto the new nets, and checks that every touched net has one driver.
+``flow/trr_error_overflow/overflow.change`` names nets by register pins, ports and spare pins. Where a net has only a generated name, it is found by a walk back from a register's D pin through the named input of each driver, with the driver's cell type given, and the stage stops on any other cell or a name that it can't find. It then frees the spares from their tie nets, connects them, moves the inverter of ``stat_data_q[30]`` and the old ID-bit gate onto the new nets, and checks that every touched net has one driver. ``make final-overflow`` gives the same layout at four and at eight threads.
 
-The first layout attempt took the not-in-reset net from ``eco_07969`` and routed on M2 to M7. A second narrowed the router's layer range to M2 to M6. The range holds for every net of the layout, so the router took every existing M7 wire as illegal and stopped with 161,078 violations. The third, released, takes ``net7335`` and removes M7 and above from the capacity of the incremental global route, which steers only the touched nets. It routes the 27 nets with no violation in 22 s, with no cell added, moved, resized or removed. The detailed router still put five of the touched nets on M7 in places, which sign-off's ``frozen`` layers and the mask list show.
+Four attempts were made with the same gates and spares, each routing the 27 nets with no violation, no cell added, moved, resized or removed, and the stage's slack unchanged (setup +214.5 ps at SS, hold +8.6 ps at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - nets changed
+   * - 1
+     - not-in-reset taken from ``eco_07969``, layers M2 to M7
+     - 91, by a comparison of the DEFs
+   * - 2
+     - the router's layer range narrowed to M2 to M6 for the change
+     - stopped: the range holds for every net of the layout, so every existing M7 wire became illegal (161,078 violations)
+   * - 3
+     - ``net7335`` for not-in-reset, M7 and above taken out of the incremental global route's capacity
+     - 71 by sign-off (72 by the DEFs), and M7 still used
+   * - 4, released
+     - ``net7335``, with the global route's full layer range
+     - 67 by the DEFs; sign-off's figure is in run r36
+
+The neighbours that the router moves lie along the new routes, mostly around group 17 and the full adders whose carries it taps, and south-west of them, where the detailed router's repair spreads from net to net. No attempt came near the goal's allowance of 7 neighbours, because each touched net is routed again whole.
 
 Goals
 ~~~~~
