@@ -27,7 +27,7 @@ export FLOW := flow
         check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare metal-change-trial \
         overflow-sources synth-overflow final-overflow frozen-except-overflow check-spares-overflow masks-overflow masks-moved-cell \
         views-overflow check-views-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
-        check-targets-overflow long-routes-overflow compare-slacks-overflow own-checks-overflow signoff-overflow FORCE
+        check-targets-overflow long-routes-overflow compare-slacks-overflow own-checks-overflow signoff-overflow picture-overflow FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -899,6 +899,13 @@ signoff-overflow: final-overflow final-spare
 	signoff run signoff/trr_error_overflow.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff WITHDRAWN_SIGNOFF_DIRS="$(BUILD)/signoff/trr_error_overflow" SIGNOFF_NETLISTS_OF_FLOW="$(OVF_FLOW_NETLISTS)"
 	$(MAKE) own-checks-overflow
+
+# Layout picture of release 1.5's top, with the spares that the change uses marked
+picture-overflow: $(OVF)/final/final.odb
+	@mkdir -p doc/images
+	@awk '{print "used", $$1}' $(OVF)/final/used_spares.txt > $(OVF)/final/used_marks.txt
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(OVF)/final/final.def --lef $(PICTURE_LEFS) $(trr_slice_spare_LEF) \
+	  --mark $(OVF)/final/used_marks.txt --png doc/images/trr_error_overflow_routed.png
 
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.

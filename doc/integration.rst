@@ -385,3 +385,26 @@ The spare map of each level lists every spare with its cell, group, type and cen
      - ``build/trr_slice_spare/views`` (spare map ``trr_slice_spare_map.csv``)
 
 The views of release 1.4 differ from release 1.3's only by the spares. The netlists, SPEF and GDS hold the spares and their tie nets. The abstracts' shapes and the port timing of the Liberty views are written again from the layouts with spares.
+
+Release 1.5: the overflow flag
+------------------------------
+
+Release 1.5 is release 1.4 with one function added: ``ERROR_ADDR_HI[30]``, ``overflow``, is 1 when two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so that your driver knows that ``ERROR_ADDR`` holds only one of them. Read it with the rest of ``ERROR_ADDR_HI``, with the same handshake and latency. An address clear clears it, a count clear leaves it. *Paracas-TRR interface*, Overflow, gives the rule edge by edge.
+
+Your software tells the two releases apart by ``ID``: release 1.5 reads 0x54525203, release 1.4 reads 0x54525202 and always reads 0 in bit 30 of ``ERROR_ADDR_HI``. Ports, pins, outline, timing budgets, latency and throughput are release 1.4's, and the slices are ``trr_slice_spare`` unchanged.
+
+The change was made as it would be on a chip in production: release 1.4's top keeps every cell and fill cell in place, and spare gates and one spare flop of four groups (9, 11, 12 and 17) are wired into the error capture, the status word and the read data. The flop joins the clock leaf of ``error_addr_valid_q`` and the scan chain ahead of it, so scan chain 32 is one bit longer (1,008 flops) and no longer inverts. A chip built from release 1.4 becomes release 1.5 by a re-spin of these masks, and no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.5 against release 1.4
+   * - front end, V0 and M1
+     - unchanged
+   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - changed
+   * - V7, M8, V8, M9
+     - unchanged
+
+``make masks-overflow`` reads this list by XOR of the two GDS files and writes it as ``trr_mask_list.csv`` beside the views. The views of release 1.5 are in ``build/trr_error_overflow/views``, with the slice views of ``build/trr_slice_spare/views``. Its spare map, ``trr_error_overflow_spare_map.csv``, marks the 8 spares that the change uses (column ``used``), so that a later change takes only the rest. Every spare type still reaches every logic cell within 50 um and the late-change units within 30 um.

@@ -359,3 +359,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r33_spare_insertion
    r34_metal_change_trial
    r35_release_signoff
+   r36_overflow_metal_change
