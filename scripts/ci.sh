@@ -9,22 +9,29 @@ passed=0
 failed=0
 failures=""
 
+# Count a step's verdict from its exit status and time
+verdict() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name FAILED in $seconds s; last lines:"
+        tail -25 "$out/$name.log" | sed 's/^/    /'
+    fi
+    grep -h '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/    /' || true
+}
+
 # Run one step, log it and count the verdict
 step() {
     local name=$1
     shift
     local start=$SECONDS
     echo "ci: $name: $*"
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines:"
-        tail -25 "$out/$name.log" | sed 's/^/    /'
-    fi
-    grep -h '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/    /' || true
+    "$@" > "$out/$name.log" 2>&1
+    verdict "$name" $? $((SECONDS - start))
 }
 
 # Start a step in the background
@@ -44,16 +51,7 @@ finish_steps() {
     for name in $started; do
         local status=1 seconds=0
         [ -s "$out/$name.rc" ] && read -r status seconds < "$out/$name.rc"
-        if [ "$status" -eq 0 ]; then
-            passed=$((passed + 1))
-            echo "ci: $name passed in $seconds s"
-        else
-            failed=$((failed + 1))
-            failures="$failures $name"
-            echo "ci: $name FAILED in $seconds s; last lines:"
-            tail -25 "$out/$name.log" | sed 's/^/    /'
-        fi
-        grep -h '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/    /' || true
+        verdict "$name" "$status" "$seconds"
     done
 }
 
