@@ -325,6 +325,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r21, r24, r31 and r33
      - as r21, r24, r31 and r33
+   * - r36
+     - cfeddcb
+     - trr_error_overflow, metal-only change (four attempts) and recorded sign-off
+     - SIGNOFF OPEN, goals (nets rerouted 66, at most 34) pending
+     - +230.8
+     - 0
+     - +8.0 (FF)
+     -
+     - 0
+     - as r21
+     - 24,356
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 

@@ -218,6 +218,47 @@ Open in release 1.4, none of them failing a check:
 - `duplicates` finds the insertion's and the change stage's opening, rule check and save steps alike with each other and with the crosstalk repair's (`flow/crosstalk_repair.tcl`), and the own-check targets of release 1.4 in the Makefile alike with release 1.3's. Sharing the stage steps would change the released repair stage, and release 1.4's stages were left as the release run built them; the bad-input netlist `tests/cases/scan_spare_clocked.v` repeats most of `tests/cases/scan_chain_held_flop.v` on purpose.
 - Release 1.3's open items stand: hold with coupling ends near 3 ps by the estimate, one delay cell stands on a reset pin, and the `+test=cache` phase tests a design choice.
 
+## Release 1.5
+
+Release 1.5 adds `ERROR_ADDR_HI[30]`, `overflow`: 1 when two or more failed reads have reached the error capture since `rst_n` or the last address clear, so that at least one of them is not in `ERROR_ADDR`. It follows the capture's own edge rules, is read with the rest of `ERROR_ADDR_HI` and clears with the address. `ID` reads 0x54525203 ([doc/interface.rst](doc/interface.rst), Overflow). Nothing else changes: ports, pins, timing budgets, latency, throughput and the slices are release 1.4's (`trr_slice_spare`).
+
+The change is made as on a chip in production, in the metal layers of release 1.4's routed top and with its spares. The RTL and bench changes are patches under `metal/` on release 1.4's sources. The layout change (`flow/trr_error_overflow/overflow.change`, applied by `flow/spare_change.tcl`, `make final-overflow`) wires eight spares of groups 9, 11, 12 and 17 into the error capture, status word 4 and the ID bit, hangs the spare flop on the clock leaf of `error_addr_valid_q` and stitches it into scan chain 32. It finds every generated net by a walk back from a register pin, and stops on any other cell. Every cell and fill cell keeps its place. The 27 touched nets are routed again whole. The plan gives the gates, spares, clock, scan and routes ([doc/plan.rst](doc/plan.rst), Metal change of release 1.5), and run r36 gives the four attempts. The configuration `trr_error_overflow` proves the changed netlist against the patched RTL (`equiv`, `rtl`) and holds base layers, placement, ports, pins, pin order, outline, clock tree and V7 to M9 to release 1.4's top (`[frozen]`).
+
+![Routed top of release 1.5: the eight spares that the change uses in magenta, north of slices 0 and 1](doc/images/trr_error_overflow_routed.png)
+
+The picture is the top of run r36 (commit cfeddcb), drawn by `make picture-overflow`.
+
+STATUS_PLACEHOLDER
+
+| figure | release 1.4 (runs r33 and r35) | release 1.5 (run r36) |
+|---|---|---|
+| function | overflow not kept | `ERROR_ADDR_HI[30]` overflow |
+| `ID` | 0x54525202 | 0x54525203 |
+| sign-off setup slack, SS | +230.8 ps | +230.8 ps |
+| sign-off hold slack, FF | +8.0 ps | +8.0 ps |
+| coupling estimate, setup SS, func / shift | +20.5 / +282.3 ps | +20.5 / +282.2 ps |
+| coupling estimate, hold SS / FF | +4.4 / +3.0 ps | +4.5 / +3.0 ps |
+| spares used / left at the top | 0 / 938 | 8 / 930 (1 flop, 2 NAND2, 2 OA21, 2 AO21, 1 AO22) |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 (goals 0) |
+| nets rerouted | | 66, of which 27 touched by the change (goal at most 34: missed, pending) |
+| changed mask layers | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7; no base layer, M1 and V7 to M9 unchanged |
+| endpoints whose paths cross no rerouted net | | 17,236; 3 move by more than 2 ps, at most -3.2 ps (pending) |
+| scan chains | 40, chain 32 1,007 flops | 40, chain 32 1,008 flops |
+| reach of the remaining spares, late-change cells (bound 30 um) | ao21 19.4, nand2 19.9, oa21 18.7 um | ao21 25.9, nand2 24.0, oa21 22.2 um |
+| flat timing, setup SS / hold FF | +111.7 / +8.6 ps | +111.7 / +8.5 ps |
+| coverage, lines and branches | 99.80%, 99.24% | 99.80%, 99.50% |
+
+The mask list (`make masks-overflow`, `trr_mask_list.csv` beside the views) reads the changed layers by XOR of release 1.4's and release 1.5's GDS and fails on any base layer; a copy of release 1.4's GDS with one cell moved fails it (`make masks-moved-cell`). The spare map of release 1.5 marks the used spares, and `make check-spares-overflow` measures the reach on the rest. `make overflow-reach` runs the bench with a monitor that counts the same-edge cases from register names that every netlist keeps, because the ports can't tell a failure on a clear's own edge from one an edge later.
+
+Open in release 1.5:
+
+- `nets_rerouted` is 66 against the goal's 34 (`signoff/pending`). The stage routes every touched net again whole, and the router moves 39 neighbours; none of four attempts came near the goal. The stage can't keep a net's old wiring and add only a branch, and splicing a branch onto wiring held as special wiring was not tried.
+- Three setup endpoints whose paths cross no rerouted net move by up to -3.2 ps, over the 2 ps bound, because rerouted wires now run beside their nets and add 2 to 3% of capacitance (`signoff/pending`, `make compare-slacks-overflow`).
+- The detailed router put the 56.5 um route from group 17 and parts of four touched nets on M7, so M7 and V6 are in the mask list although the touched nets' start wiring ends at M6. Narrowing the layer range stopped the router (attempt 2).
+- The bench reaches a clear that meets one failure, and one that meets two, once a run each.
+- `duplicates` finds the own-check targets of release 1.5 in the Makefile alike with release 1.4's, and a few lines of `scripts/compare_slacks.py` alike with `scripts/spare_map.py`.
+- Release 1.4's open items stand.
+
 ## Documents
 
 - [doc/interface.rst](doc/interface.rst): ports, formats, ordering, registers and resets.
@@ -228,7 +269,7 @@ Open in release 1.4, none of them failing a check:
 
 ## Building and testing
 
-You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade, with the equivalence of the grade's synthesized netlists with release 1.1's RTL, and the lock and design rules of both release 1.3 and both release 1.4 configurations.
+You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade, with the equivalence of the grade's synthesized netlists with release 1.1's RTL, the lock and design rules of both release 1.3 and both release 1.4 configurations, and the lock and design rules of release 1.5 with the bench's reach of its same-edge cases. The testbench, mutant and coverage checks run in the background beside the make steps.
 
 | command | what it does |
 |---|---|
@@ -239,7 +280,7 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make picture` | the layout picture above |
 | `make views` | the hand-off views of both levels under `build/LEVEL/views`, and `make check-views` reads them back |
 | `make final-eco` | release 1.1: the patched RTL's synthesis, the changed registers, their cones and the ECO stage on the released top, to GDS |
-| `make signoff` | every stage of both levels, the release 1.1 change, the release 1.3 repair, the release 1.4 spares and the 1 GHz grade to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si`, `trr_si`, `trr_slice_spare`, `trr_spare`, `trr_slice_1g` and `trr_1g` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the five tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage of both levels, the release 1.1 change, the release 1.3 repair, the release 1.4 spares, the release 1.5 metal change and the 1 GHz grade to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si`, `trr_si`, `trr_slice_spare`, `trr_spare`, `trr_error_overflow`, `trr_slice_1g` and `trr_1g` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the six tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-1g`, `make signoff-1g` | release 1.2: the grade's stages to GDS, and its sign-off with its own checks (record its rows with `SIGNOFF_ARGS=--record`) |
 | `make own-checks-1g`, `make views-1g`, `make check-views-1g`, `make crosstalk` | the grade's own checks, views and their read-back, and the layout tool's coupling estimate of the 1.1 top and the grade |
 | `make equivalence-grade` | proves the grade's synthesized netlists against release 1.1's RTL |
@@ -254,6 +295,9 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make final-spare`, `make signoff-spare` | release 1.4: the spares' sites, their insertion into release 1.3's slice and top, to GDS, and their sign-off with the top's own checks (record their rows with `SIGNOFF_ARGS=--record`) |
 | `make views-spare`, `make check-views-spare`, `make picture-spare`, `make crosstalk-spare` | release 1.4's views with the spare maps and their read-back, its layout picture and the layout tool's coupling estimate in both modes |
 | `make check-spares`, `make own-checks-spare`, `make frozen-except-spare` | the spare maps' reach against the plan (`SPARE_MAP` names another slice map), the own checks of release 1.4's top, and the spare flops written into both `[frozen]` tables |
+| `make final-overflow`, `make signoff-overflow` | release 1.5: the patched sources' synthesis and the metal-only change of release 1.4's top, to GDS, and its sign-off with its own checks (record its row with `SIGNOFF_ARGS=--record`) |
+| `make views-overflow`, `make check-views-overflow`, `make picture-overflow`, `make crosstalk-overflow` | release 1.5's views with the marked spare map and the mask list, their read-back, its layout picture and the layout tool's coupling estimate in both modes |
+| `make masks-overflow`, `make masks-moved-cell`, `make check-spares-overflow`, `make overflow-reach`, `make compare-slacks-overflow`, `make own-checks-overflow` | the mask list against release 1.4 and its failing case, the reach of the remaining spares, the bench's reach of the same-edge cases, the endpoint slacks against release 1.4's sign-off, and all own checks of release 1.5's top |
 | `make metal-change-trial` | the metal-only change trial on release 1.4's top and sign-off's `frozen` check of it (not released) |
 
 Build results go under `build/`, which can be a link to a larger disk.
