@@ -9,6 +9,7 @@ Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. I
 | 1.2 | `trr_slice_1g`, `trr_1g` | 1fb2044 | r28 | signed off | the 1 GHz speed grade of release 1.1's function |
 | 1.3 | `trr_slice_si`, `trr_si` | 48ae9f5 | r32 | signed off | release 1.1 at 800 MHz, repaired against crosstalk |
 | 1.4 | `trr_slice_spare`, `trr_spare` | f2dfecd | r35 | signed off | release 1.3 with spare cells for metal-only fixes: **the 800 MHz hand-off to take** |
+| 1.5 | `trr_slice_spare`, `trr_error_overflow` | cfeddcb | r36 | not signed off: SIGNOFF OPEN on the rerouted-net goal | release 1.4 with the `overflow` flag and ID 0x54525203, as a metal-only change |
 
 Take release 1.4 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Each later section of this page gives a release's status, figures and open items.
 
@@ -16,7 +17,7 @@ Take release 1.4 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Each late
 
 The picture is the routed top of run r17 (commit b645014), drawn by `make picture`, which also draws the routed slice ([doc/images/trr_slice_routed.png](doc/images/trr_slice_routed.png): bank 0 on the west edge, bank 1 on the east edge, the read-side region at the south).
 
-**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is signed off: see [Release 1.2](#release-12). **Release 1.3** repairs the 800 MHz part against crosstalk on its routed layouts, as parts `trr_slice_si` and `trr_si`, is signed off in the release run of all seven configurations (run r32): see [Release 1.3](#release-13). **Release 1.4** adds spare gates and flops to release 1.3's routed layouts, as parts `trr_slice_spare` and `trr_spare`, is signed off in the release run of all nine configurations (run r35) and is the recommended 800 MHz hand-off: see [Release 1.4](#release-14). The rest of this page up to those sections describes release 1.0.
+**Release 1.1** adds the `ERROR_CLEAR` register to the released top as a functional change on its routed layout. Its status and figures are in [Release 1.1](#release-11) below. **Release 1.2** adds the 1 GHz speed grade as parts of their own, `trr_slice_1g` and `trr_1g`, and is signed off: see [Release 1.2](#release-12). **Release 1.3** repairs the 800 MHz part against crosstalk on its routed layouts, as parts `trr_slice_si` and `trr_si`, is signed off in the release run of all seven configurations (run r32): see [Release 1.3](#release-13). **Release 1.4** adds spare gates and flops to release 1.3's routed layouts, as parts `trr_slice_spare` and `trr_spare`, is signed off in the release run of all nine configurations (run r35) and is the recommended 800 MHz hand-off: see [Release 1.4](#release-14). **Release 1.5** adds the `overflow` flag of `ERROR_ADDR_HI` to release 1.4's top as a metal-only change, as part `trr_error_overflow`: see [Release 1.5](#release-15). The rest of this page up to those sections describes release 1.0.
 
 **Status of release 1.0: signed off.** The sign-off command gives SIGNOFF PASS for `trr_slice` and for `trr` (run r18, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 331bbd1), and every own check passes in that run. `signoff/pending` is empty. The clone stood outside the project's usual folder, where the command finds no specification lock, so `lock` was not applicable in that run; it passes in the working checkout and in CI. This is release 1.0: the layouts and sign-off inputs of commit 331bbd1, which run r18 signed off; later commits change only the records and documents. Both levels are routed to GDS at full size, with no router violations. RTL freeze is declared at commit c7344cb; later changes are to the testbench, the layout, the constraints and the documents. The figures below are from that run, unless a row names another.
 
@@ -228,7 +229,7 @@ The change is made as on a chip in production, in the metal layers of release 1.
 
 The picture is the top of run r36 (commit cfeddcb), drawn by `make picture-overflow`.
 
-STATUS_PLACEHOLDER
+**Status of release 1.5: not signed off.** `make signoff-overflow SIGNOFF_ARGS=--record` at commit cfeddcb (run r36) gave SIGNOFF OPEN for `trr_error_overflow`: 30 checks passed, `equiv`, `rtl`, `frozen` and `faults` among them, and `goals` fails only on `nets_rerouted` (66, at most 34), which stands in `signoff/pending`. Every own check passed or stands open in `signoff/pending` (the slack comparison). The release run of all ten configurations from a clean clone has not completed yet, so release 1.4 stays the 800 MHz hand-off.
 
 | figure | release 1.4 (runs r33 and r35) | release 1.5 (run r36) |
 |---|---|---|
