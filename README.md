@@ -257,6 +257,7 @@ Open in release 1.5:
 - Three setup endpoints whose paths cross no rerouted net move by up to -3.2 ps, over the 2 ps bound, because rerouted wires now run beside their nets and add 2 to 3% of capacitance (`signoff/pending`, `make compare-slacks-overflow`).
 - The detailed router put the 56.5 um route from group 17 and parts of four touched nets on M7, so M7 and V6 are in the mask list although the touched nets' start wiring ends at M6. Narrowing the layer range stopped the router (attempt 2).
 - The bench reaches a clear that meets one failure, and one that meets two, once a run each.
+- A read of a `clk` register set up on one of the first `pclk` edges after `presetn` rises ends with `apb_pslverr` = 1 after two wait states, while the interface says such a read completes at once; release 1.5's bench found it and accepts it. The interface's wording is not changed in this release.
 - `duplicates` finds the own-check targets of release 1.5 in the Makefile alike with release 1.4's, and a few lines of `scripts/compare_slacks.py` alike with `scripts/spare_map.py`.
 - Release 1.4's open items stand.
 
