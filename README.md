@@ -9,7 +9,7 @@ Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. I
 | 1.2 | `trr_slice_1g`, `trr_1g` | 1fb2044 | r28 | signed off | the 1 GHz speed grade of release 1.1's function |
 | 1.3 | `trr_slice_si`, `trr_si` | 48ae9f5 | r32 | signed off | release 1.1 at 800 MHz, repaired against crosstalk |
 | 1.4 | `trr_slice_spare`, `trr_spare` | f2dfecd | r35 | signed off | release 1.3 with spare cells for metal-only fixes: **the 800 MHz hand-off to take** |
-| 1.5 | `trr_slice_spare`, `trr_error_overflow` | cfeddcb | r36 | not signed off: SIGNOFF OPEN on the rerouted-net goal | release 1.4 with the `overflow` flag and ID 0x54525203, as a metal-only change |
+| 1.5 | `trr_slice_spare`, `trr_error_overflow` | 3fc5f9f | r37 | complete, not signed off: SIGNOFF OPEN on the rerouted-net goal | release 1.4 with the `overflow` flag and ID 0x54525203, as a metal-only change |
 
 Take release 1.4 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Each later section of this page gives a release's status, figures and open items.
 
@@ -229,7 +229,7 @@ The change is made as on a chip in production, in the metal layers of release 1.
 
 The picture is the top of run r36 (commit cfeddcb), drawn by `make picture-overflow`.
 
-**Status of release 1.5: not signed off.** `make signoff-overflow SIGNOFF_ARGS=--record` at commit cfeddcb (run r36) gave SIGNOFF OPEN for `trr_error_overflow`: 30 checks passed, `equiv`, `rtl`, `frozen` and `faults` among them, and `goals` fails only on `nets_rerouted` (66, at most 34), which stands in `signoff/pending`. Every own check passed or stands open in `signoff/pending` (the slack comparison). The release run of all ten configurations from a clean clone has not completed yet, so release 1.4 stays the 800 MHz hand-off.
+**Status of release 1.5: complete, not signed off (SIGNOFF OPEN).** The release run, `make signoff` without `--record` from a clean clone of commit 3fc5f9f with an empty build folder (run r37, 167 minutes), gave SIGNOFF PASS for the nine configurations of releases 1.0 to 1.4 and SIGNOFF OPEN for `trr_error_overflow`: 31 checks passed, `equiv`, `rtl`, `frozen`, `faults` and `record` among them, and `goals` fails only on `nets_rerouted` (66, at most 34), which stands in `signoff/pending` after four attempts. `record` compared every configuration with `runs/signoff.csv` and passed. Every own check of the six tops passed, except the slack comparison of release 1.5, which stands open on its row in `signoff/pending`. Only SIGNOFF PASS is signed off, so release 1.4 stays the signed-off 800 MHz hand-off; release 1.5 is the metal-only change for a chip of release 1.4 that needs the flag, with the two open items below. Release 1.5's rows were recorded in run r36 (commit cfeddcb); later commits up to 3fc5f9f change only the own checks, records and documents, and those after it only CI, records and documents.
 
 | figure | release 1.4 (runs r33 and r35) | release 1.5 (run r36) |
 |---|---|---|
