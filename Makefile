@@ -26,8 +26,8 @@ export FLOW := flow
         frozen-except-spare crosstalk-spare spare-maps check-spares scan-shift-spare flat-timing-spare check-targets-spare \
         check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare metal-change-trial \
         overflow-sources synth-overflow final-overflow frozen-except-overflow check-spares-overflow masks-overflow masks-moved-cell \
-        views-overflow check-views-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
-        check-targets-overflow long-routes-overflow compare-slacks-overflow own-checks-overflow signoff-overflow picture-overflow FORCE
+        views-overflow check-views-overflow whole-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
+        check-targets-overflow long-routes-overflow compare-slacks-overflow compare-routes-overflow compare-routes-bad own-checks-overflow signoff-overflow picture-overflow FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -801,19 +801,29 @@ synth-overflow: $(OVF)/synth/synth.v
 # The change file finds its nets from register pins and wires spare gates and a spare flop into them. Every cell and
 # fill cell keeps its place, and only the touched nets are routed again.
 OVF_CHANGE := flow/trr_error_overflow/overflow.change
-$(OVF)/final/inputs.sum: $(SPARE)/final/final.odb $(OVF_CHANGE) $(trr_slice_spare_LEF) $(trr_slice_spare_LIB) $(trr_slice_spare_CORNER_LIBS) \
-  flow/common.tcl $(PNR_HOOKS) flow/spare_change.tcl flow/trr/settings.tcl flow/trr_spare/settings.tcl flow/trr_error_overflow/settings.tcl \
-  flow/spare_settings.tcl constraints/trr_func.sdc $(KIT_DONE) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(OVF)/final/final.odb: $(OVF)/final/inputs.sum
-	@echo "change: trr_error_overflow"
-	@DESIGN=trr PART=trr_error_overflow OUT=$(OVF)/final INPUT=$(SPARE)/final/final.odb SDC=constraints/trr_func.sdc CHANGE=$(OVF_CHANGE) \
-	  BLOCK_LEFS="$(trr_error_overflow_BLOCK_LEFS)" BLOCK_LIBS="$(trr_error_overflow_BLOCK_LIBS)" \
-	  $(PNR) flow/spare_change.tcl > $(OVF)/final/change.log 2>&1 || { tail -30 $(OVF)/final/change.log; exit 1; }
-	@grep -h '^change:\|^stage: \(slow\|fast\)' $(OVF)/final/change.log
+# The change keeps each touched net's wiring but the stubs of pins that leave it, and joins each new pin to it by a
+# branch routed with every other wire held (ROUTE_METHOD=splice). Release 1.5's first layout, which routed each touched
+# net again whole (run r36), is built by the same stage into $(OVF)/whole, as a bad input of the wiring comparison.
+OVF_CHANGE_INPUTS := $(SPARE)/final/final.odb $(OVF_CHANGE) $(trr_slice_spare_LEF) $(trr_slice_spare_LIB) $(trr_slice_spare_CORNER_LIBS) \
+  flow/common.tcl $(PNR_HOOKS) flow/spare_change.tcl flow/route_branches.tcl scripts/route_shapes.py flow/trr/settings.tcl \
+  flow/trr_spare/settings.tcl flow/trr_error_overflow/settings.tcl flow/spare_settings.tcl constraints/trr_func.sdc $(KIT_DONE)
+define overflow_change
+$(OVF)/$(1)/inputs.sum: $(OVF_CHANGE_INPUTS) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $(2))
+$(OVF)/$(1)/final.odb: $(OVF)/$(1)/inputs.sum
+	@echo "change: trr_error_overflow, $(2)"
+	@ROUTE_METHOD=$(2) ROUTER="$(PNR)" DESIGN=trr PART=trr_error_overflow OUT=$(OVF)/$(1) INPUT=$(SPARE)/final/final.odb \
+	  SDC=constraints/trr_func.sdc CHANGE=$(OVF_CHANGE) BLOCK_LEFS="$(trr_error_overflow_BLOCK_LEFS)" \
+	  BLOCK_LIBS="$(trr_error_overflow_BLOCK_LIBS)" $(PNR) flow/spare_change.tcl > $(OVF)/$(1)/change.log 2>&1 \
+	  || { tail -30 $(OVF)/$(1)/change.log; exit 1; }
+	@grep -h '^change:\|^stage: \(slow\|fast\)\|^route_shapes:' $(OVF)/$(1)/change.log
+endef
+$(eval $(call overflow_change,final,splice))
+$(eval $(call overflow_change,whole,whole))
 $(OVF)/final/trr.gds: $(OVF)/final/final.odb $(SPARE_SLICE)/final/trr_slice.gds
 	$(call stream_gds,trr,$(OVF)/final,$(trr_slice_spare_LEF),$(SPARE_SLICE)/final/trr_slice.gds)
 final-overflow: $(OVF)/final/trr.gds $(OVF)/synth/synth.v
+whole-overflow: $(OVF)/whole/final.odb
 $(eval $(call top_views,trr_error_overflow,constraints/trr_func.sdc,constraints/trr_shift.sdc,flow/trr/settings.tcl flow/trr_spare/settings.tcl flow/trr_error_overflow/settings.tcl,trr_slice_spare))
 
 # Refill the configuration's list of clocked spares, on purpose, after a change to the change file
@@ -839,6 +849,31 @@ masks-moved-cell: $(SPARE)/final/trr.gds
 	@$(MASK_LIST) --old $(SPARE)/final/trr.gds --new $(BUILD)/mask_list/trr_moved_cell.gds --out $(BUILD)/mask_list/trr_moved_cell.csv; \
 	  status=$$?; if [ $$status -eq 1 ]; then echo "mask list: the moved cell fails the list, as it must"; \
 	  else echo "mask list: FAIL  the moved cell gave exit $$status, not 1"; exit 1; fi
+
+# Wiring of the change against its start, shape by shape
+# Every touched net keeps its start wiring but the listed stubs, and every other net stays as it was, up to the goal's
+# allowance of rerouted nets beyond the 27 that the change touches. The nets that run within one track of a wire that
+# the change added or took off are listed with their parallel length.
+ROUTE_SHAPES := python3 scripts/route_shapes.py
+OVF_LEFS = $(KIT_LEFS) $(trr_error_overflow_BLOCK_LEFS)
+OVF_STUBS := flow/trr_error_overflow/overflow.stubs
+OVF_MOVED_NETS := 7
+compare-routes-overflow: $(OVF)/final/final.odb $(OVF_STUBS)
+	@$(ROUTE_SHAPES) compare --start $(SPARE)/final/final.def --end $(OVF)/final/final.def --lef $(OVF_LEFS) --stubs $(OVF_STUBS) \
+	  --max-moved $(OVF_MOVED_NETS) --report $(OVF)/final/route_compare.txt
+	@$(ROUTE_SHAPES) beside --start $(SPARE)/final/final.def --end $(OVF)/final/final.def --lef $(OVF_LEFS) --report $(OVF)/final/beside.txt
+
+# The comparison must fail on the whole-net layout and on a copy of the change with one kept wire of net99 taken away
+define expect_route_failure
+	@$(ROUTE_SHAPES) compare --start $(SPARE)/final/final.def --end $(1) --lef $(OVF_LEFS) --stubs $(OVF_STUBS) \
+	  --max-moved $(OVF_MOVED_NETS) --report $(1).compare.txt; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "route compare: $(1) fails the comparison, as it must"; \
+	  else echo "route compare: FAIL  $(1) gave exit $$status, not 1"; exit 1; fi
+endef
+compare-routes-bad: $(OVF)/whole/final.odb $(OVF)/final/final.odb $(OVF_STUBS)
+	$(call expect_route_failure,$(OVF)/whole/final.def)
+	@python3 tests/cases/make_missing_wire_def.py --def $(OVF)/final/final.def --net net99 --out $(OVF)/final/missing_wire.def
+	$(call expect_route_failure,$(OVF)/final/missing_wire.def)
 
 # Hand-off views, with the spare map and the mask list
 views-overflow: $(OVF)/views/views.done $(OVF)/final/spare_map.csv masks-overflow
@@ -890,7 +925,7 @@ compare-slacks-overflow: $(OVF)/final/final.odb
 	  --report $(OVF)/final/slack_shift.txt --pending signoff/pending --key own:overflow_slack_shift
 
 own-checks-overflow: scan-shift-overflow four-state-overflow flat-timing-overflow check-targets-overflow long-routes-overflow check-spares-overflow \
-  masks-overflow masks-moved-cell overflow-reach compare-slacks-overflow
+  masks-overflow masks-moved-cell overflow-reach compare-slacks-overflow compare-routes-overflow compare-routes-bad
 
 # Whole sign-off of the changed top alone
 # Its row of runs/signoff.csv is recorded by this target with SIGNOFF_ARGS=--record.

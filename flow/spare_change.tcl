@@ -27,6 +27,7 @@ if {[info exists strap_resistance]} {
   }
 }
 set change $::env(CHANGE)
+set start_def [file rootname $start].def
 puts "change: $part from $start, edits of $change"
 
 # Keep every spare as it is
@@ -396,16 +397,93 @@ dict for {name net} $touched {
   }
 }
 
-# Route the changed nets alone
-dict for {name net} $touched {
+# Take off the touched nets' wiring, whole or only where it served pins that leave
+# ROUTE_METHOD=whole routes every touched net again end to end. ROUTE_METHOD=keep takes off only each stub that served
+# pins leaving its net and leaves the rest to the router to complete. ROUTE_METHOD=splice takes the stubs off the same
+# way, routes each joining pin as a branch to the nearest kept wire in a scratch layout where every other wire is held,
+# and joins the branches to the kept wiring here.
+set route_method $::env(ROUTE_METHOD)
+if {$route_method ni {whole keep splice}} {
+  error "change: ROUTE_METHOD is whole, keep or splice, not $route_method"
+}
+set tech [[ord::get_db] getTech]
+set lefs [list $kit/lef/asap7_tech_1x_201209.lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef $kit/lef/fakeram_256x64.lef {*}[split [string trim $::env(BLOCK_LEFS)]]]
+
+# Write a net's wiring from a list of wires, vias and patches
+proc encode_wiring {net elements} {
+  global block tech
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach element $elements {
+    lassign $element kind layer x1 y1 x2 y2
+    if {$kind eq "via"} {
+      lassign $element - via layer x1 y1
+    }
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint $x1 $y1
+    if {$kind eq "wire"} {
+      $encoder addPoint $x2 $y2
+    } elseif {$kind eq "rect"} {
+      $encoder addRect 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]
+    } elseif {[$tech findVia $via] ne "NULL"} {
+      $encoder addTechVia [$tech findVia $via]
+    } else {
+      $encoder addVia [$block findVia $via]
+    }
+  }
+  $encoder end
 }
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/route_drc.rpt -verbose 0
+
+if {$route_method eq "whole"} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+} else {
+  write_def $out/edited.def
+  exec python3 scripts/route_shapes.py trim --start $start_def --edited $out/edited.def --lef {*}$lefs \
+    --tcl $out/trimmed_wiring.tcl --report $out/stubs.txt >@ stdout
+  source $out/trimmed_wiring.tcl
+  dict for {name elements} $trimmed_wiring {
+    encode_wiring [$block findNet $name] $elements
+  }
+  puts "change: [dict size $trimmed_wiring] nets trimmed, stubs in $out/stubs.txt"
+}
+
+# Route the branches in a scratch layout and join them to the kept wiring
+if {$route_method eq "splice"} {
+  file mkdir $out/branches
+  write_def $out/edited.def
+  exec python3 scripts/route_shapes.py hold --start $start_def --edited $out/edited.def --lef {*}$lefs \
+    --layers [join $branch_layers ,] --tcl $out/branches/hold.tcl >@ stdout
+  set env(EDITED_DEF) $out/edited.def
+  set env(HOLD_TCL) $out/branches/hold.tcl
+  set env(BRANCH_LAYERS) [lindex $branch_layers 0]-[lindex $branch_layers end]
+  set env(OUT) $out/branches
+  exec {*}$::env(ROUTER) $::env(FLOW)/route_branches.tcl > $out/branches/branches.log 2>@1
+  set env(OUT) $out
+  set branch_nets [lmap line [split [exec grep -E {^route_(net|branch) } $out/branches/hold.tcl] \n] {lindex $line 1}]
+  exec python3 scripts/route_shapes.py splice --edited $out/edited.def --routed $out/branches/routed.def --lef {*}$lefs \
+    --nets {*}$branch_nets --tcl $out/spliced_wiring.tcl >@ stdout
+  source $out/spliced_wiring.tcl
+  dict for {name elements} $spliced_wiring {
+    encode_wiring [$block findNet $name] $elements
+  }
+  file delete $out/edited.def
+  global_route -end_incremental
+  puts "change: [dict size $spliced_wiring] nets spliced"
+} else {
+  file delete $out/edited.def
+  global_route -end_incremental -congestion_report_file $out/congestion.rpt
+  detailed_route -output_drc $out/route_drc.rpt -verbose 0
+}
 set routed [lsort [dict keys $touched]]
-puts "change: [llength $routed] nets routed: [join $routed]"
+puts "change: [llength $routed] nets changed: [join $routed]"
 
 # Check the wiring
 source_hooks final

@@ -2,3 +2,7 @@
 
 # The change keeps release 1.4's floorplan, grid, layers, margins and spare plan.
 source $::env(FLOW)/trr_spare/settings.tcl
+
+# Branch routing
+# New connections join the kept wiring of their nets on the lowest layers that reach it.
+set branch_layers {M2 M3 M4}
