@@ -28,8 +28,9 @@ mkdir -p "$work"
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells" > "$work/cells_L.v"
 
 # Write the file list from the design's sources and bench
+# The cell models come last, because their `timescale 1ns/10ps would carry over to the files after them and round
+# the bench's 0.625 ns clk half period to 0.63 ns.
 {
-    echo "$root/$work/cells_L.v"
     echo "$root/model/fakeram_256x64.sv"
     python3 -c '
 import json, sys
@@ -38,6 +39,7 @@ for source in design["files"] + design["bench"]["files"]:
     print(sys.argv[2] + "/" + source)
 ' "$design" "$root"
     echo "$root/tests/overflow_reach.sv"
+    echo "$root/$work/cells_L.v"
 } > "$work/files.f"
 
 # Take the clock period and time scale that the bench runs with
@@ -46,8 +48,8 @@ timescale=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["be
 
 # Run the bench with the monitor beside it
 log=$work/sim.log
-echo "overflow_reach: +test=$test, seed $seed, log in $log"
-SIM_PLUSARGS="+test=$test +period_ns=$period" SIM_TIMESCALE=$timescale \
+echo "overflow_reach: +test=$test ${REACH_PLUSARGS:-}, seed $seed, log in $log"
+SIM_PLUSARGS="+test=$test +period_ns=$period ${REACH_PLUSARGS:-}" SIM_TIMESCALE=$timescale \
     "$simulate" "$work/files.f" "trr_tb overflow_reach" "$seed" "$log"
 status=$?
 
