@@ -299,7 +299,7 @@ The round robin of the pointer cache is a fixed rotation over the walker and sli
 Registers
 ---------
 
-The registers are on the APB port, at the byte addresses below. Configuration registers answer with no wait state. A write to a read-only register, or any access to an address not listed, completes with ``apb_pslverr`` = 1, writes nothing and reads 0.
+The registers are on the APB port, at the byte addresses below. Configuration registers answer with no wait state. In the first ``pclk`` edges after ``presetn`` every access can take wait states, and the ``clk`` registers answer with ``apb_pslverr`` = 1 (see Resets). A write to a read-only register, or any access to an address not listed, completes with ``apb_pslverr`` = 1, writes nothing and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +421,7 @@ A count clear alone (bit 0 of ``ERROR_CLEAR`` without bit 1) leaves ``overflow``
 
 At the ports, a failed read that reaches the capture on the clear's own edge cannot be told from one that reaches it an edge later: both leave the captured address and ``overflow`` the same. The three outcomes of the table above hold for ``overflow`` as for the address: a failed read whose last beat is accepted 16 or more ``clk`` cycles before the setup edge of an address clear is cleared from it; one accepted after the write completes counts towards it.
 
-``overflow`` lives in the ``clk`` domain with the rest of ``ERROR_ADDR_HI`` and is read through the same status handshake, with the same latency: a read of ``ERROR_ADDR_HI`` returns valid, overflow and address bits from one ``clk`` cycle. ``rst_n`` alone clears it, like the error address; ``presetn`` alone leaves it, as it leaves every ``clk`` register. While the ``pclk`` side sees the ``clk`` side in reset, a read of ``ERROR_ADDR_HI`` completes at once with ``apb_pslverr`` = 1 and reads 0, as before. Writes to ``ERROR_ADDR_HI`` are ignored, as before.
+``overflow`` lives in the ``clk`` domain with the rest of ``ERROR_ADDR_HI`` and is read through the same status handshake, with the same latency: a read of ``ERROR_ADDR_HI`` returns valid, overflow and address bits from one ``clk`` cycle. ``rst_n`` alone clears it, like the error address; ``presetn`` alone leaves it, as it leaves every ``clk`` register. Writes to ``ERROR_ADDR_HI`` are ignored, as before.
 
 ``ID`` reads 0x54525203 in release 1.5, so that software can tell it from release 1.4 (0x54525202), which has no ``overflow`` bit and reads 0 there.
 
@@ -474,12 +474,50 @@ A write to ``ERROR_CLEAR`` that ``presetn`` cuts never completes, like any other
    * - 2.5 ns or more after the request edge
      - the clear takes effect
 
-After ``presetn`` rises, the ``pclk`` side needs four ``pclk`` edges to leave reset and see the ``clk`` side running again. Counting from the first rising ``pclk`` edge after ``presetn`` rises as edge 1, a write to ``ERROR_CLEAR`` with bit 0 or 1 set whose setup edge is one of edges 1 to 4 completes with ``apb_pslverr`` = 1 and clears nothing. One whose setup edge is edge 5 may do either, because ``presetn`` can rise inside the synchronizer's sampling window. From edge 6 on, the write is carried out.
+After ``presetn`` rises, the ``pclk`` side leaves reset after two ``pclk`` edges and sees the ``clk`` side running two edges later. Edge 1 is the first rising ``pclk`` edge after ``presetn`` rises. An access behaves as follows by its setup edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup edge
+     - read of ``CTRL``, ``REGION_BASE``, ``RET_WAIT`` or ``ID``
+     - read of ``STATUS``, ``TILES_DONE``, ``ERROR_COUNT`` or ``ERROR_ADDR``
+     - write of ``CTRL``, ``REGION_BASE`` or ``RET_WAIT``
+     - write of ``ERROR_CLEAR`` with bit 0 or 1 set
+   * - 1
+     - 2 or 3 wait states, ``apb_pslverr`` = 0, the register's value
+     - 2 or 3 wait states, ``apb_pslverr`` = 1, reads 0
+     - 2 or 3 wait states, ``apb_pslverr`` = 0, written
+     - 2 or 3 wait states, ``apb_pslverr`` = 1, nothing cleared
+   * - 2
+     - 0 or 2 wait states, ``apb_pslverr`` = 0, the register's value
+     - 0 or 2 wait states, ``apb_pslverr`` = 1, reads 0
+     - 0 or 2 wait states, ``apb_pslverr`` = 0, written
+     - 0 or 2 wait states, ``apb_pslverr`` = 1, nothing cleared
+   * - 3 and 4
+     - no wait state, ``apb_pslverr`` = 0, the register's value
+     - no wait state, ``apb_pslverr`` = 1, reads 0
+     - no wait state, ``apb_pslverr`` = 0, written
+     - no wait state, ``apb_pslverr`` = 1, nothing cleared
+   * - 5
+     - no wait state, ``apb_pslverr`` = 0, the register's value
+     - as at edge 4, or as at edge 6
+     - no wait state, ``apb_pslverr`` = 0, written
+     - as at edge 4, or as at edge 6
+   * - 6 and later
+     - no wait state, ``apb_pslverr`` = 0, the register's value
+     - 3 wait states, ``apb_pslverr`` = 0, the register's value
+     - no wait state, ``apb_pslverr`` = 0, written
+     - 3 wait states, ``apb_pslverr`` = 0, cleared
+
+Each range comes from a synchronizer. ``presetn`` can rise inside the sampling window of its synchronizer at edge 1, so that the ``pclk`` side leaves reset one edge later, and the later end of each range at edges 1, 2 and 5 follows from that. An access set up on edge 1, or on edge 2 when the ``pclk`` side leaves reset late, is held with ``apb_pready`` at 0 until the ``pclk`` side leaves reset, and is then answered as if it were set up on the next edge. The 3 wait states are those of the handshake with ``clk`` at its nominal 800 MHz and ``pclk`` at 100 MHz.
 
 Both resets
 ~~~~~~~~~~~
 
-Each domain behaves as above. The ``clk`` side leaves reset without a configuration and asks for one. A write to ``ERROR_CLEAR`` that the resets cut never completes, and ``ERROR_COUNT``, the error address and ``overflow`` are 0 after them. ``job_ready`` stays 0 until a copy lands with ``CTRL.enable`` = 1, which needs an APB write after ``presetn``.
+Each domain behaves as above. The ``clk`` side leaves reset without a configuration and asks for one.
+
+The columns of ``clk`` registers in the table of ``presetn`` alone then depend on when ``rst_n`` rises against ``presetn``. Count them from the later of the two releases as the ``pclk`` side sees it. The ``pclk`` side sees its own release at edge 3, and the release of ``rst_n`` at the first ``pclk`` edge after ``rst_n`` rises. If that edge comes after edge 3, it takes the place of edge 3 in those two columns, every edge between them also behaves as edge 3, and edges 4 to 6 follow from it. ``rst_n`` can rise within the 2 ``clk`` cycles of its synchronizer before that edge, which the range at edge 5 covers. When ``rst_n`` rises before ``presetn``, however long before, or with it, the table holds as given. The other two columns always count from ``presetn``. A write to ``ERROR_CLEAR`` that the resets cut never completes, and ``ERROR_COUNT``, the error address and ``overflow`` are 0 after them. ``job_ready`` stays 0 until a copy lands with ``CTRL.enable`` = 1, which needs an APB write after ``presetn``.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
