@@ -347,6 +347,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r21, r24, r31, r33 and r36
      - as r21, r24, r31, r33 and r36
+   * - r38
+     - d4d60d9
+     - trr_error_overflow, bench and reach run
+     - reset table of the interface checked at the ports in three release orders; each clear case reached 5 times at both clear latencies (was once)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -383,3 +394,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r35_release_signoff
    r36_overflow_metal_change
    r37_release_signoff
+   r38_reset_table_and_reach
