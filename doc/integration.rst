@@ -325,12 +325,12 @@ The grade's Liberty views are timed at 1 GHz and written from the grade's own ro
 
 The grade's routed layouts are repaired on the layout tool's coupling-aware timing. Sign-off does not time crosstalk, so any figure from that estimate is the layout tool's and not a sign-off figure.
 
-The grade draws more power than the 800 MHz part, and its figures are in the Release 1.2 table of the README. The IR drop shares are those of the 800 MHz part, 2% in the top's grid and 1% inside each slice, judged at TT, with each macro counted at 3.125 mW in place of 2.5 mW. Your grid must still leave the block 3% of the supply on each rail.
+The grade draws more power than the 800 MHz part, and its figures are in *Paracas-TRR release notes*, Release 1.2. The IR drop shares are those of the 800 MHz part, 2% in the top's grid and 1% inside each slice, judged at TT, with each macro counted at 3.125 mW in place of 2.5 mW. Your grid must still leave the block 3% of the supply on each rail.
 
 Release 1.3: the 800 MHz part with the crosstalk repair
 --------------------------------------------------------
 
-Release 1.3 has release 1.1's function, pins, outline and constraints, and its layouts are those of release 1.1's top and the released slice with a repair against crosstalk. On the layout tool's coupling-aware estimate, release 1.1 misses hold by up to 21.4 ps at the pass-through's first stage and setup by up to 16.8 ps at two clock-gate enables, and its slices miss hold by up to 18.4 ps at the bank addresses. A hold miss of that size under coupling is a silicon risk, and sign-off does not time crosstalk, so it would not show in your own sign-off either. Release 1.3 meets setup and hold with coupling at SS and FF in both modes, and keeps or improves the sign-off slacks without coupling. The figures are in the Release 1.3 table of the README. Release 1.3 is signed off: the release run of all seven configurations (run r32) gave SIGNOFF PASS for ``trr_slice_si`` and ``trr_si`` beside the other releases' parts.
+Release 1.3 has release 1.1's function, pins, outline and constraints, and its layouts are those of release 1.1's top and the released slice with a repair against crosstalk. On the layout tool's coupling-aware estimate, release 1.1 misses hold by up to 21.4 ps at the pass-through's first stage and setup by up to 16.8 ps at two clock-gate enables, and its slices miss hold by up to 18.4 ps at the bank addresses. A hold miss of that size under coupling is a silicon risk, and sign-off does not time crosstalk, so it would not show in your own sign-off either. Release 1.3 meets setup and hold with coupling at SS and FF in both modes, and keeps or improves the sign-off slacks without coupling. The figures are in *Paracas-TRR release notes*, Release 1.3. Release 1.3 is signed off: the release run of all seven configurations (run r32) gave SIGNOFF PASS for ``trr_slice_si`` and ``trr_si`` beside the other releases' parts.
 
 The repair placed delay cells beside the registers and macro pins whose hold rested on long wires, and stronger drivers or buffers on a few long late nets. Every other cell of the released layouts kept its place and size, and only the nets of the new and resized cells were routed again. The sign-off configurations ``trr_slice_si`` and ``trr_si`` hold the result to the start layouts by their ``[frozen]`` tables, with ``logic`` among the kept items, so the function is release 1.1's.
 
