@@ -27,7 +27,7 @@ export FLOW := flow
         check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare metal-change-trial \
         overflow-sources synth-overflow final-overflow frozen-except-overflow check-spares-overflow masks-overflow masks-moved-cell \
         views-overflow check-views-overflow whole-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
-        check-targets-overflow long-routes-overflow compare-slacks-overflow compare-routes-overflow compare-routes-bad own-checks-overflow signoff-overflow picture-overflow FORCE
+        check-targets-overflow long-routes-overflow compare-slacks-overflow compare-routes-overflow compare-routes-bad leaf-sinks-overflow own-checks-overflow signoff-overflow picture-overflow FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -863,6 +863,21 @@ compare-routes-overflow: $(OVF)/final/final.odb $(OVF_STUBS)
 	  --max-moved $(OVF_MOVED_NETS) --report $(OVF)/final/route_compare.txt
 	@$(ROUTE_SHAPES) beside --start $(SPARE)/final/final.def --end $(OVF)/final/final.def --lef $(OVF_LEFS) --report $(OVF)/final/beside.txt
 
+# Clock arrival and hold at FF of every sink of the flop's clock leaf, before and after the change
+define leaf_sinks
+	@DESIGN=trr PART=trr_error_overflow OUT=$(OVF)/final INPUT=$(1) SDC=constraints/trr_func.sdc LEAF=clknet_leaf_46_clk REPORT=$(2) \
+	  BLOCK_LEFS="$(trr_error_overflow_BLOCK_LEFS)" BLOCK_LIBS="$(trr_error_overflow_BLOCK_LIBS)" \
+	  $(PNR) scripts/leaf_sinks.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+leaf-sinks-overflow: $(OVF)/final/final.odb
+	$(call leaf_sinks,$(SPARE)/final/final.odb,$(OVF)/final/leaf_sinks_start.tsv)
+	$(call leaf_sinks,$(OVF)/final/final.odb,$(OVF)/final/leaf_sinks_end.tsv)
+	@join -t "$$(printf '\t')" -a 2 -e - -o 0,1.2,2.2,1.3,2.3 <(tail -n +2 $(OVF)/final/leaf_sinks_start.tsv | sort) \
+	  <(tail -n +2 $(OVF)/final/leaf_sinks_end.tsv | sort) | sed '1i sink\tarrival before\tarrival after\thold before\thold after' \
+	  > $(OVF)/final/leaf_sinks.tsv
+	@echo "leaf sinks: clock arrival and hold at FF before and after in $(OVF)/final/leaf_sinks.tsv"
+	@column -t -s "$$(printf '\t')" $(OVF)/final/leaf_sinks.tsv
+
 # The comparison must fail on the whole-net layout and on a copy of the change with one kept wire of net99 taken away
 define expect_route_failure
 	@$(ROUTE_SHAPES) compare --start $(SPARE)/final/final.def --end $(1) --lef $(OVF_LEFS) --stubs $(OVF_STUBS) \
@@ -925,7 +940,7 @@ compare-slacks-overflow: $(OVF)/final/final.odb
 	  --report $(OVF)/final/slack_shift.txt --pending signoff/pending --key own:overflow_slack_shift
 
 own-checks-overflow: scan-shift-overflow four-state-overflow flat-timing-overflow check-targets-overflow long-routes-overflow check-spares-overflow \
-  masks-overflow masks-moved-cell overflow-reach compare-slacks-overflow compare-routes-overflow compare-routes-bad
+  masks-overflow masks-moved-cell overflow-reach compare-slacks-overflow compare-routes-overflow compare-routes-bad leaf-sinks-overflow
 
 # Whole sign-off of the changed top alone
 # Its row of runs/signoff.csv is recorded by this target with SIGNOFF_ARGS=--record.

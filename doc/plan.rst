@@ -894,69 +894,111 @@ Groups 11, 9, 12 and 17 lie 4, 9, 10 and 3 um from the registers and gates that 
 Routing and masks
 ~~~~~~~~~~~~~~~~~
 
-The change stage takes each touched net's wires off whole before the incremental route, and routes the net again. It can't keep a net's old wiring and add only a branch. A scratch session could hold the old wires as special wiring and splice a branch to them, but that changes how the extraction and the checks read the net, and it was not tried. So the clock leaf, the scan link, the scan enable, the tie nets and every net that a spare taps are routed end to end, and each of them can change on every layer that its start wiring uses.
-
-The change touches 27 nets: 14 existing nets (``clknet_leaf_46_clk``, ``net99``, ``_04068_``, ``_04146_``, ``_07123_``, ``_14146_``, ``_14220_``, ``eco_14020``, ``eco_14028``, ``eco_14364``, ``eco_14366``, ``net10242``, ``net10244``, ``net7335``), the gate tie nets of groups 9, 11, 12 and 17 and the flop tie net of group 11, and 8 new nets. The start wiring of the existing nets uses M1 to M6. ``net7335``, the not-in-reset net, was chosen over ``eco_07969``, whose wiring reaches M7. So M1 to M6 and V1 to V5 change in any case, and the new routes may add M7 and V6. The router put ``failures_two``, the 56.5 um route from group 17, and parts of four touched nets on M7. ``[frozen]`` keeps V7, M8, V8 and M9, and the mask list reads the changed layers from the GDS.
-
-The change's new wires, with the slack through each net from the stage's own extraction:
+The change keeps the wiring of every existing net that it touches, as a chip team does for a change in production. A touched net loses only the wiring that served pins leaving it, back to the junction with wiring that still serves a remaining pin, and each new pin is joined to the net by a short branch. The stubs are found by the change stage from release 1.4's DEF and listed in ``flow/trr_error_overflow/overflow.stubs``, which the wiring comparison below holds the layout to:
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - route
+     - pins leaving it
+     - layers of the stub
+   * - ``spare_011_low_flop``, ``spare_011_low_logic``, ``spare_009_low_logic``, ``spare_012_low_logic``, ``spare_017_low_logic`` (tie nets)
+     - the 24 inputs of the freed spares
+     - M1 to M3, V1 and V2. Where a tie stub fed several pins of one cell, the list gives it with the first of them and ``-`` with the others
+   * - ``_04068_``
+     - SI of ``error_addr_valid_q``
+     - M2 (the flop's SI pin has an M2 shape)
+   * - ``_14220_``
+     - A of the inverter of ``stat_data_q[30]``
+     - M1 to M3, V1 and V2
+   * - ``eco_14020``
+     - Y of the old ID-bit gate
+     - M1 to M3, V1 and V2
+
+Sign-off counts a net as rerouted when its shapes differ on any layer, vias included. Every one of the 27 touched nets gains or loses a pin, so all 27 count whatever the method, and the goal of 34 leaves room for 7 neighbours and no more. The method has to follow from that count, not only from whether the router rips a net up.
+
+The router was tried first as it is: the stubs taken off, the kept wiring left in place and only the changed nets given to the incremental global route. Its detailed route loads sound wiring and completes what is missing, but it routed ``_07123_`` and ``eco_14028`` again whole (61 and 25 start shapes gone), cut into three more touched nets, grew one stub again and moved 20 neighbours on M1 to M7 (run r39). So the change joins its branches by a splice. The stage writes the trimmed layout as DEF, and a scratch session of the router (``flow/route_branches.tcl``) reads it, holds every net's wiring as special wiring of its own net, which the router neither moves nor routes, and routes only the new nets and one branch a touched net. For a branch it takes the staying pins off the net and puts a temporary port on the net's kept wire nearest the joining pins, on M2 to M4. The stage then writes each branch into its net's wiring in the layout's database, so the extraction reads the joined net as one net, and runs the router's rule check on the joined layout. The scratch session's own count of about 260 violations comes from the staying pins that it takes off, whose held wiring it then reads as touching pins of no net. None of them is in the joined layout.
+
+Branches and new nets use M2 to M4 and ask for twice each layer's spacing, which the router gives up where the tracks are full. ``failures_two`` stays on group 17's NAND2, because a NAND2 nearer group 11 would need two carry branches of the same length. So the layers that the change must touch are, by its own shapes:
+
+* the vias onto the new pins (V1, which sign-off's ``frozen`` check counts on M1 too, so M1 and V1 are never frozen),
+* M2, M3 and M4 with V2 and V3 for the branches, their joins and the new nets,
+* M1, M2, M3, V1 and V2 of the stubs listed above.
+
+Every other layer of the start DEF, V4 to M9, is predicted untouched. ``[frozen]`` ``layers`` holds V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9, set from the released attempt's comparison by layer. ``make masks-overflow`` reads the changed masks from the GDS: M2, M3, M4, V1, V2 and V3, six against the twelve of release 1.5's first layout (V1 to V6 and M2 to M7). M1 is among the changed layers of the DEF but not of the GDS, because each new V1 via's M1 enclosure lies inside the cell pin that it lands on and the stubs' M1 shapes are such enclosures too.
+
+``make compare-routes-overflow`` compares the changed DEF with release 1.4's shape by shape: every start wire, via and patch of each touched net must be there after the change, except the listed stubs, which must be gone, and every other net must keep its shapes or count as a moved neighbour, listed by net and layer, with at most 7. A wire joined in mid-segment splits the segment, so wires are compared as covered lengths on their tracks, not as DEF text. The comparison fails on release 1.5's first layout (``ROUTE_METHOD=whole``, 39 neighbours) and on a copy of the new layout with one kept wire of ``net99`` taken away (``make compare-routes-bad``). Neither it nor the router's rule check sees a new pin left open, so each attempt is also judged with sign-off's ``routing`` and ``lvs`` checks alone before its full run.
+
+The new wires of the released attempt, with the slack through each net from the stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - wire
      - setup at SS
      - hold at FF
    * - ``failures_two`` (group 17 to group 11)
-     - 56.5 um
-     - +766.6 ps
-     - +97.7 ps
+     - 80.1 um
+     - +760.3 ps
+     - +104.1 ps
    * - ``overflow_n`` (flop to NAND2, OA21 of group 9, chain)
-     - 30.1 um
-     - +991.3 ps
-     - +33.2 ps
-   * - ``status_bit30``
-     - 14.5 um
-     - +585.0 ps
-     - +56.2 ps
-   * - ``local_bit0_stored``
-     - 15.7 um
-     - +4497.8 ps
-     - +85.3 ps
+     - 40.5 um
+     - +984.7 ps
+     - +35.8 ps
+   * - ``status_bit30``, ``local_bit0_stored``
+     - 19.1, 22.1 um
+     - +579.0, +4490.4 ps
+     - +59.2, +90.0 ps
    * - ``overflow_kept``, ``overflow_set``, ``overflow_next``, ``failure_not_held``
-     - 4.7, 2.8, 1.6, 0.1 um
-     - +748.8 ps
-     - +65.2 ps
+     - 6.1, 3.1, 1.5, 0.1 um
+     - +748.7 ps
+     - +67.8 ps
+   * - branches of the 13 touched nets that gain pins
+     - 0.6 um (``net99``) to 44.2 um (``eco_14364``, whose nearest wire on M2 to M4 is 33.8 um from the mux)
+     - +311.6 ps or more
+     - +35.8 ps or more
 
-A 56.5 um route costs about 16 ps at SS by the reach estimate above, against more than 700 ps of slack on every new path. The status word and ID paths end in ``pclk``-side registers with the 10 ns budget of the APB. The clock leaf's sinks keep +15.4 ps of hold at FF (+15.0 before), and setup through the leaf falls from +375.6 to +340.2 ps, because the new flop's own loop is the leaf's worst setup path.
+The clock leaf keeps its 152 shapes and gains a 14.1 um branch to the flop. Its 26 other sinks' clock arrival at FF moves by +0.4 to +1.3 ps and their worst hold at FF from +16.11 to +16.04 ps (``make leaf-sinks-overflow``, table in run r39).
+
+Before each sign-off run, ``make compare-routes-overflow`` also lists each net that was not rerouted but runs within one track of a wire that the change added or took off, with the parallel length (``beside.txt``). For the released attempt that is 149 net and layer pairs with 47.9 um in all, the longest 4.7 um (``clknet_leaf_65_clk`` on M4, beside ``net10244``'s branch). Single spacing gave 309 pairs and 288.7 um, with 12.9 um beside ``net5223`` and 11.2 um beside the trunk ``clknet_3_0_0_clk``. At about 0.1 fF a micron on one track, the longest run adds under 0.5 fF to a net of 10 fF or more, which predicts a shift of well under 1 ps on every endpoint whose paths cross no rerouted net, within the 2 ps bound.
 
 Change file and attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/trr_error_overflow/overflow.change`` names nets by register pins, ports and spare pins. Where a net has only a generated name, it is found by a walk back from a register's D pin through the named input of each driver, with the driver's cell type given, and the stage stops on any other cell or a name that it can't find. It then frees the spares from their tie nets, connects them, moves the inverter of ``stat_data_q[30]`` and the old ID-bit gate onto the new nets, and checks that every touched net has one driver. ``make final-overflow`` gives the same layout at four and at eight threads.
 
-Four attempts were made with the same gates and spares, each routing the 27 nets with no violation, no cell added, moved, resized or removed, and the stage's slack unchanged (setup +214.5 ps at SS, hold +8.6 ps at FF):
+Every attempt used the same gates and spares and left every cell and fill cell as it was. Attempts 1 to 4 routed each touched net again whole (``ROUTE_METHOD=whole``). The trial and attempts 5 and 6 keep the wiring:
 
 .. list-table::
    :header-rows: 1
 
    * - attempt
      - change
-     - nets changed
+     - neighbours moved, changed layers
    * - 1
      - not-in-reset taken from ``eco_07969``, layers M2 to M7
-     - 91, by a comparison of the DEFs
+     - 91 nets changed by a comparison of the DEFs
    * - 2
      - the router's layer range narrowed to M2 to M6 for the change
      - stopped: the range holds for every net of the layout, so every existing M7 wire became illegal (161,078 violations)
    * - 3
      - ``net7335`` for not-in-reset, M7 and above taken out of the incremental global route's capacity
-     - 71 by sign-off (72 by the DEFs), and M7 still used
-   * - 4, released
+     - 71 rerouted by sign-off, M7 still used
+   * - 4, release 1.5's first layout
      - ``net7335``, with the global route's full layer range
-     - 67 by the DEFs; sign-off's figure is in run r36
+     - 39, M1 to M7 and V1 to V6 (66 rerouted by sign-off, run r36)
+   * - trial
+     - stubs taken off, kept wiring left to the router's incremental route
+     - 20, M1 to M7 and V1 to V6, and five touched nets cut or routed again
+   * - 5
+     - splice, branches on M2 to M4 at the layers' own spacing
+     - 0, M1 to M4 and V1 to V3, with 288.7 um of new wire within one track of other nets
+   * - 6, released
+     - splice, branches on M2 to M4 asking for twice the spacing
+     - 0, M1 to M4 and V1 to V3, with 47.9 um within one track
 
-The neighbours that the router moves lie along the new routes, mostly around group 17 and the full adders whose carries it taps, and south-west of them, where the detailed router's repair spreads from net to net. No attempt came near the goal's allowance of 7 neighbours, because each touched net is routed again whole.
+The whole-net attempts moved neighbours along the new routes and south-west of them, where the detailed router's repair spread from net to net. The splice moves none, because no wire but the branches is open to the router.
 
 Goals
 ~~~~~

@@ -70,6 +70,14 @@ foreach net [$block getNets] {
 }
 puts "branches: [llength $routed_nets] nets to route, every other net held"
 
+# Give the new wires wider spacing where the tracks allow, against coupling onto the nets beside them
+if {$::env(BRANCH_SPACING) ne ""} {
+  create_ndr -name branch_spacing -spacing $::env(BRANCH_SPACING)
+  foreach name $routed_nets {
+    assign_ndr -ndr branch_spacing -net $name
+  }
+}
+
 # Route the branches on the low layers
 set_routing_layers -signal $::env(BRANCH_LAYERS)
 global_route -congestion_report_file $out/congestion.rpt

@@ -464,6 +464,7 @@ if {$route_method eq "splice"} {
   set env(EDITED_DEF) $out/edited.def
   set env(HOLD_TCL) $out/branches/hold.tcl
   set env(BRANCH_LAYERS) [lindex $branch_layers 0]-[lindex $branch_layers end]
+  set env(BRANCH_SPACING) $branch_spacing
   set env(OUT) $out/branches
   exec {*}$::env(ROUTER) $::env(FLOW)/route_branches.tcl > $out/branches/branches.log 2>@1
   set env(OUT) $out

@@ -113,12 +113,14 @@ says = "overflow mismatch"
 
 # The metal-only change of release 1.5 on release 1.4's routed top
 # Spare gates and a spare flop are wired into the error capture, the status word and the ID by wiring alone, so every
-# cell and fill cell keeps its place and the layers above the change's routes stay as they were.
+# cell and fill cell keeps its place. The change keeps the touched nets' wiring and adds branches on M2 to M4 alone, so
+# every layer from V4 up stays as it was; M1 to M4 and V1 to V3 change by the new branches, their vias onto the new
+# pins and the stubs taken off (the plan, Metal change of release 1.5).
 [frozen]
 start = "build/trr_spare/final/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.5 changes release 1.4's top in its wiring alone; logic is not kept, because the function changes (the overflow flag and the ID), and the cell under except is the spare flop that the change hangs on a clock leaf, which the clock tree gains as a sink"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.5 changes release 1.4's top in its wiring alone, on M1 to M4 and V1 to V3; logic is not kept, because the function changes (the overflow flag and the ID), and the cell under except is the spare flop that the change hangs on a clock leaf, which the clock tree gains as a sink"
 # clocked spares, written by scripts/frozen_except.tcl
 except = [
   "spare_011_flop0",
