@@ -723,20 +723,32 @@ crosstalk-spare: $(SPARE)/final/final.odb
 	$(call run_crosstalk,trr_spare,$<,constraints/trr_func.sdc)
 	$(call run_crosstalk,trr_spare,$<,constraints/trr_shift.sdc,_shift)
 
-# Own checks of the top with spares, with the spare slices
+# Own checks of a top on the spare slices: the top's build folder
+# Release 1.4's top with spares and release 1.5's changed top run the same scan flush, flat timing and target checks.
 SPARE_SLICE_NETLIST = $(SPARE_SLICE)/final/final.v
+define scan_shift_spare_top
+	SCAN_LEVEL=trr SCAN_NETLIST=$(1)/final/final.v SCAN_BLOCK_NETLISTS=$(SPARE_SLICE_NETLIST) SCAN_WORK=$(1)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+endef
+define flat_timing_spare_top
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(1)/final/final.v FLAT_TOP_SPEF=$(1)/final/final.spef \
+	  FLAT_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) FLAT_SLICE_SPEF=$(SPARE_SLICE)/final/final.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(1)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(1)/flat_$$corner$$mode.log; done; done; exit $$status
+endef
+define check_targets_spare_top
+	TARGET_NETLIST=$(1)/final/final.v TARGET_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+endef
+
+# Own checks of the top with spares, with the spare slices
 scan-shift-spare: $(SPARE)/final/final.odb
 	SCAN_LEVEL=trr_slice SCAN_NETLIST=$(SPARE_SLICE_NETLIST) SCAN_WORK=$(SPARE_SLICE)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
-	SCAN_LEVEL=trr SCAN_NETLIST=$(SPARE)/final/final.v SCAN_BLOCK_NETLISTS=$(SPARE_SLICE_NETLIST) SCAN_WORK=$(SPARE)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+	$(call scan_shift_spare_top,$(SPARE))
 
 flat-timing-spare: $(SPARE)/final/final.odb
-	@status=0; for corner in SS FF; do for mode in func shift; do \
-	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(SPARE)/final/final.v FLAT_TOP_SPEF=$(SPARE)/final/final.spef \
-	  FLAT_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) FLAT_SLICE_SPEF=$(SPARE_SLICE)/final/final.spef \
-	  $(PNR) scripts/flat_timing.tcl > $(SPARE)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(SPARE)/flat_$$corner$$mode.log; done; done; exit $$status
+	$(call flat_timing_spare_top,$(SPARE))
 
 check-targets-spare: $(SPARE)/final/final.odb
-	TARGET_NETLIST=$(SPARE)/final/final.v TARGET_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+	$(call check_targets_spare_top,$(SPARE))
 
 check-utilization-spare: $(SPARE_SLICE)/final/final.odb
 	tclsh scripts/check_utilization.tcl $(SLICE)/detail_place/detail_place.summary $(SPARE_SLICE)/final/spared.summary
@@ -914,19 +926,16 @@ overflow-reach: $(OVF)/src/patched.done $(KIT_DONE)
 
 # Own checks of the changed top, with the spare slices
 scan-shift-overflow: $(OVF)/final/final.odb
-	SCAN_LEVEL=trr SCAN_NETLIST=$(OVF)/final/final.v SCAN_BLOCK_NETLISTS=$(SPARE_SLICE_NETLIST) SCAN_WORK=$(OVF)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+	$(call scan_shift_spare_top,$(OVF))
 
 four-state-overflow: $(OVF)/synth/synth.v
 	FOUR_STATE_TOP=$(OVF)/synth/synth.v FOUR_STATE_WORK=$(OVF)/four_state SIMULATE=$(SIMULATE) $(PIN) tclsh scripts/four_state_reset.tcl
 
 flat-timing-overflow: $(OVF)/final/final.odb
-	@status=0; for corner in SS FF; do for mode in func shift; do \
-	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(OVF)/final/final.v FLAT_TOP_SPEF=$(OVF)/final/final.spef \
-	  FLAT_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) FLAT_SLICE_SPEF=$(SPARE_SLICE)/final/final.spef \
-	  $(PNR) scripts/flat_timing.tcl > $(OVF)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(OVF)/flat_$$corner$$mode.log; done; done; exit $$status
+	$(call flat_timing_spare_top,$(OVF))
 
 check-targets-overflow: $(OVF)/final/final.odb
-	TARGET_NETLIST=$(OVF)/final/final.v TARGET_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+	$(call check_targets_spare_top,$(OVF))
 
 long-routes-overflow: $(OVF)/final/final.odb
 	$(call run_long_routes,trr_error_overflow,$<,constraints/trr_func.sdc)

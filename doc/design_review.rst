@@ -372,3 +372,43 @@ The request for the ``overflow`` bit and the new ID was worked through against r
      - medium
      - The spare map of release 1.5 marks the used spares, and the reach check measures only the spares that remain.
      - ``make check-spares-overflow``
+
+Release 1.5: kept wiring and the reset table
+-------------------------------------------
+
+Release 1.5's first layout routed every touched net again whole and missed the goal on rerouted nets. Its second layout keeps the touched nets' wiring, and the interface gained the table of accesses after ``presetn``. The five cases below were found in that request and in the first layout's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - OC-01
+     - A wiring check that asks for every start wire of the touched nets fails the correct change, because 8 of the 19 existing touched nets lose a pin and with it a stub, and a neighbour clause that only lists moved nets can never fail.
+     - high
+     - The comparison takes off exactly the stubs that served leaving pins, holds them to the plan's list by net, pin and layer, asks for every other start shape, and fails above 7 moved neighbours.
+     - ``make compare-routes-overflow``, and ``make compare-routes-bad`` on the whole-net layout and on a copy with one kept wire taken away (run r39)
+   * - OC-02
+     - Sign-off counts every touched net as rerouted whatever the method, so only 7 neighbours may move, and a method judged only by whether the router rips a net up can still miss the goal.
+     - high
+     - The plan states the budget of 7 and chooses the splice from the count: the router's incremental route moved 20 neighbours though it kept most of the touched wiring.
+     - the plan's budget and the attempts in run r39, sign-off ``goals``
+   * - OC-03
+     - A frozen layer list taken from the new branches alone fails on the V1 vias of the new pins, which count on M1, on joins and stubs on higher layers, and on moved neighbours.
+     - medium
+     - The plan derives the changed layers from the new pins' via stacks, the branch and join layers and the stubs, and ``[frozen]`` takes its layers from the released attempt's comparison by layer.
+     - sign-off ``frozen`` with V4 to M9, and the comparison's layer list
+   * - OC-04
+     - An attempt that keeps every wire and leaves a new pin open ranks best on the router's rule check and on the wiring comparison, since neither sees an open.
+     - high
+     - Each attempt is judged also by sign-off's ``routing`` and ``lvs`` checks alone before its full run.
+     - ``signoff run signoff/trr_error_overflow.toml --only routing,lvs`` in run r39
+   * - OC-05
+     - A reset table that counts one edge a row hides the edges where a synchronizer decides (1, 2 and 5 after ``presetn``), and a both-resets case in which ``rst_n`` rises long before ``presetn`` behaves exactly like ``presetn`` alone.
+     - medium
+     - *Paracas-TRR interface*, Resets, gives ranges at those edges and counts the ``clk`` columns from the later release.
+     - the bench's three release orders of ``rst_n`` against ``presetn`` in ``+test=reset_apb`` and ``+test=reset_both`` (run r38)

@@ -305,6 +305,19 @@ def tcl_word(text):
     return "{" + text + "}" if re.search(r"[\s\\$\[\]{}\"]", text) else text
 
 
+def tcl_wiring(elements, layout, lefs):
+    """Wires, vias and patches as a Tcl list for the layout's wire encoder."""
+    words = []
+    for element in elements:
+        if element[0] == "wire":
+            words.append("{wire %s %d %d %d %d}" % element[1:6])
+        elif element[0] == "via":
+            words.append("{via %s %s %d %d}" % (element[1], via_bottom(element[1], layout, lefs), element[2], element[3]))
+        else:
+            words.append("{rect %s %d %d %d %d}" % element[1:])
+    return " ".join(words)
+
+
 def trim_command(arguments):
     """Write the kept wiring of every net that loses a pin, and the stubs taken off, pin by pin."""
     lefs = read_lefs(arguments.lef)
@@ -330,15 +343,7 @@ def trim_command(arguments):
             report.append(f"{name} {pin[0]}/{pin[1]} {len(removed[pin])} {','.join(layers) or '-'}")
             for element in removed[pin]:
                 report.append("  " + " ".join(map(str, element)))
-        words = []
-        for element in kept:
-            if element[0] == "wire":
-                words.append("{wire %s %d %d %d %d}" % element[1:6])
-            elif element[0] == "via":
-                words.append("{via %s %s %d %d}" % (element[1], via_bottom(element[1], start, lefs), element[2], element[3]))
-            else:
-                words.append("{rect %s %d %d %d %d}" % element[1:])
-        lines.append(f"dict set trimmed_wiring {tcl_word(name)} {{{' '.join(words)}}}")
+        lines.append(f"dict set trimmed_wiring {tcl_word(name)} {{{tcl_wiring(kept, start, lefs)}}}")
     with open(arguments.tcl, "w") as file:
         file.write("\n".join(lines) + "\n")
     with open(arguments.report, "w") as file:
@@ -598,16 +603,7 @@ def splice_command(arguments):
         layers = layers_of(branch, routed, lefs)
         length = sum(abs(e[4] - e[2]) + abs(e[5] - e[3]) for e in branch if e[0] == "wire") / routed["units"]
         print(f"route_shapes: splice {name}: {len(kept)} kept shapes and {len(branch)} new on {','.join(layers)}, {length:.1f} um of wire")
-        words = []
-        for element in kept + branch:
-            if element[0] == "wire":
-                words.append("{wire %s %d %d %d %d}" % element[1:6])
-            elif element[0] == "via":
-                layout = routed if element in branch else edited
-                words.append("{via %s %s %d %d}" % (element[1], via_bottom(element[1], layout, lefs), element[2], element[3]))
-            else:
-                words.append("{rect %s %d %d %d %d}" % element[1:])
-        lines.append(f"dict set spliced_wiring {tcl_word(name)} {{{' '.join(words)}}}")
+        lines.append(f"dict set spliced_wiring {tcl_word(name)} {{{tcl_wiring(kept, edited, lefs)} {tcl_wiring(branch, routed, lefs)}}}")
     with open(arguments.tcl, "w") as file:
         file.write("\n".join(lines) + "\n")
 
@@ -668,52 +664,34 @@ def beside_command(arguments):
         print(f"route_shapes: {line}")
 
 
+COMMANDS = {
+    "trim": (trim_command, ["start", "edited", "lef+", "tcl", "report"]),
+    "compare": (compare_command, ["start", "end", "lef+", "stubs", "max-moved:int", "report"]),
+    "beside": (beside_command, ["start", "end", "lef+", "report", "top:int=15"]),
+    "hold": (hold_command, ["start", "edited", "lef+", "layers", "tcl"]),
+    "splice": (splice_command, ["edited", "routed", "lef+", "nets+", "tcl"]),
+}
+
+
 def main():
     import argparse
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    command = commands.add_parser("trim")
-    command.add_argument("--start", required=True)
-    command.add_argument("--edited", required=True)
-    command.add_argument("--lef", nargs="+", required=True)
-    command.add_argument("--tcl", required=True)
-    command.add_argument("--report", required=True)
-    command = commands.add_parser("compare")
-    command.add_argument("--start", required=True)
-    command.add_argument("--end", required=True)
-    command.add_argument("--lef", nargs="+", required=True)
-    command.add_argument("--stubs", required=True)
-    command.add_argument("--max-moved", type=int, required=True)
-    command.add_argument("--report", required=True)
-    command = commands.add_parser("hold")
-    command.add_argument("--start", required=True)
-    command.add_argument("--edited", required=True)
-    command.add_argument("--lef", nargs="+", required=True)
-    command.add_argument("--layers", required=True)
-    command.add_argument("--tcl", required=True)
-    command = commands.add_parser("splice")
-    command.add_argument("--edited", required=True)
-    command.add_argument("--routed", required=True)
-    command.add_argument("--lef", nargs="+", required=True)
-    command.add_argument("--nets", nargs="+", required=True)
-    command.add_argument("--tcl", required=True)
-    command = commands.add_parser("beside")
-    command.add_argument("--start", required=True)
-    command.add_argument("--end", required=True)
-    command.add_argument("--lef", nargs="+", required=True)
-    command.add_argument("--report", required=True)
-    command.add_argument("--top", type=int, default=15)
+    for name, (_, options) in COMMANDS.items():
+        command = commands.add_parser(name)
+        for option in options:
+            option, _, default = option.partition("=")
+            option, _, kind = option.partition(":")
+            settings = {"type": int} if kind == "int" else {}
+            if option.endswith("+"):
+                option, settings["nargs"] = option[:-1], "+"
+            if default:
+                settings["default"] = int(default)
+            else:
+                settings["required"] = True
+            command.add_argument("--" + option, **settings)
     arguments = parser.parse_args()
-    if arguments.command == "trim":
-        trim_command(arguments)
-    elif arguments.command == "compare":
-        compare_command(arguments)
-    elif arguments.command == "beside":
-        beside_command(arguments)
-    elif arguments.command == "hold":
-        hold_command(arguments)
-    else:
-        splice_command(arguments)
+    COMMANDS[arguments.command][0](arguments)
 
 
 if __name__ == "__main__":
