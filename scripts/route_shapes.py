@@ -587,6 +587,39 @@ def hold_command(arguments):
     print(f"route_shapes: {len(routed)} nets to route, every net's wiring held")
 
 
+def split_at_joins(elements, layout, lefs):
+    """Cut each wire where another wire ends or a via stands on its track, so that every join is a segment end.
+
+    The extraction builds a net's resistance network from segment ends and vias, so a branch that lands in the middle
+    of a kept wire reads as open there. A branch wire that doubles a kept wire makes a loop, which reads as open too,
+    so those are dropped before the cut.
+    """
+    points = {}
+    for element in elements:
+        if element[0] == "wire":
+            points.setdefault(element[1], set()).update({(element[2], element[3]), (element[4], element[5])})
+        elif element[0] == "via":
+            for layer in via_layers(element[1], layout, lefs):
+                points.setdefault(layer, set()).add((element[2], element[3]))
+    pieces = []
+    cuts = 0
+    for element in elements:
+        if element[0] != "wire" or (element[2], element[3]) == (element[4], element[5]):
+            pieces.append(element)
+            continue
+        _, layer, x1, y1, x2, y2, taper = element
+        if y1 == y2:
+            inside = sorted(x for x, y in points.get(layer, ()) if y == y1 and min(x1, x2) < x < max(x1, x2))
+            stops = [min(x1, x2)] + inside + [max(x1, x2)]
+            pieces += [("wire", layer, a, y1, b, y1, taper) for a, b in zip(stops, stops[1:])]
+        else:
+            inside = sorted(y for x, y in points.get(layer, ()) if x == x1 and min(y1, y2) < y < max(y1, y2))
+            stops = [min(y1, y2)] + inside + [max(y1, y2)]
+            pieces += [("wire", layer, x1, a, x1, b, taper) for a, b in zip(stops, stops[1:])]
+        cuts += len(inside)
+    return pieces, cuts
+
+
 def splice_command(arguments):
     """Join each routed net's new wiring to what it kept, for the layout to take over."""
     lefs = read_lefs(arguments.lef)
@@ -603,7 +636,14 @@ def splice_command(arguments):
         layers = layers_of(branch, routed, lefs)
         length = sum(abs(e[4] - e[2]) + abs(e[5] - e[3]) for e in branch if e[0] == "wire") / routed["units"]
         print(f"route_shapes: splice {name}: {len(kept)} kept shapes and {len(branch)} new on {','.join(layers)}, {length:.1f} um of wire")
-        lines.append(f"dict set spliced_wiring {tcl_word(name)} {{{tcl_wiring(kept, edited, lefs)} {tcl_wiring(branch, routed, lefs)}}}")
+        kept_index = shape_index(kept)
+        doubled = [element for element in branch if covered(element, kept_index)]
+        if doubled:
+            print(f"route_shapes: splice {name}: {len(doubled)} new shapes drop, since they lie on kept wiring")
+        pieces, cuts = split_at_joins(kept + [element for element in branch if element not in doubled], routed, lefs)
+        if cuts:
+            print(f"route_shapes: splice {name}: {cuts} wires cut where the branch joins them")
+        lines.append(f"dict set spliced_wiring {tcl_word(name)} {{{tcl_wiring(pieces, routed, lefs)}}}")
     with open(arguments.tcl, "w") as file:
         file.write("\n".join(lines) + "\n")
 
