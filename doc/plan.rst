@@ -917,7 +917,7 @@ The change keeps the wiring of every existing net that it touches, as a chip tea
 
 Sign-off counts a net as rerouted when its shapes differ on any layer, vias included. Every one of the 27 touched nets gains or loses a pin, so all 27 count whatever the method, and the goal of 34 leaves room for 7 neighbours and no more. The method has to follow from that count, not only from whether the router rips a net up.
 
-The router was tried first as it is: the stubs taken off, the kept wiring left in place and only the changed nets given to the incremental global route. Its detailed route loads sound wiring and completes what is missing, but it routed ``_07123_`` and ``eco_14028`` again whole (61 and 25 start shapes gone), cut into three more touched nets, grew one stub again and moved 20 neighbours on M1 to M7 (run r39). So the change joins its branches by a splice. The stage writes the trimmed layout as DEF, and a scratch session of the router (``flow/route_branches.tcl``) reads it, holds every net's wiring as special wiring of its own net, which the router neither moves nor routes, and routes only the new nets and one branch a touched net. For a branch it takes the staying pins off the net and puts a temporary port on the net's kept wire nearest the joining pins, on M2 to M4. The stage then writes each branch into its net's wiring in the layout's database, so the extraction reads the joined net as one net, and runs the router's rule check on the joined layout. The scratch session's own count of about 260 violations comes from the staying pins that it takes off, whose held wiring it then reads as touching pins of no net. None of them is in the joined layout.
+The router was tried first as it is: the stubs taken off, the kept wiring left in place and only the changed nets given to the incremental global route. Its detailed route loads sound wiring and completes what is missing, but it routed ``_07123_`` and ``eco_14028`` again whole (61 and 25 start shapes gone), cut into three more touched nets, grew one stub again and moved 20 neighbours on M1 to M7 (run r39). So the change joins its branches by a splice. The stage writes the trimmed layout as DEF, and a scratch session of the router (``flow/route_branches.tcl``) reads it, holds every net's wiring as special wiring of its own net, which the router neither moves nor routes, and routes only the new nets and one branch a touched net. For a branch it takes the staying pins off the net and puts a temporary port on the net's kept wire nearest the joining pins, on M2 to M4. The stage then writes each branch into its net's wiring in the layout's database and runs the router's rule check on the joined layout. The extraction builds a net's resistance network from segment ends and vias, so a branch that lands in the middle of a kept wire, or a branch wire that doubles a kept one, reads as an open there (the first sign-off of attempt 6 failed ``parasitics`` on ``clknet_leaf_46_clk`` and ``eco_14364`` so). The splice therefore cuts each kept wire at its joins and drops the doubled branch wires, and sign-off's extraction reads each joined net as one net. The scratch session's own count of about 260 violations comes from the staying pins that it takes off, whose held wiring it then reads as touching pins of no net. None of them is in the joined layout.
 
 Branches and new nets use M2 to M4 and ask for twice each layer's spacing, which the router gives up where the tracks are full. ``failures_two`` stays on group 17's NAND2, because a NAND2 nearer group 11 would need two carry branches of the same length. So the layers that the change must touch are, by its own shapes:
 
