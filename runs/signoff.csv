@@ -71,10 +71,10 @@ trr_error_overflow,hold_slack_ns,0.007977
 trr_error_overflow,max_delays_ns,1.25
 trr_error_overflow,period_ns,1.25
 trr_error_overflow,power_mw,111.267
-trr_error_overflow,setup_slack_ns,0.23082
+trr_error_overflow,setup_slack_ns,0.230807
 trr_error_overflow,synth_cells,15532
 trr_error_overflow,timed_endpoints,35154
-trr_error_overflow,wire_length_um,589424
+trr_error_overflow,wire_length_um,589533
 trr_si,bench_cycles,3374
 trr_si,bench_param_read_contended_max,5
 trr_si,bench_param_read_contended_min,5
