@@ -358,6 +358,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      -
      -
      -
+   * - r39
+     - 0b69549
+     - trr_error_overflow, kept wiring with spliced branches (trial, attempts 5 and 6) and recorded sign-off
+     - SIGNOFF PASS, nets rerouted 27 (at most 34), no neighbour moved, 6 changed masks
+     - +230.8
+     - 0
+     - +8.0 (FF)
+     -
+     - 0
+     - as r21
+     - 24,356
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -395,3 +406,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r36_overflow_metal_change
    r37_release_signoff
    r38_reset_table_and_reach
+   r39_overflow_kept_wiring
