@@ -395,7 +395,7 @@ Release 1.5 is not signed off: its release run (run r37) gave SIGNOFF OPEN, with
 
 Your software tells the two releases apart by ``ID``: release 1.5 reads 0x54525203, release 1.4 reads 0x54525202 and always reads 0 in bit 30 of ``ERROR_ADDR_HI``. Ports, pins, outline, timing budgets, latency and throughput are release 1.4's, and the slices are ``trr_slice_spare`` unchanged.
 
-The change was made as it would be on a chip in production: release 1.4's top keeps every cell and fill cell in place, and spare gates and one spare flop of four groups (9, 11, 12 and 17) are wired into the error capture, the status word and the read data. The flop joins the clock leaf of ``error_addr_valid_q`` and the scan chain ahead of it, so scan chain 32 is one bit longer (1,008 flops) and no longer inverts. A chip built from release 1.4 becomes release 1.5 by a re-spin of these masks, and no other:
+The change was made as it would be on a chip in production: release 1.4's top keeps every cell and fill cell in place, and spare gates and one spare flop of four groups (9, 11, 12 and 17) are wired into the error capture, the status word and the read data. Every net that the change touches keeps its wiring but the stubs of pins that leave it, and each new pin joins by a short branch on M2 to M4, so no other net moves. The flop joins the clock leaf of ``error_addr_valid_q`` and the scan chain ahead of it, so scan chain 32 is one bit longer (1,008 flops) and no longer inverts. A chip built from release 1.4 becomes release 1.5 by a re-spin of these six masks, and no other:
 
 .. list-table::
    :header-rows: 1
@@ -404,9 +404,11 @@ The change was made as it would be on a chip in production: release 1.4's top ke
      - release 1.5 against release 1.4
    * - front end, V0 and M1
      - unchanged
-   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+   * - V1, M2, V2, M3, V3, M4
      - changed
-   * - V7, M8, V8, M9
+   * - V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
      - unchanged
+
+M1 is unchanged in the GDS because each new via onto a cell pin sits inside the pin's own M1 shape. Sign-off's ``frozen`` check reads vias by their layers in the DEF and counts a new V1 via on M1 too, so it holds V4 to M9.
 
 ``make masks-overflow`` reads this list by XOR of the two GDS files and writes it as ``trr_mask_list.csv`` beside the views. The views of release 1.5 are in ``build/trr_error_overflow/views``, with the slice views of ``build/trr_slice_spare/views``. Its spare map, ``trr_error_overflow_spare_map.csv``, marks the 8 spares that the change uses (column ``used``), so that a later change takes only the rest. Every spare type still reaches every logic cell within 50 um and the late-change units within 30 um.

@@ -577,12 +577,12 @@ Release 1.5
 
 Release 1.5 adds ``ERROR_ADDR_HI[30]``, ``overflow``: 1 when two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so that at least one of them is not in ``ERROR_ADDR``. It follows the capture's own edge rules, is read with the rest of ``ERROR_ADDR_HI`` and clears with the address. ``ID`` reads 0x54525203 (*Paracas-TRR interface*, Overflow). Nothing else changes: ports, pins, timing budgets, latency, throughput and the slices are release 1.4's (``trr_slice_spare``).
 
-The change is made as on a chip in production, in the metal layers of release 1.4's routed top and with its spares. The RTL and bench changes are patches under ``metal/`` on release 1.4's sources. The layout change (``flow/trr_error_overflow/overflow.change``, applied by ``flow/spare_change.tcl``, ``make final-overflow``) wires eight spares of groups 9, 11, 12 and 17 into the error capture, status word 4 and the ID bit, hangs the spare flop on the clock leaf of ``error_addr_valid_q`` and stitches it into scan chain 32. It finds every generated net by a walk back from a register pin, and stops on any other cell. Every cell and fill cell keeps its place. The 27 touched nets are routed again whole. The plan gives the gates, spares, clock, scan and routes (*Paracas-TRR plan*, Metal change of release 1.5), and run r36 gives the four attempts. The configuration ``trr_error_overflow`` proves the changed netlist against the patched RTL (``equiv``, ``rtl``) and holds base layers, placement, ports, pins, pin order, outline, clock tree and V7 to M9 to release 1.4's top (``[frozen]``).
+The change is made as on a chip in production, in the metal layers of release 1.4's routed top and with its spares. The RTL and bench changes are patches under ``metal/`` on release 1.4's sources. The layout change (``flow/trr_error_overflow/overflow.change``, applied by ``flow/spare_change.tcl``, ``make final-overflow``) wires eight spares of groups 9, 11, 12 and 17 into the error capture, status word 4 and the ID bit, hangs the spare flop on the clock leaf of ``error_addr_valid_q`` and stitches it into scan chain 32. It finds every generated net by a walk back from a register pin, and stops on any other cell. Every cell and fill cell keeps its place. Each touched net keeps its wiring except the stubs that served pins leaving it, and each new pin joins its net by a branch on M2 to M4, routed in a scratch layout where every other wire is held and spliced into the net (run r39). The plan gives the gates, spares, clock, scan, stubs and routes (*Paracas-TRR plan*, Metal change of release 1.5). The configuration ``trr_error_overflow`` proves the changed netlist against the patched RTL (``equiv``, ``rtl``) and holds base layers, placement, ports, pins, pin order, outline, clock tree and V4 to M9 to release 1.4's top (``[frozen]``).
 
 .. figure:: images/trr_error_overflow_routed.png
    :alt: Routed top of release 1.5: the eight spares that the change uses in magenta, north of slices 0 and 1
 
-   Routed top of release 1.5: the eight spares that the change uses in magenta, north of slices 0 and 1. The top of run r36 (commit cfeddcb), drawn by ``make picture-overflow``.
+   Routed top of release 1.5: the eight spares that the change uses in magenta, north of slices 0 and 1. Drawn by ``make picture-overflow`` from the top of run r36 (commit cfeddcb); the picture shows cells only, and the top of run r39 draws the same.
 
 Status
 ~~~~~~
@@ -592,71 +592,94 @@ Release 1.5 is complete and not signed off (SIGNOFF OPEN). The release run, ``ma
 Figures
 ~~~~~~~
 
+Release 1.5's first layout, which routed each touched net again whole (run r36), is kept buildable as ``make whole-overflow`` and is given beside the released one.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.4 (runs r33 and r35)
-     - release 1.5 (run r36)
+     - release 1.5, whole-net layout (run r36)
+     - release 1.5 (run r39)
    * - function
      - overflow not kept
+     - ``ERROR_ADDR_HI[30]`` overflow
      - ``ERROR_ADDR_HI[30]`` overflow
    * - ``ID``
      - 0x54525202
      - 0x54525203
-   * - sign-off setup slack, SS
-     - +230.8 ps
-     - +230.8 ps
-   * - sign-off hold slack, FF
-     - +8.0 ps
-     - +8.0 ps
+     - 0x54525203
+   * - sign-off setup slack SS, hold slack FF
+     - +230.8, +8.0 ps
+     - +230.8, +8.0 ps
+     - +230.8, +8.0 ps
    * - coupling estimate, setup SS, func / shift
      - +20.5 / +282.3 ps
      - +20.5 / +282.2 ps
+     - +20.5 / +274.8 ps
    * - coupling estimate, hold SS / FF
      - +4.4 / +3.0 ps
      - +4.5 / +3.0 ps
+     - +4.3 / +3.0 ps
    * - spares used / left at the top
      - 0 / 938
+     - 8 / 930
      - 8 / 930 (1 flop, 2 NAND2, 2 OA21, 2 AO21, 1 AO22)
    * - cells added, removed, resized, moved
      -
+     - 0, 0, 0, 0
      - 0, 0, 0, 0 (goals 0)
-   * - nets rerouted
+   * - nets rerouted (goal at most 34)
      -
-     - 66, of which 27 touched by the change (goal at most 34: missed, pending)
+     - 66
+     - 27, all touched by the change
+   * - neighbours moved
+     -
+     - 39
+     - 0
    * - changed mask layers
      -
-     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7; no base layer, M1 and V7 to M9 unchanged
-   * - endpoints whose paths cross no rerouted net
+     - 12: V1 to V6, M2 to M7
+     - 6: V1, M2, V2, M3, V3, M4; no base layer, M1 and V4 to M9 unchanged
+   * - clock leaf's other sinks, worst hold at FF (layout tool)
+     - +16.11 ps
+     - +16.08 ps
+     - +16.04 ps
+   * - endpoints whose paths cross no rerouted net, largest shift
      -
-     - 17,236; 3 move by more than 2 ps, at most -3.2 ps (pending)
+     - -3.2 ps, 3 over the 2 ps bound
+     - -1.1 ps setup, -0.6 ps hold (17,348 endpoints)
    * - scan chains
      - 40, chain 32 1,007 flops
+     - 40, chain 32 1,008 flops
      - 40, chain 32 1,008 flops
    * - reach of the remaining spares, late-change cells (bound 30 um)
      - ao21 19.4, nand2 19.9, oa21 18.7 um
      - ao21 25.9, nand2 24.0, oa21 22.2 um
+     - ao21 25.9, nand2 24.0, oa21 22.2 um
    * - flat timing, setup SS / hold FF
      - +111.7 / +8.6 ps
      - +111.7 / +8.5 ps
+     - +111.7 / +8.4 ps
    * - coverage, lines and branches
      - 99.80%, 99.24%
      - 99.80%, 99.50%
+     - 99.80%, 99.50%
 
-The mask list (``make masks-overflow``, ``trr_mask_list.csv`` beside the views) reads the changed layers by XOR of release 1.4's and release 1.5's GDS and fails on any base layer; a copy of release 1.4's GDS with one cell moved fails it (``make masks-moved-cell``). The spare map of release 1.5 marks the used spares, and ``make check-spares-overflow`` measures the reach on the rest. ``make overflow-reach`` runs the bench with a monitor that counts the same-edge cases from register names that every netlist keeps, because the ports can't tell a failure on a clear's own edge from one an edge later.
+The mask list (``make masks-overflow``, ``trr_mask_list.csv`` beside the views) reads the changed layers by XOR of release 1.4's and release 1.5's GDS and fails on any base layer; a copy of release 1.4's GDS with one cell moved fails it (``make masks-moved-cell``). ``make compare-routes-overflow`` compares the changed DEF with release 1.4's shape by shape: every start shape of a touched net is kept but the plan's stubs, no other net moves beyond the goal's allowance of 7, and it lists the nets that run within one track of a new or removed wire. It fails on the whole-net layout and on a copy with one kept wire taken away (``make compare-routes-bad``). ``make leaf-sinks-overflow`` lists the clock arrival and hold at FF of the clock leaf's sinks before and after. The spare map of release 1.5 marks the used spares, and ``make check-spares-overflow`` measures the reach on the rest. ``make overflow-reach`` runs the bench with a monitor that counts the same-edge cases from register names that every netlist keeps, because the ports can't tell a failure on a clear's own edge from one an edge later.
 
 Open items
 ~~~~~~~~~~
 
-Open in release 1.5:
+Open in release 1.5, none of them failing a check:
 
-- ``nets_rerouted`` is 66 against the goal's 34 (``signoff/pending``). The stage routes every touched net again whole, and the router moves 39 neighbours; none of four attempts came near the goal. The stage can't keep a net's old wiring and add only a branch, and splicing a branch onto wiring held as special wiring was not tried.
-- Three setup endpoints whose paths cross no rerouted net move by up to -3.2 ps, over the 2 ps bound, because rerouted wires now run beside their nets and add 2 to 3% of capacitance (``signoff/pending``, ``make compare-slacks-overflow``).
-- The detailed router put the 56.5 um route from group 17 and parts of four touched nets on M7, so M7 and V6 are in the mask list although the touched nets' start wiring ends at M6. Narrowing the layer range stopped the router (attempt 2).
-- The bench reaches a clear that meets one failure, and one that meets two, once a run each.
-- A read of a ``clk`` register set up on one of the first ``pclk`` edges after ``presetn`` rises ends with ``apb_pslverr`` = 1 after two wait states, while the interface says such a read completes at once; release 1.5's bench found it and accepts it. The interface's wording is not changed in this release.
-- ``duplicates`` finds the own-check targets of release 1.5 in the Makefile alike with release 1.4's, and a few lines of ``scripts/compare_slacks.py`` alike with ``scripts/spare_map.py``.
+- The splice relies on sign-off's extraction to show that every joined net reads as one net: the project's own wiring comparison checks shapes, not connectivity, and the router's rule check and the comparison don't see an open pin. ``routing``, ``lvs`` and ``parasitics`` in sign-off do.
+- The scratch layout of the splice reports about 260 violations of its own, from the staying pins that it takes off the branch nets. They are read only as such, and the joined layout's rule check finds none.
+- The branch to ``eco_14364`` is 44.2 um long, because the net's nearest wire on M2 to M4 lies 33.8 um from the mux. Joining it higher up would have touched M5 and V4.
+- The layout tool's coupling estimate of shift setup at SS falls by 7.4 ps to +274.8 ps, on the crossing from ``stat_index_q[2]`` through ``eco_14366``.
+- RTL simulation shows only one end of each range of the reset table (run r38), and the 4-edge clear latency arises in RTL only when a ``clk`` edge meets the request edge, which the bench makes by stretching one ``pclk`` low phase.
+- The locked benches of releases 1.0 to 1.4 don't check the table of accesses after ``presetn`` in *Paracas-TRR interface*, Resets. Release 1.5's bench checks it at the ports with ``presetn`` alone and with ``rst_n`` released before, with and after it (run r38).
+- ``duplicates`` finds a few lines of ``scripts/compare_slacks.py`` alike with ``scripts/spare_map.py``. The own-check targets of release 1.4 and 1.5 now share their templates.
 - Release 1.4's open items stand.
 
 Commands
@@ -673,3 +696,5 @@ Commands
      - release 1.5's views with the marked spare map and the mask list, their read-back, its layout picture and the layout tool's coupling estimate in both modes
    * - ``make masks-overflow``, ``make masks-moved-cell``, ``make check-spares-overflow``, ``make overflow-reach``, ``make compare-slacks-overflow``, ``make own-checks-overflow``
      - the mask list against release 1.4 and its failing case, the reach of the remaining spares, the bench's reach of the same-edge cases, the endpoint slacks against release 1.4's sign-off, and all own checks of release 1.5's top
+   * - ``make compare-routes-overflow``, ``make compare-routes-bad``, ``make leaf-sinks-overflow``, ``make whole-overflow``
+     - the wiring against release 1.4's shape by shape with the nets beside the change, its two failing inputs, the clock leaf's sinks before and after, and release 1.5's first, whole-net layout

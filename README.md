@@ -15,9 +15,9 @@ The routed top of release 1.4, the 800 MHz hand-off, in run r33 (commit ffa8b84)
 | 1.2 | `trr_slice_1g`, `trr_1g` | 1fb2044 | r28 | signed off | the 1 GHz speed grade of release 1.1's function |
 | 1.3 | `trr_slice_si`, `trr_si` | 48ae9f5 | r32 | signed off | release 1.1 at 800 MHz, repaired against crosstalk |
 | 1.4 | `trr_slice_spare`, `trr_spare` | f2dfecd | r35 | signed off | release 1.3 with spare cells for metal-only fixes: **the 800 MHz hand-off to take** |
-| 1.5 | `trr_slice_spare`, `trr_error_overflow` | 3fc5f9f | r37 | complete, not signed off: SIGNOFF OPEN on the rerouted-net goal | release 1.4 with the `overflow` flag and ID 0x54525203, as a metal-only change |
+| 1.5 | `trr_slice_spare`, `trr_error_overflow` | 0b69549 | r39 | SIGNOFF PASS in its recorded run r39; the release run of all ten configurations from a clean clone (r40) is under way | release 1.4 with the `overflow` flag and ID 0x54525203, as a metal-only change that keeps every touched net's wiring |
 
-Take release 1.4 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Only SIGNOFF PASS is signed off, so release 1.4 stays the signed-off 800 MHz hand-off. Release 1.5 is the metal-only change for a chip of release 1.4 that needs the flag, and its open items are listed below. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
+Take release 1.4 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Only SIGNOFF PASS is signed off, and a release is declared on its release run, so release 1.4 stays the 800 MHz hand-off until run r40 ends. Release 1.5 is the metal-only change for a chip of release 1.4 that needs the flag, and its open items are listed below. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
 
 ## Targets of the 800 MHz hand-off
 
@@ -51,17 +51,18 @@ Release 1.0's figures against the same targets are in *Paracas-TRR release notes
 
 ## Open items
 
-Release 1.5, complete and not signed off (SIGNOFF OPEN in run r37), with two items in `signoff/pending`:
+Release 1.5, none of them failing a check:
 
-- `nets_rerouted` is 66 against the goal's 34 (`signoff/pending`). The stage routes every touched net again whole and the router moves 39 neighbours, and none of four attempts came near the goal. Splicing a branch onto wiring held as special wiring was not tried.
-- Three setup endpoints whose paths cross no rerouted net move by up to -3.2 ps, over the 2 ps bound (`signoff/pending`, `make compare-slacks-overflow`).
-- The detailed router put the route from group 17 and parts of four touched nets on M7, so M7 and V6 are in the mask list.
-- The bench reaches a clear that meets one failure, and one that meets two, once a run each.
-- A read of a `clk` register set up on one of the first `pclk` edges after `presetn` rises ends with `apb_pslverr` = 1 after two wait states, where the interface says it completes at once. The bench accepts it, and the interface is not changed in this release.
-- `duplicates` finds release 1.5's own-check targets alike with release 1.4's, and a few lines of `scripts/compare_slacks.py` alike with `scripts/spare_map.py`.
+- The splice of the change's branches relies on sign-off's extraction, routing and LVS checks to show that every joined net is one net. The project's wiring comparison checks shapes, not connectivity (run r39).
+- The scratch layout of the splice reports about 260 violations of its own, from the pins that it takes off the branch nets; the joined layout has none.
+- The branch to `eco_14364` is 44.2 um long, because that net's nearest wire on M2 to M4 lies 33.8 um from the mux.
+- The layout tool's coupling estimate of shift setup at SS falls by 7.4 ps to +274.8 ps, through `eco_14366`.
+- RTL simulation shows only one end of each range of the reset table, and the 4-edge clear latency arises in RTL only when the bench stretches one `pclk` low phase (run r38). The locked benches of releases 1.0 to 1.4 don't check the table of accesses after `presetn` in *Paracas-TRR interface*, Resets; release 1.5's bench checks it at the ports with `presetn` alone and with `rst_n` released before, with and after it.
+- `duplicates` finds a few lines of `scripts/compare_slacks.py` alike with `scripts/spare_map.py`.
 
 Release 1.4, the hand-off, none of them failing a check:
 
+- The top holds 24,356 routed cells, above the 24,000 ceiling of the targets when its 938 spares and ties count, and 23,418 without them.
 - The spare flops are on no scan chain, and no bench test reaches a spare. A metal change that uses a flop must join it to a clock leaf and a chain.
 - The metal-only change stage has been tried once, at the top only, and only sign-off's `frozen` check ran on its result.
 - The first insertion (run r33, attempt A1) missed the top's rerouted-net goal (312 against 268). The released insertion meets every goal.
