@@ -587,7 +587,7 @@ The change is made as on a chip in production, in the metal layers of release 1.
 Status
 ~~~~~~
 
-Release 1.5 is complete and not signed off (SIGNOFF OPEN). The release run, ``make signoff`` without ``--record`` from a clean clone of commit 3fc5f9f with an empty build folder (run r37, 167 minutes), gave SIGNOFF PASS for the nine configurations of releases 1.0 to 1.4 and SIGNOFF OPEN for ``trr_error_overflow``: 31 checks passed, ``equiv``, ``rtl``, ``frozen``, ``faults`` and ``record`` among them, and ``goals`` fails only on ``nets_rerouted`` (66, at most 34), which stands in ``signoff/pending`` after four attempts. ``record`` compared every configuration with ``runs/signoff.csv`` and passed. Every own check of the six tops passed, except the slack comparison of release 1.5, which stands open on its row in ``signoff/pending``. Only SIGNOFF PASS is signed off, so release 1.4 stays the signed-off 800 MHz hand-off; release 1.5 is the metal-only change for a chip of release 1.4 that needs the flag, with the two open items below. Release 1.5's rows were recorded in run r36 (commit cfeddcb); later commits up to 3fc5f9f change only the own checks, records and documents, and those after it only CI, records and documents.
+Release 1.5's recorded sign-off, ``make signoff-overflow SIGNOFF_ARGS=--record`` at commit 0b69549 (run r39, row committed in e685e4d), gave SIGNOFF PASS for ``trr_error_overflow`` with 31 checks, ``equiv``, ``rtl``, ``frozen``, ``goals``, ``faults`` and ``levels`` among them, and every own check passed. ``signoff/pending`` is empty. Release 1.5's first layout (runs r36 and r37) was SIGNOFF OPEN on the rerouted-net goal, 66 against 34. The release run of all ten configurations from a clean clone (run r40) decides the release.
 
 Figures
 ~~~~~~~
