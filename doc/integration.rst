@@ -391,7 +391,7 @@ Release 1.5: the overflow flag
 
 Release 1.5 is release 1.4 with one function added: ``ERROR_ADDR_HI[30]``, ``overflow``, is 1 when two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so that your driver knows that ``ERROR_ADDR`` holds only one of them. Read it with the rest of ``ERROR_ADDR_HI``, with the same handshake and latency. An address clear clears it, a count clear leaves it. *Paracas-TRR interface*, Overflow, gives the rule edge by edge.
 
-Release 1.5 is not signed off: its release run (run r37) gave SIGNOFF OPEN, with every check passing but the goal on rerouted nets (66 against 34), and three endpoints away from the change moved by up to 3.2 ps of their 300 ps of slack, because rerouted wires now run beside them. Release 1.4 stays the signed-off hand-off. Take release 1.5 if your software needs the flag.
+Release 1.5 is signed off (run r40) and is the 800 MHz hand-off. Its change keeps every cell of release 1.4 and the timing of its sign-off (setup +230.8 ps at SS, hold +8.0 ps at FF), so a chip planned around release 1.4 takes it unchanged.
 
 Your software tells the two releases apart by ``ID``: release 1.5 reads 0x54525203, release 1.4 reads 0x54525202 and always reads 0 in bit 30 of ``ERROR_ADDR_HI``. Ports, pins, outline, timing budgets, latency and throughput are release 1.4's, and the slices are ``trr_slice_spare`` unchanged.
 

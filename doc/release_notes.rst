@@ -474,7 +474,7 @@ A spare map of each level (``build/trr_slice_spare/views/trr_slice_spare_map.csv
 Status
 ~~~~~~
 
-Release 1.4 is signed off and is the recommended 800 MHz hand-off. The release run, ``make signoff`` without ``--record`` from a clean clone of commit f2dfecd with an empty build folder (run r35, 149 minutes), gave SIGNOFF PASS for all nine configurations: ``trr_slice``, ``trr``, ``trr_error_clear``, ``trr_slice_si``, ``trr_si``, ``trr_slice_spare`` (30 checks), ``trr_spare`` (32 checks, ``frozen``, ``goals``, ``faults``, ``levels`` and ``record`` among them), ``trr_slice_1g`` and ``trr_1g``. ``record`` compared each with ``runs/signoff.csv`` and passed, the withdrawn-shape check passed on every sign-off netlist, and every own check passed on the five tops. ``signoff/pending`` is empty. Release 1.4's rows were recorded in run r33 (``make signoff-spare SIGNOFF_ARGS=--record`` at commit ffa8b84, rows committed in 8a3d827); the commits after it up to f2dfecd change the own scan check and add the change stage, and those after f2dfecd only records and documents. The figures below are from runs r33 and r35; the coupling estimate is ``make crosstalk-spare`` on the same layouts.
+Release 1.4 is signed off, and was the recommended 800 MHz hand-off until release 1.5. The release run, ``make signoff`` without ``--record`` from a clean clone of commit f2dfecd with an empty build folder (run r35, 149 minutes), gave SIGNOFF PASS for all nine configurations: ``trr_slice``, ``trr``, ``trr_error_clear``, ``trr_slice_si``, ``trr_si``, ``trr_slice_spare`` (30 checks), ``trr_spare`` (32 checks, ``frozen``, ``goals``, ``faults``, ``levels`` and ``record`` among them), ``trr_slice_1g`` and ``trr_1g``. ``record`` compared each with ``runs/signoff.csv`` and passed, the withdrawn-shape check passed on every sign-off netlist, and every own check passed on the five tops. ``signoff/pending`` is empty. Release 1.4's rows were recorded in run r33 (``make signoff-spare SIGNOFF_ARGS=--record`` at commit ffa8b84, rows committed in 8a3d827); the commits after it up to f2dfecd change the own scan check and add the change stage, and those after f2dfecd only records and documents. The figures below are from runs r33 and r35; the coupling estimate is ``make crosstalk-spare`` on the same layouts.
 
 Figures
 ~~~~~~~
@@ -587,7 +587,7 @@ The change is made as on a chip in production, in the metal layers of release 1.
 Status
 ~~~~~~
 
-Release 1.5's recorded sign-off, ``make signoff-overflow SIGNOFF_ARGS=--record`` at commit 0b69549 (run r39, row committed in e685e4d), gave SIGNOFF PASS for ``trr_error_overflow`` with 31 checks, ``equiv``, ``rtl``, ``frozen``, ``goals``, ``faults`` and ``levels`` among them, and every own check passed. ``signoff/pending`` is empty. Release 1.5's first layout (runs r36 and r37) was SIGNOFF OPEN on the rerouted-net goal, 66 against 34. The release run of all ten configurations from a clean clone (run r40) decides the release.
+Release 1.5 is signed off and is the recommended 800 MHz hand-off. The release run, ``make signoff`` without ``--record`` from a clean clone of commit e685e4d with an empty build folder (run r40, 152 minutes), gave SIGNOFF PASS for all ten configurations, ``trr_error_overflow`` with 32 checks (``equiv``, ``rtl``, ``frozen``, ``goals``, ``faults``, ``levels`` and ``record`` among them). ``record`` compared each with ``runs/signoff.csv`` and passed, the withdrawn-shape check passed on every sign-off netlist, and every own check passed on the six tops, release 1.5's wiring comparison, slack comparison and mask list among them. ``signoff/pending`` is empty. Release 1.5's row was recorded in run r39 (``make signoff-overflow SIGNOFF_ARGS=--record`` at commit 0b69549, row committed in e685e4d), and the commits after e685e4d change only records, documents and ``tools/README.rst``. Release 1.5's first layout, which routed each touched net again whole (runs r36 and r37), was SIGNOFF OPEN on the rerouted-net goal, 66 against 34.
 
 Figures
 ~~~~~~~

@@ -369,6 +369,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r21
      - 24,356
+   * - r40
+     - e685e4d
+     - all ten, release run from a clean clone
+     - SIGNOFF PASS for all ten; record compared
+     - +120.0 / +231.0 / +226.4 / +119.1 / +231.0 / +120.0 / +230.8 / +230.8 / +48.9 / +112.2
+     - 0
+     - +4.3 / +1.3 / +3.6 / +7.0 / +8.0 / +7.7 / +8.0 / +8.0 / +8.4 / +7.4 (FF)
+     -
+     - 0
+     - as r21, r24, r31, r33 and r36
+     - as r21, r24, r31, r33 and r36
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -407,3 +418,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r37_release_signoff
    r38_reset_table_and_reach
    r39_overflow_kept_wiring
+   r40_release_signoff

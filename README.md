@@ -2,9 +2,9 @@
 
 Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU. It takes tile jobs from the binning front end, reads each tile's region header and its four object lists through a shared pointer cache, and feeds four raster pipes with one primitive descriptor a cycle each, together with the vertex parameters of those primitives. The block is a top level `trr` with four copies of the hardened slice `trr_slice` and 18 `fakeram_256x64` macros, built on ASAP7 for 800 MHz, and since release 1.2 also as a 1 GHz speed grade of the same function and outline.
 
-<img src="doc/images/trr_spare_routed.png" width="450" alt="Routed 800 MHz top of release 1.4 with its spare groups in magenta">
+<img src="doc/images/trr_error_overflow_routed.png" width="450" alt="Routed 800 MHz top of release 1.5 with the eight spares that its change uses in magenta">
 
-The routed top of release 1.4, the 800 MHz hand-off, in run r33 (commit ffa8b84), drawn by `make picture-spare`. The four slices are grey along the south edge, and the top's 67 spare groups are magenta.
+The routed top of release 1.5, the 800 MHz hand-off, drawn by `make picture-overflow`. The four slices are grey along the south edge, and the eight spares that the metal change uses are magenta. The picture shows cells only, so it is the same for the tops of runs r36, r39 and r40 (commit e685e4d).
 
 ## Releases
 
@@ -14,14 +14,14 @@ The routed top of release 1.4, the 800 MHz hand-off, in run r33 (commit ffa8b84)
 | 1.1 | `trr_slice`, `trr_error_clear` | bc5535e | r21 | signed off | adds the `ERROR_CLEAR` register |
 | 1.2 | `trr_slice_1g`, `trr_1g` | 1fb2044 | r28 | signed off | the 1 GHz speed grade of release 1.1's function |
 | 1.3 | `trr_slice_si`, `trr_si` | 48ae9f5 | r32 | signed off | release 1.1 at 800 MHz, repaired against crosstalk |
-| 1.4 | `trr_slice_spare`, `trr_spare` | f2dfecd | r35 | signed off | release 1.3 with spare cells for metal-only fixes: **the 800 MHz hand-off to take** |
-| 1.5 | `trr_slice_spare`, `trr_error_overflow` | 0b69549 | r39 | SIGNOFF PASS in its recorded run r39; the release run of all ten configurations from a clean clone (r40) is under way | release 1.4 with the `overflow` flag and ID 0x54525203, as a metal-only change that keeps every touched net's wiring |
+| 1.4 | `trr_slice_spare`, `trr_spare` | f2dfecd | r35 | signed off | release 1.3 with spare cells for metal-only fixes |
+| 1.5 | `trr_slice_spare`, `trr_error_overflow` | e685e4d | r40 | signed off | release 1.4 with the `overflow` flag and ID 0x54525203, as a metal-only change of six masks that keeps every touched net's wiring: **the 800 MHz hand-off to take** |
 
-Take release 1.4 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Only SIGNOFF PASS is signed off, and a release is declared on its release run, so release 1.4 stays the 800 MHz hand-off until run r40 ends. Release 1.5 is the metal-only change for a chip of release 1.4 that needs the flag, and its open items are listed below. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
+Take release 1.5 for an 800 MHz chip and release 1.2 for a 1 GHz chip. A chip already built from release 1.4 becomes release 1.5 by a re-spin of V1, M2, V2, M3, V3 and M4 alone (*Paracas-TRR integration notes*, Release 1.5). Only SIGNOFF PASS is signed off, and the release run r40, `make signoff` from a clean clone of commit e685e4d, gave SIGNOFF PASS for all ten configurations with every own check passing. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
 
 ## Targets of the 800 MHz hand-off
 
-The figures are those of release 1.4 (runs r33 and r35). A row that names an earlier run gives that run's figure of release 1.0 or 1.1. Release 1.4's `[frozen]` tables keep the logic, ports, pins, pin order, outline, placement and clock tree of release 1.3's layouts, which kept those of the earlier ones.
+The figures are those of release 1.4 (runs r33 and r35), which release 1.5 keeps: its change adds no cell and leaves sign-off setup at +230.8 ps and hold at FF at +8.0 ps, flat timing at +111.7 and +8.4 ps, the coupling estimate's hold at FF at +3.0 ps, and 40 scan chains, chain 32 with 1,008 flops (runs r39 and r40). A row that names an earlier run gives that run's figure of release 1.0 or 1.1. Release 1.4's `[frozen]` tables keep the logic, ports, pins, pin order, outline, placement and clock tree of release 1.3's layouts, which kept those of the earlier ones.
 
 | target | specification | release 1.4 | run |
 |---|---|---|---|
@@ -60,7 +60,7 @@ Release 1.5, none of them failing a check:
 - RTL simulation shows only one end of each range of the reset table, and the 4-edge clear latency arises in RTL only when the bench stretches one `pclk` low phase (run r38). The locked benches of releases 1.0 to 1.4 don't check the table of accesses after `presetn` in *Paracas-TRR interface*, Resets; release 1.5's bench checks it at the ports with `presetn` alone and with `rst_n` released before, with and after it.
 - `duplicates` finds a few lines of `scripts/compare_slacks.py` alike with `scripts/spare_map.py`.
 
-Release 1.4, the hand-off, none of them failing a check:
+Release 1.4, which release 1.5 keeps, none of them failing a check:
 
 - The top holds 24,356 routed cells, above the 24,000 ceiling of the targets when its 938 spares and ties count, and 23,418 without them.
 - The spare flops are on no scan chain, and no bench test reaches a spare. A metal change that uses a flop must join it to a clock leaf and a chain.
