@@ -27,7 +27,10 @@ export FLOW := flow
         check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare metal-change-trial \
         overflow-sources synth-overflow final-overflow frozen-except-overflow check-spares-overflow masks-overflow masks-moved-cell \
         views-overflow check-views-overflow whole-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
-        check-targets-overflow long-routes-overflow compare-slacks-overflow compare-routes-overflow compare-routes-bad leaf-sinks-overflow own-checks-overflow signoff-overflow picture-overflow FORCE
+        check-targets-overflow long-routes-overflow compare-slacks-overflow compare-routes-overflow compare-routes-bad leaf-sinks-overflow own-checks-overflow signoff-overflow picture-overflow \
+        lp-sources place-slice-lp global-route-slice-lp final-slice-lp place-top-lp global-route-top-lp final-lp check-spares-lp views-lp check-views-lp \
+        crosstalk-lp equivalence-lp macro-gates-bad macro-clocks-lp scan-shift-lp four-state-lp flat-timing-lp check-targets-lp check-utilization-lp long-routes-lp \
+        own-checks-lp signoff-lp picture-lp FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -47,15 +50,16 @@ define stamp
 endef
 
 # Run one layout stage: part, stage, input database or netlist, constraints, corner, mode
-# A grade of a level (NAME_1g), its crosstalk repair (NAME_si), its spares (NAME_spare) or the overflow change of the
-# top (trr_error_overflow) runs the level's stage scripts with its own settings.
-stage_scripts = $(patsubst trr_error_overflow,trr,$(patsubst %_spare,%,$(patsubst %_si,%,$(patsubst %_1g,%,$(1)))))
+# A grade of a level (NAME_1g), its crosstalk repair (NAME_si), its spares (NAME_spare), the overflow change of the
+# top (trr_error_overflow) or the low-power revision (NAME_lp_route, NAME_lp) runs the level's stage scripts with its
+# own settings. A part's own stage script, where flow/PART holds one, takes the level's place.
+stage_scripts = $(patsubst %_lp,%,$(patsubst %_lp_route,%,$(patsubst trr_error_overflow,trr,$(patsubst %_spare,%,$(patsubst %_si,%,$(patsubst %_1g,%,$(1)))))))
 define run_stage
 	@echo "flow: $(1) $(2)$(if $(5), $(5))$(if $(6), $(6))"
 	@mkdir -p $(BUILD)/$(1)/$(2)
 	@DESIGN=$(stage_scripts) PART=$(1) OUT=$(BUILD)/$(1)/$(2) INPUT=$(3) SDC=$(4) CORNER=$(or $(5),SS) MODE=$(6) \
 	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
-	  $(PNR) flow/$(stage_scripts)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log 2>&1 \
+	  $(PNR) $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(stage_scripts)/$(2).tcl) > $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log; exit 1; }
 	@grep -h '^\(floorplan\|scan\|place\|check\|clock\|route\|stage\):' $(BUILD)/$(1)/$(2)/$(2)$(5)$(6).log || true
 endef
@@ -95,7 +99,7 @@ define copy_views
 	@echo "views: $(1) GDS, netlist, abstract and Liberty copied"
 endef
 
-# Slice stages of one part: part, RTL, functional constraints, shift constraints, settings files, source stamp
+# Slice stages of one part: part, RTL, functional constraints, shift constraints, settings files, source stamp, clock stage files
 # The released slice and its grades run the same stage scripts of flow/trr_slice, each with its own settings and build folder.
 define slice_part
 $(1)_DIR := $(BUILD)/$(1)
@@ -138,7 +142,7 @@ $(BUILD)/$(1)/detail_place/detail_place.odb: $(BUILD)/$(1)/detail_place/inputs.s
 	$$(call run_stage,$(1),detail_place,$(BUILD)/$(1)/scan_stitch/scan_stitch.odb,$(3))
 
 # Clock tree
-$(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr_slice/cts.tcl $(5) $(3) FORCE
+$(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr_slice/cts.tcl $(5) $(3) $(7) FORCE
 	$$(call stamp,$(TOOL_VERSIONS))
 $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
 	$$(call run_stage,$(1),cts,$(BUILD)/$(1)/detail_place/detail_place.odb,$(3))
@@ -193,7 +197,8 @@ $(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sum
 	@cp $$< $$@
 endef
 
-# Top stages of one part: part, RTL, functional constraints, shift constraints, settings files, slice part, source stamp
+# Top stages of one part: part, RTL, functional constraints, shift constraints, settings files, slice part, source stamp,
+# clock stage files
 # The released top and its grades run the same stage scripts of flow/trr, each with its own settings, slices and build folder.
 define top_part
 $(1)_DIR := $(BUILD)/$(1)
@@ -237,7 +242,7 @@ $(BUILD)/$(1)/detail_place/detail_place.odb: $(BUILD)/$(1)/detail_place/inputs.s
 	$$(call run_stage,$(1),detail_place,$(BUILD)/$(1)/scan_stitch/scan_stitch.odb,$(3))
 
 # Clock tree, routing, fill and final views
-$(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr/cts.tcl $(5) $(3) FORCE
+$(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/detail_place/detail_place.odb flow/common.tcl flow/clock.tcl flow/scan.tcl $(PNR_HOOKS) flow/trr/cts.tcl $(5) $(3) $(8) FORCE
 	$$(call stamp,$(TOOL_VERSIONS))
 $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
 	$$(call run_stage,$(1),cts,$(BUILD)/$(1)/detail_place/detail_place.odb,$(3))
@@ -723,20 +728,20 @@ crosstalk-spare: $(SPARE)/final/final.odb
 	$(call run_crosstalk,trr_spare,$<,constraints/trr_func.sdc)
 	$(call run_crosstalk,trr_spare,$<,constraints/trr_shift.sdc,_shift)
 
-# Own checks of a top on the spare slices: the top's build folder
+# Own checks of a top on spare slices: the top's build folder, and the slice's, release 1.4's by default
 # Release 1.4's top with spares and release 1.5's changed top run the same scan flush, flat timing and target checks.
 SPARE_SLICE_NETLIST = $(SPARE_SLICE)/final/final.v
 define scan_shift_spare_top
-	SCAN_LEVEL=trr SCAN_NETLIST=$(1)/final/final.v SCAN_BLOCK_NETLISTS=$(SPARE_SLICE_NETLIST) SCAN_WORK=$(1)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+	SCAN_LEVEL=trr SCAN_NETLIST=$(1)/final/final.v SCAN_BLOCK_NETLISTS=$(or $(2),$(SPARE_SLICE))/final/final.v SCAN_WORK=$(1)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
 endef
 define flat_timing_spare_top
 	@status=0; for corner in SS FF; do for mode in func shift; do \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(1)/final/final.v FLAT_TOP_SPEF=$(1)/final/final.spef \
-	  FLAT_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) FLAT_SLICE_SPEF=$(SPARE_SLICE)/final/final.spef \
+	  FLAT_SLICE_NETLIST=$(or $(2),$(SPARE_SLICE))/final/final.v FLAT_SLICE_SPEF=$(or $(2),$(SPARE_SLICE))/final/final.spef \
 	  $(PNR) scripts/flat_timing.tcl > $(1)/flat_$$corner$$mode.log 2>&1 || status=1; grep '^flat:' $(1)/flat_$$corner$$mode.log; done; done; exit $$status
 endef
 define check_targets_spare_top
-	TARGET_NETLIST=$(1)/final/final.v TARGET_SLICE_NETLIST=$(SPARE_SLICE_NETLIST) $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
+	TARGET_NETLIST=$(1)/final/final.v TARGET_SLICE_NETLIST=$(or $(2),$(SPARE_SLICE))/final/final.v $(PIN) openroad -no_splash -exit scripts/check_targets.tcl
 endef
 
 # Own checks of the top with spares, with the spare slices
@@ -965,6 +970,204 @@ picture-overflow: $(OVF)/final/final.odb
 	@awk '{print "used", $$1}' $(OVF)/final/used_spares.txt > $(OVF)/final/used_marks.txt
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(OVF)/final/final.def --lef $(PICTURE_LEFS) $(trr_slice_spare_LEF) \
 	  --mark $(OVF)/final/used_marks.txt --png doc/images/trr_error_overflow_routed.png
+
+# Release 1.6: the low-power revision of the 800 MHz part
+# Release 1.5's function is built again from RTL with each SRAM's clock gated by its enable. The patches of lp/ go on a
+# copy of release 1.5's sources. Each level is laid out by the released stage scripts into NAME_lp_route, with the
+# revision's clock step, then repaired for crosstalk and given spares as in releases 1.3 and 1.4, into NAME_lp.
+LP := $(BUILD)/trr_lp
+LP_SLICE := $(BUILD)/trr_slice_lp
+LP_ROUTE := $(BUILD)/trr_lp_route
+LP_SLICE_ROUTE := $(BUILD)/trr_slice_lp_route
+LP_PATCHES := $(OVF_PATCHES) $(sort $(wildcard lp/*.patch))
+LP_SLICE_RTL := $(addprefix $(LP)/src/,$(SLICE_RTL))
+LP_TOP_RTL := $(addprefix $(LP)/src/,$(TOP_RTL))
+LP_SLICE_SETTINGS := flow/trr_slice/settings.tcl flow/trr_slice_spare/settings.tcl flow/spare_settings.tcl flow/crosstalk_settings.tcl \
+  flow/trr_slice_lp/settings.tcl
+LP_TOP_SETTINGS := flow/trr/settings.tcl flow/trr_spare/settings.tcl flow/spare_settings.tcl flow/crosstalk_settings.tcl flow/trr_lp/settings.tcl
+trr_slice_lp_FUNC := constraints/trr_slice_func.sdc
+trr_lp_FUNC := constraints/trr_func.sdc
+
+$(LP)/src/inputs.sum: $(ECO_SOURCES) $(LP_PATCHES) FORCE
+	$(call stamp,)
+$(LP)/src/patched.done: $(LP)/src/inputs.sum
+	$(call patch_sources,$(LP)/src,$(LP_PATCHES),low-power revision)
+lp-sources: $(LP)/src/patched.done
+$(LP_SLICE_RTL) $(LP_TOP_RTL): $(LP)/src/patched.done
+
+# Slice through routing, with the revision's clock stage
+$(eval $(call slice_part,trr_slice_lp_route,$(LP_SLICE_RTL),constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc,$(LP_SLICE_SETTINGS) flow/trr_slice_lp_route/settings.tcl,$(LP)/src/patched.done,flow/trr_slice_lp_route/cts.tcl flow/lp_clock.tcl))
+
+# Slice crosstalk repair, functional mode then shift mode
+$(LP_SLICE)/repair/inputs.sum: $(LP_SLICE_ROUTE)/final/final.odb flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) $(LP_SLICE_SETTINGS) \
+  constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LP_SLICE)/repair/final.odb: $(LP_SLICE)/repair/inputs.sum
+	$(call run_repair,trr_slice_lp,trr_slice,repair,$(LP_SLICE_ROUTE)/final/final.odb,constraints/trr_slice_func.sdc,func)
+$(LP_SLICE)/repaired/inputs.sum: $(LP_SLICE)/repair/final.odb flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) $(LP_SLICE_SETTINGS) \
+  constraints/trr_slice_shift.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LP_SLICE)/repaired/final.odb: $(LP_SLICE)/repaired/inputs.sum
+	$(call run_repair,trr_slice_lp,trr_slice,repaired,$(LP_SLICE)/repair/final.odb,constraints/trr_slice_shift.sdc,shift,$(LP_SLICE)/repair/start_cells.txt)
+
+# Slice spares, and its views
+$(LP_SLICE)/sites/inputs.sum: $(LP_SLICE)/repaired/final.odb $(SPARE_MAP_SCRIPT) $(LP_SLICE_SETTINGS) $(KIT_DONE) FORCE
+	$(call stamp,)
+$(LP_SLICE)/sites/spare_sites.txt: $(LP_SLICE)/sites/inputs.sum
+	$(call spare_sites,trr_slice_lp,$(LP_SLICE)/repaired/final.def,)
+$(LP_SLICE)/final/inputs.sum: $(LP_SLICE)/repaired/final.odb $(LP_SLICE)/sites/spare_sites.txt flow/common.tcl $(PNR_HOOKS) $(SPARE_SCRIPT) \
+  $(LP_SLICE_SETTINGS) constraints/trr_slice_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LP_SLICE)/final/final.odb: $(LP_SLICE)/final/inputs.sum
+	$(call run_spare,trr_slice_lp,trr_slice,$(LP_SLICE)/repaired/final.odb,constraints/trr_slice_func.sdc,)
+$(LP_SLICE)/final/trr_slice.gds: $(LP_SLICE)/final/final.odb
+	$(call stream_gds,trr_slice,$(LP_SLICE)/final)
+$(eval $(call slice_views,trr_slice_lp,constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc))
+
+# Top through routing on the revision's slice views, with the revision's clock stage
+$(eval $(call top_part,trr_lp_route,$(LP_TOP_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(LP_TOP_SETTINGS) flow/trr_lp_route/settings.tcl,trr_slice_lp,$(LP)/src/patched.done,flow/trr_lp_route/cts.tcl flow/lp_clock.tcl))
+trr_lp_BLOCK_LEFS = $(trr_slice_lp_LEF)
+trr_lp_BLOCK_LIBS = $(trr_slice_lp_LIB)
+
+# Top crosstalk repair
+$(LP)/repair/inputs.sum: $(LP_ROUTE)/final/final.odb $(trr_slice_lp_LEF) $(trr_slice_lp_LIB) $(trr_slice_lp_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) \
+  $(REPAIR_SCRIPT) $(LP_TOP_SETTINGS) constraints/trr_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LP)/repair/final.odb: $(LP)/repair/inputs.sum
+	$(call run_repair,trr_lp,trr,repair,$(LP_ROUTE)/final/final.odb,constraints/trr_func.sdc,func)
+$(LP)/repaired/inputs.sum: $(LP)/repair/final.odb $(trr_slice_lp_LEF) $(trr_slice_lp_LIB) $(trr_slice_lp_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) \
+  $(REPAIR_SCRIPT) $(LP_TOP_SETTINGS) constraints/trr_shift.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LP)/repaired/final.odb: $(LP)/repaired/inputs.sum
+	$(call run_repair,trr_lp,trr,repaired,$(LP)/repair/final.odb,constraints/trr_shift.sdc,shift,$(LP)/repair/start_cells.txt)
+
+# Top spares, GDS and views
+$(LP)/sites/inputs.sum: $(LP)/repaired/final.odb $(trr_slice_lp_LEF) $(SPARE_MAP_SCRIPT) $(LP_TOP_SETTINGS) $(KIT_DONE) FORCE
+	$(call stamp,)
+$(LP)/sites/spare_sites.txt: $(LP)/sites/inputs.sum
+	$(call spare_sites,trr_lp,$(LP)/repaired/final.def,$(trr_slice_lp_LEF))
+$(LP)/final/inputs.sum: $(LP)/repaired/final.odb $(LP)/sites/spare_sites.txt $(trr_slice_lp_LEF) $(trr_slice_lp_LIB) $(trr_slice_lp_CORNER_LIBS) \
+  flow/common.tcl $(PNR_HOOKS) $(SPARE_SCRIPT) $(LP_TOP_SETTINGS) constraints/trr_func.sdc $(KIT_DONE) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(LP)/final/final.odb: $(LP)/final/inputs.sum
+	$(call run_spare,trr_lp,trr,$(LP)/repaired/final.odb,constraints/trr_func.sdc,)
+$(LP)/final/trr.gds: $(LP)/final/final.odb $(LP_SLICE)/final/trr_slice.gds
+	$(call stream_gds,trr,$(LP)/final,$(trr_slice_lp_LEF),$(LP_SLICE)/final/trr_slice.gds)
+$(eval $(call top_views,trr_lp,constraints/trr_func.sdc,constraints/trr_shift.sdc,$(LP_TOP_SETTINGS),trr_slice_lp))
+place-slice-lp: $(LP_SLICE_ROUTE)/detail_place/detail_place.odb
+global-route-slice-lp: $(LP_SLICE_ROUTE)/global_route/global_route.odb
+final-slice-lp: $(LP_SLICE)/final/trr_slice.gds
+place-top-lp: $(LP_ROUTE)/detail_place/detail_place.odb
+global-route-top-lp: $(LP_ROUTE)/global_route/global_route.odb
+final-lp: $(LP)/final/trr.gds $(LP_ROUTE)/synth/synth.v
+
+# Spare maps and hand-off views
+$(LP_SLICE)/final/spare_map.csv: $(LP_SLICE)/final/final.odb $(SPARE_MAP_SCRIPT)
+	$(call spare_map,trr_slice_lp)
+$(LP)/final/spare_map.csv: $(LP)/final/final.odb $(SPARE_MAP_SCRIPT)
+	$(call spare_map,trr_lp)
+check-spares-lp: $(LP_SLICE)/final/spare_map.csv $(LP)/final/spare_map.csv
+	$(call check_spare_map,trr_slice_lp,$(LP_SLICE)/final/spare_map.csv)
+	$(call check_spare_map,trr_lp,$(LP)/final/spare_map.csv)
+views-lp: $(LP_SLICE)/views/views.done $(LP)/views/views.done $(LP_SLICE)/final/spare_map.csv $(LP)/final/spare_map.csv
+	@cp constraints/trr_pins.csv $(LP)/views/trr_pins.csv
+	@cp $(LP_SLICE)/final/spare_map.csv $(LP_SLICE)/views/trr_slice_lp_spare_map.csv
+	@cp $(LP)/final/spare_map.csv $(LP)/views/trr_lp_spare_map.csv
+views: views-lp
+check-views-lp: views-lp
+	$(call check_views,trr_slice_lp,)
+	$(call check_views,trr_lp,trr_slice_lp)
+	@test -s $(LP_SLICE)/views/trr_slice_lp_spare_map.csv && test -s $(LP)/views/trr_lp_spare_map.csv \
+	  && echo "views: spare maps present" || { echo "views: FAIL  a spare map is missing"; exit 1; }
+check-views: check-views-lp
+
+# Coupling estimate in both modes
+crosstalk-lp: $(LP)/final/final.odb
+	$(call run_crosstalk,trr_slice_lp,$(LP_SLICE)/final/final.odb,constraints/trr_slice_func.sdc)
+	$(call run_crosstalk,trr_slice_lp,$(LP_SLICE)/final/final.odb,constraints/trr_slice_shift.sdc,_shift)
+	$(call run_crosstalk,trr_lp,$<,constraints/trr_func.sdc)
+	$(call run_crosstalk,trr_lp,$<,constraints/trr_shift.sdc,_shift)
+
+# The revision's netlists against release 1.5's RTL
+# With the macros compared at their pins, each gated macro clock pin differs from release 1.5's, whatever the gates are
+# taken for, so the proof runs on a copy of each netlist in which every macro is clocked from its gate's input and the
+# gates are gone. The copy is made only where each macro's gate is enabled by the macro's own ce_in and opened by scan_en.
+BYPASS_GATES := python3 scripts/bypass_macro_gates.py
+equivalence-lp: $(LP_SLICE_ROUTE)/synth/synth.v $(LP_ROUTE)/synth/synth.v $(OVF)/src/patched.done
+	@mkdir -p $(LP_SLICE_ROUTE)/bypass $(LP_ROUTE)/bypass
+	@$(BYPASS_GATES) --netlist $(LP_SLICE_ROUTE)/synth/synth.v --out $(LP_SLICE_ROUTE)/bypass/synth.v --expect 4
+	@$(BYPASS_GATES) --netlist $(LP_ROUTE)/synth/synth.v --out $(LP_ROUTE)/bypass/synth.v --expect 2
+	@echo "equivalence: trr_slice_lp against release 1.5, macro gates bypassed"
+	@TOP=trr_slice OUT=$(LP_SLICE_ROUTE)/equivalence NETLIST=$(LP_SLICE_ROUTE)/bypass/synth.v STAGES=$(LP_SLICE_ROUTE)/synth/stages \
+	  RTL="$(addprefix $(OVF)/src/,$(SLICE_RTL))" $(EQUIV_RUN)
+	@echo "equivalence: trr_lp against release 1.5, macro gates bypassed"
+	@TOP=trr OUT=$(LP_ROUTE)/equivalence NETLIST=$(LP_ROUTE)/bypass/synth.v STAGES=$(LP_ROUTE)/synth/stages RTL="$(OVF_RTL)" \
+	  BLACKBOXES=trr_slice BLOCK_LIBS=$(trr_slice_lp_LIB) CLOCKS="clk pclk" $(EQUIV_RUN)
+
+# The gate check must fail on a copy of the slice netlist whose first macro gate is enabled by the write enable
+macro-gates-bad: $(LP_SLICE_ROUTE)/synth/synth.v
+	@mkdir -p $(LP_SLICE_ROUTE)/bypass
+	@python3 tests/cases/make_wrong_gate_enable.py --netlist $< --out $(LP_SLICE_ROUTE)/bypass/wrong_enable.v
+	@$(BYPASS_GATES) --netlist $(LP_SLICE_ROUTE)/bypass/wrong_enable.v --out $(LP_SLICE_ROUTE)/bypass/wrong_enable_bypassed.v --expect 4; \
+	  status=$$?; if [ $$status -eq 1 ]; then echo "macro gates: the wrong enable fails the check, as it must"; \
+	  else echo "macro gates: FAIL  the wrong enable gave exit $$status, not 1"; exit 1; fi
+
+# Clock arrival at each macro's clock pin and the worst hold of its inputs, release 1.5 against the revision
+# The slice's four macros stand for their copies in all four slices, and the top's two are the cache's.
+define macro_clocks
+	@DESIGN=$(1) PART=$(2) OUT=$(BUILD)/macro_clocks INPUT=$(3) SDC=$(4) REPORT=$(BUILD)/macro_clocks/$(5).tsv \
+	  BLOCK_LEFS="$(6)" BLOCK_LIBS="$(7)" $(PNR) scripts/macro_clocks.tcl > $(BUILD)/macro_clocks/$(5).log 2>&1 \
+	  || { tail -20 $(BUILD)/macro_clocks/$(5).log; exit 1; }
+endef
+macro-clocks-lp: $(LP)/final/final.odb $(OVF)/final/final.odb
+	@mkdir -p $(BUILD)/macro_clocks
+	$(call macro_clocks,trr_slice,trr_slice_spare,$(SPARE_SLICE)/final/final.odb,constraints/trr_slice_func.sdc,slice_before,,)
+	$(call macro_clocks,trr_slice,trr_slice_lp,$(LP_SLICE)/final/final.odb,constraints/trr_slice_func.sdc,slice_after,,)
+	$(call macro_clocks,trr,trr_error_overflow,$(OVF)/final/final.odb,constraints/trr_func.sdc,top_before,$(trr_slice_spare_LEF),$(trr_slice_spare_LIB))
+	$(call macro_clocks,trr,trr_lp,$(LP)/final/final.odb,constraints/trr_func.sdc,top_after,$(trr_slice_lp_LEF),$(trr_slice_lp_LIB))
+	@for level in slice top; do join -t "$$(printf '\t')" <(tail -n +2 $(BUILD)/macro_clocks/$${level}_before.tsv | sort) \
+	  <(tail -n +2 $(BUILD)/macro_clocks/$${level}_after.tsv | sort) -o 0,1.2,2.2,1.3,2.3,1.4,2.4; done \
+	  | sed '1i macro\tSS before\tSS after\tFF before\tFF after\thold FF before\thold FF after' > $(BUILD)/macro_clocks/macro_clocks.tsv
+	@echo "macro clocks: clock arrival (ps) and worst input hold at FF (ps), release 1.5 against the revision"
+	@column -t -s "$$(printf '\t')" $(BUILD)/macro_clocks/macro_clocks.tsv
+
+# Own checks of the revision
+LP_SLICE_NETLIST = $(LP_SLICE)/final/final.v
+scan-shift-lp: $(LP)/final/final.odb
+	SCAN_LEVEL=trr_slice SCAN_NETLIST=$(LP_SLICE_NETLIST) SCAN_WORK=$(LP_SLICE)/scan_shift SIMULATE=$(SIMULATE) $(PIN) openroad -no_splash -exit scripts/scan_shift_sim.tcl
+	$(call scan_shift_spare_top,$(LP),$(LP_SLICE))
+
+four-state-lp: $(LP_ROUTE)/synth/synth.v
+	FOUR_STATE_TOP=$(LP_ROUTE)/synth/synth.v FOUR_STATE_WORK=$(LP)/four_state SIMULATE=$(SIMULATE) $(PIN) tclsh scripts/four_state_reset.tcl
+
+flat-timing-lp: $(LP)/final/final.odb
+	$(call flat_timing_spare_top,$(LP),$(LP_SLICE))
+
+check-targets-lp: $(LP)/final/final.odb
+	$(call check_targets_spare_top,$(LP),$(LP_SLICE))
+
+check-utilization-lp: $(LP_SLICE)/final/final.odb
+	tclsh scripts/check_utilization.tcl $(LP_SLICE_ROUTE)/detail_place/detail_place.summary $(LP_SLICE)/final/spared.summary
+
+long-routes-lp: $(LP)/final/final.odb
+	$(call run_long_routes,trr_lp,$<,constraints/trr_func.sdc)
+
+own-checks-lp: scan-shift-lp four-state-lp flat-timing-lp check-targets-lp check-utilization-lp long-routes-lp check-spares-lp
+
+# Whole sign-off of the revision alone
+# Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record.
+LP_FLOW_NETLISTS = $(LP_SLICE_ROUTE)/synth/synth.v $(LP_SLICE)/final/final.v $(LP_ROUTE)/synth/synth.v $(LP)/final/final.v
+signoff-lp: final-lp
+	signoff run signoff/trr_slice_lp.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trr_lp.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-withdrawn-signoff WITHDRAWN_SIGNOFF_DIRS="$(BUILD)/signoff/trr_slice_lp $(BUILD)/signoff/trr_lp" SIGNOFF_NETLISTS_OF_FLOW="$(LP_FLOW_NETLISTS)"
+	$(MAKE) own-checks-lp
+
+# Layout picture of the revision's top, with the macro clock gates marked
+picture-lp: $(LP)/final/final.odb
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(LP)/final/final.def --lef $(PICTURE_LEFS) $(trr_slice_lp_LEF) \
+	  --mark $(LP)/final/spare_cells.txt --png doc/images/trr_lp_routed.png
 
 # Continuous integration
 # The slice runs through global placement and scan stitching, then its constraints, macros and supplies are checked.

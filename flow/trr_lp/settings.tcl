@@ -1,0 +1,18 @@
+# Top settings, low-power revision
+
+# The revision keeps release 1.4's floorplan, pins, grid, layers, margins, crosstalk targets and spare groups.
+source $::env(FLOW)/trr_spare/settings.tcl
+source $::env(FLOW)/crosstalk_settings.tcl
+
+# Macro clock gates
+# Each gate takes its clock this many tree levels above the register leaf nearest its macro, so that the gate's own
+# delay stands in for the leaf buffer and the macro's clock arrives about where release 1.5's did.
+set macro_gate_level 1
+# The wrapper's ICGx1 takes about 100 ps at the slow corner to drive a macro's 25 fF clock pin, so each macro gate is
+# swapped for a stronger gate of the same function.
+set macro_gate_cell ICGx4_ASAP7_75t_L
+
+# Use the revision's clock step in the clock stage alone
+if {[info exists ::lp_clock_stage]} {
+  source $::env(FLOW)/lp_clock.tcl
+}

@@ -1,0 +1,3 @@
+# Top settings, low-power revision through routing
+
+source $::env(FLOW)/trr_lp/settings.tcl
