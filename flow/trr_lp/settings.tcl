@@ -6,8 +6,9 @@ source $::env(FLOW)/crosstalk_settings.tcl
 
 # Macro clock gates
 # Each gate takes its clock this many tree levels above the register leaf nearest its macro, so that the gate's own
-# delay stands in for the leaf buffer and the macro's clock arrives about where release 1.5's did.
-set macro_gate_level 1
+# delay stands in for the tree's last buffers and the macro's clock arrives about where release 1.5's did. One level
+# left the cache macros' clocks about 50 ps later than release 1.5's at the slow corner.
+set macro_gate_level 2
 # The wrapper's ICGx1 takes about 100 ps at the slow corner to drive a macro's 25 fF clock pin, so each macro gate is
 # swapped for a stronger gate of the same function.
 set macro_gate_cell ICGx4_ASAP7_75t_L
