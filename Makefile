@@ -1226,3 +1226,24 @@ signoff-1g: final-1g
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/kit
+
+# Release 1.6: power
+# The tables read sign-off's power reports, by default those of the two release 1.6 configurations. The own check
+# takes the top's power outside its slices, and must fail on release 1.5's top (19.7 mW against 18.4 mW).
+POWER_TABLE := python3 scripts/power_table.py
+POWER_LP := $(BUILD)/signoff/trr_slice_lp $(BUILD)/signoff/trr_lp
+POWER_REPORT ?= $(POWER_LP)
+OWN_POWER_MW := 18.4
+.PHONY: power-table power-lp macro-enables own-power-lp own-power-bad
+power-table:
+	@$(POWER_TABLE) $(POWER_REPORT)
+power-lp:
+	@$(POWER_TABLE) $(POWER_LP)
+macro-enables: $(OVF)/src/patched.done $(KIT_DONE)
+	KIT=$(KIT) SIMULATE=$(SIMULATE) $(PIN) scripts/macro_enables.sh
+own-power-lp:
+	@$(POWER_TABLE) --own $(OWN_POWER_MW) $(BUILD)/signoff/trr_lp
+own-power-bad:
+	@$(POWER_TABLE) --own $(OWN_POWER_MW) $(BUILD)/signoff/trr_error_overflow; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "own power: release 1.5's top fails the check, as it must"; \
+	  else echo "own power: FAIL  release 1.5's top gave exit $$status, not 1"; exit 1; fi
