@@ -380,6 +380,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r21, r24, r31, r33 and r36
      - as r21, r24, r31, r33 and r36
+   * - r41
+     - 7287b9d
+     - trr_slice_spare on release 1.5's bench; trr_slice_spare and trr_error_overflow read from run r40
+     - power check alone: slice 22.912 mW (22.895 on release 1.0's bench), top 111.267 mW, 19.69 mW outside the slices
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -419,3 +430,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r38_reset_table_and_reach
    r39_overflow_kept_wiring
    r40_release_signoff
+   r41_power_analysis
