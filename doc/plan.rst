@@ -1004,3 +1004,195 @@ Goals
 ~~~~~
 
 ``trr_error_overflow`` bounds the change by the plan: no cell added, removed, resized or moved, and at most 34 nets rerouted, the 27 touched nets and one neighbour for every four of them, the rate of the inverter-pair trial on this top (run r34).
+
+Power of release 1.6
+--------------------
+
+Release 1.6 keeps release 1.5's function and bench and gates the clock of each SRAM macro with its enable (``ce``), so that a macro's clock pin sees only the edges of cycles in which it is used. Its sign-off configurations are ``trr_slice_lp`` and ``trr_lp``. Sign-off's power check runs ``+test=workload`` on the final netlist at 1.25 ns at the typical corner, adds 2.5 mW to each ``fakeram_256x64`` and counts each slice in the top with its own run's ``power_mw``. Note that ``power/instances.tsv`` holds only each instance's Liberty power, so the 2.5 mW of each macro and the slices' figures appear in ``power_mw`` and ``macro_power_mw`` but not in the instance list.
+
+Reading the figures
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - prints
+   * - ``make power-lp``
+     - the figures and the power by unit of ``build/signoff/trr_slice_lp`` and ``build/signoff/trr_lp``
+   * - ``make power-table POWER_REPORT=folder``
+     - the same for any sign-off output folder
+   * - ``make own-power-lp``
+     - the top's power outside ``u_slice0`` to ``u_slice3`` against 18.4 mW, PASS or FAIL (exit 1)
+   * - ``make own-power-bad``
+     - the same check on release 1.5's top, which must fail at 19.69 mW
+   * - ``make macro-enables``
+     - each macro's share of enabled cycles on the workload and the saving of gating its clock
+
+The table puts each macro's 2.5 mW and each slice's figure into the unit that holds the instance, and prints the sum of the units against ``power_mw``. Clock buffers and clock gates count as clock tree in whatever unit they sit. The tables stop with an error on a missing report or an unreadable line, and you should then read the sign-off log before any figure.
+
+Budget
+~~~~~~
+
+Release 1.5's figures are those of its release run, read in run r41. Both releases are compared on release 1.5's bench, on which release 1.4's slice layout draws 22.91 mW (22.90 mW on release 1.0's bench). The predictions take macro clock gating alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (run r41)
+     - predicted for release 1.6
+     - bound
+     - measured
+   * - slice, ``power_mw``
+     - 22.91 mW
+     - 15.21 mW
+     - the goal of ``trr_slice_lp``
+     -
+   * - top outside the slices
+     - 19.69 mW
+     - 18.02 mW
+     - 18.4 mW
+     -
+   * - top, ``power_mw``
+     - 111.27 mW
+     - 78.9 mW
+     -
+     -
+   * - leakage share of the slice, typical corner
+     - 2.4%
+     - 3.7%
+     -
+     -
+
+Breakdown of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Slice on release 1.5's bench (run r41)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - release 1.5 (mW)
+     - release 1.6 (mW), measured
+   * - parameter buffer macros, 2.5 mW each included
+     - 4
+     - 19.165
+     -
+   * - clock tree
+     - 578
+     - 1.220
+     -
+   * - list readers
+     - 3,440
+     - 0.756
+     -
+   * - merge
+     - 936
+     - 0.600
+     -
+   * - vertex fetch
+     - 1,911
+     - 0.503
+     -
+   * - parameter buffer
+     - 1,635
+     - 0.202
+     -
+   * - return bus registers
+     - 264
+     - 0.079
+     -
+   * - other, mostly buffers of the layout (fill and taps left out)
+     - 14,183
+     - 0.385
+     -
+
+.. list-table:: Top (run r41)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - release 1.5 (mW)
+     - release 1.6 (mW), measured
+   * - four slices, 22.895 mW each
+     - 4
+     - 91.581
+     -
+   * - pointer cache macros, 2.5 mW each included
+     - 2
+     - 9.658
+     -
+   * - buffers of the layout
+     - 7,368
+     - 3.926
+     -
+   * - clock tree
+     - 658
+     - 1.778
+     -
+   * - pass-through
+     - 640
+     - 1.423
+     -
+   * - logic outside any unit
+     - 8,064
+     - 0.980
+     -
+   * - pointer cache
+     - 4,724
+     - 0.793
+     -
+   * - AXI read
+     - 1,048
+     - 0.548
+     -
+   * - return bus
+     - 268
+     - 0.358
+     -
+   * - walker
+     - 418
+     - 0.111
+     -
+   * - APB registers, clock-domain crossing and reset synchronizers
+     - 230
+     - 0.109
+     -
+
+The macros take 84% of the slice and 78% of the block. The clock pin of ``fakeram_256x64`` takes 1.345 pJ on every edge whether ``ce_in`` is high or not, which is 2.152 mW a macro at 800 MHz and 38.7 mW for the block's 18 macros. The rest of a macro's figure is the specification's 2.5 mW, which gating does not change.
+
+Measures
+~~~~~~~~
+
+Release 1.6 makes the first measure. The others are the next largest consumers that the breakdown shows, in order of predicted saving, for release 1.6 where the schedule allows and otherwise for a later release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - cause
+     - predicted saving
+   * - gate each macro's clock with ``ce``
+     - the parameter buffer's macros are enabled in 10.2% to 10.9% of cycles and the cache's in 61.3%, but every macro's clock pin takes both edges of every cycle
+     - 7.70 mW a slice (30.78 mW for four), 1.67 mW at the top, 32.44 mW in all
+   * - gate the slices' enable registers
+     - 1,621 flops a slice load through a feedback multiplexer, so they are clocked every cycle (0.98 uW a flop, 1.59 mW), while their outputs change in 0.5% of cycles. Most are in the merge (489), the list readers (552) and the vertex fetch (376), the three port buffers included
+     - 1.35 mW a slice (5.4 mW for four), at 0.12 uW a gated flop and a gate of 0.4 uW for every 16 flops
+   * - gate the top's enable registers
+     - 465 flops of the pointer cache, the clock-domain crossing, the AXI read and the walker are clocked every cycle for the same reason (0.47 mW), with outputs changing in 2.3% of cycles
+     - 0.40 mW
+   * - load ``u_axi_read.err_addr_q`` only with a failed read
+     - its 226 flops load every cycle (0.20 mW) although no bit changes on the workload, because only a failed read uses them
+     - 0.17 mW
+   * - load ``u_return_bus.ret_data_q`` only with a transfer
+     - its 256 flops load every cycle (0.34 mW) and drive the data to all four slices through 0.65 mW of buffers, while the bus carries a transfer in 46% of cycles (each slice's ``ret_valid`` 11.1% to 11.8%). The slices' own ``ret_data_q``, gated by ``ret_valid``, draw 0.07 mW for the same width
+     - 0.12 mW for the clock pins, and up to 0.65 mW more if the bus's toggles between transfers stop too (not separated by the workload's activity)
+
+The clock tree draws 1.22 mW in a slice and 1.78 mW at the top. The subtrees behind the existing clock gates draw 0.10 mW in a slice, so buffers behind a gate cost little once the gate is off. After the first two measures about 1,620 more sinks of each slice sit behind gates, and the leaf buffers that then drive only gates should be moved behind them or removed by the clock tree's rebuild. Their saving is not predicted, because it depends on release 1.6's tree.
+
+The pass-through's two stages (1.42 mW) and their 1.29 mW of buffers carry a bus that changes on about half of the cycles in the workload, and the interface gives it no qualifier. It can't be gated without an interface change, so it stays as it is.
+
+Leakage is 2.4% of the slice's power at the typical corner and 0.27% of the top's. The macros leak 0.129 mW each, which no cell choice changes, and all standard cells of the block leak 0.22 mW (0.19% of the block). A move of cells from LVT to RVT could save no more than that, and it would cost setup margin on the merge loop (Vt mix, cells and sizing), so it does not pay and release 1.6 keeps the Vt mix.
+
+With all five measures the slice is predicted at 13.9 mW, the top outside its slices at 17.3 mW and the block at 72.8 mW on release 1.5's bench.

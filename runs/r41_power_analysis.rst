@@ -114,7 +114,7 @@ Clock buffers and clock gates count as clock tree wherever they sit. At the slic
      - 392
      - 0.001
      - 0.0%
-   * - other (0.233 buffers of the layout, 0.145 logic outside any unit)
+   * - other (0.233 buffers of the layout, 0.145 logic outside any unit, fill and taps included)
      - 53,745
      - 0.378
      - 1.7%
@@ -166,7 +166,7 @@ Clock buffers and clock gates count as clock tree wherever they sit. At the slic
      - 938
      - 0.002
      - 0.0%
-   * - other (3.926 buffers of the layout, 0.980 logic outside any unit)
+   * - other (3.926 buffers of the layout, 0.980 logic outside any unit, fill and taps included)
      - 98,276
      - 4.906
      - 4.4%
