@@ -102,20 +102,21 @@ def block_reports(folder, report, override):
     for name, digest in report.get("inputs", {}).items():
         if not name.endswith("/report.json"):
             continue
-        places = [Path(name), folder.parent / Path(name).parent.name / "report.json"]
         if override:
-            places.insert(0, Path(override))
-        for place in places:
-            if place.is_file() and (place == Path(override or "") or sha256(place) == digest):
-                try:
-                    block = json.loads(place.read_text())
-                except ValueError as error:
-                    raise ReadError(f"cannot read {place}: {error}")
-                found[block.get("top")] = (place, block["figures"]["power_mw"])
-                break
+            place = Path(override)
+            if not place.is_file():
+                raise ReadError(f"missing {place}")
         else:
-            raise ReadError(f"the run read {name}, which is not found with the same contents "
-                            f"(give it with --block-report)")
+            places = [Path(name), folder.parent / Path(name).parent.name / "report.json"]
+            place = next((place for place in places if place.is_file() and sha256(place) == digest), None)
+            if place is None:
+                raise ReadError(f"the run read {name}, which is not found with the same contents "
+                                f"(give it with --block-report)")
+        try:
+            block = json.loads(place.read_text())
+            found[block["top"]] = (place, float(block["figures"]["power_mw"]))
+        except (ValueError, KeyError, TypeError) as error:
+            raise ReadError(f"cannot read the block's power from {place}: {error}")
     return found
 
 
