@@ -28,7 +28,7 @@ export FLOW := flow
         overflow-sources synth-overflow final-overflow frozen-except-overflow check-spares-overflow masks-overflow masks-moved-cell \
         views-overflow check-views-overflow whole-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
         check-targets-overflow long-routes-overflow compare-slacks-overflow compare-routes-overflow compare-routes-bad leaf-sinks-overflow own-checks-overflow signoff-overflow picture-overflow \
-        lp-sources place-slice-lp global-route-slice-lp final-slice-lp place-top-lp global-route-top-lp final-lp check-spares-lp views-lp check-views-lp \
+        lp-sources slice-pin-table scan-stitch-slice-lp abstract-slice-lp synth-top-lp equivalence-slice-lp place-slice-lp global-route-slice-lp final-slice-lp place-top-lp global-route-top-lp final-lp check-spares-lp views-lp check-views-lp \
         crosstalk-lp equivalence-lp macro-gates-bad macro-clocks-lp scan-shift-lp four-state-lp flat-timing-lp check-targets-lp check-utilization-lp long-routes-lp \
         own-checks-lp signoff-lp picture-lp FORCE
 .DELETE_ON_ERROR:
@@ -995,8 +995,12 @@ $(LP)/src/patched.done: $(LP)/src/inputs.sum
 lp-sources: $(LP)/src/patched.done
 $(LP_SLICE_RTL) $(LP_TOP_RTL): $(LP)/src/patched.done
 
-# Slice through routing, with the revision's clock stage
-$(eval $(call slice_part,trr_slice_lp_route,$(LP_SLICE_RTL),constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc,$(LP_SLICE_SETTINGS) flow/trr_slice_lp_route/settings.tcl,$(LP)/src/patched.done,flow/trr_slice_lp_route/cts.tcl flow/lp_clock.tcl))
+# Slice through routing, with release 1.4's pins and the revision's clock stage
+# The pin table is written from release 1.4's routed slice, on purpose, by make slice-pin-table.
+LP_SLICE_PINS := flow/trr_slice_lp_route/floorplan.tcl flow/trr/pins.tcl constraints/trr_slice_pins.csv
+slice-pin-table: $(SPARE_SLICE)/final/final.odb
+	python3 constraints/write_slice_pins.py --def $(SPARE_SLICE)/final/final.def --out constraints/trr_slice_pins.csv
+$(eval $(call slice_part,trr_slice_lp_route,$(LP_SLICE_RTL),constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc,$(LP_SLICE_SETTINGS) flow/trr_slice_lp_route/settings.tcl $(LP_SLICE_PINS),$(LP)/src/patched.done,flow/trr_slice_lp_route/cts.tcl flow/lp_clock.tcl))
 
 # Slice crosstalk repair, functional mode then shift mode
 $(LP_SLICE)/repair/inputs.sum: $(LP_SLICE_ROUTE)/final/final.odb flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) $(LP_SLICE_SETTINGS) \
@@ -1054,7 +1058,10 @@ $(LP)/final/final.odb: $(LP)/final/inputs.sum
 $(LP)/final/trr.gds: $(LP)/final/final.odb $(LP_SLICE)/final/trr_slice.gds
 	$(call stream_gds,trr,$(LP)/final,$(trr_slice_lp_LEF),$(LP_SLICE)/final/trr_slice.gds)
 $(eval $(call top_views,trr_lp,constraints/trr_func.sdc,constraints/trr_shift.sdc,$(LP_TOP_SETTINGS),trr_slice_lp))
+scan-stitch-slice-lp: $(LP_SLICE_ROUTE)/scan_stitch/scan_stitch.odb
 place-slice-lp: $(LP_SLICE_ROUTE)/detail_place/detail_place.odb
+abstract-slice-lp: $(trr_slice_lp_LIB)
+synth-top-lp: $(LP_ROUTE)/synth/synth.v
 global-route-slice-lp: $(LP_SLICE_ROUTE)/global_route/global_route.odb
 final-slice-lp: $(LP_SLICE)/final/trr_slice.gds
 place-top-lp: $(LP_ROUTE)/detail_place/detail_place.odb
@@ -1104,6 +1111,12 @@ equivalence-lp: $(LP_SLICE_ROUTE)/synth/synth.v $(LP_ROUTE)/synth/synth.v $(OVF)
 	@TOP=trr OUT=$(LP_ROUTE)/equivalence NETLIST=$(LP_ROUTE)/bypass/synth.v STAGES=$(LP_ROUTE)/synth/stages RTL="$(OVF_RTL)" \
 	  BLACKBOXES=trr_slice BLOCK_LIBS=$(trr_slice_lp_LIB) CLOCKS="clk pclk" $(EQUIV_RUN)
 
+# The revision's stitched slice netlist against the revision's own RTL, gates and all
+equivalence-slice-lp: $(LP_SLICE_ROUTE)/scan_stitch/scan_stitch.odb $(LP)/src/patched.done
+	@echo "equivalence: trr_slice_lp stitched netlist against its RTL"
+	@TOP=trr_slice OUT=$(LP_SLICE_ROUTE)/equivalence_stitched NETLIST=$(LP_SLICE_ROUTE)/scan_stitch/scan_stitch.v \
+	  STAGES=$(LP_SLICE_ROUTE)/synth/stages RTL="$(LP_SLICE_RTL)" $(EQUIV_RUN)
+
 # The gate check must fail on a copy of the slice netlist whose first macro gate is enabled by the write enable
 macro-gates-bad: $(LP_SLICE_ROUTE)/synth/synth.v
 	@mkdir -p $(LP_SLICE_ROUTE)/bypass
@@ -1152,7 +1165,8 @@ check-utilization-lp: $(LP_SLICE)/final/final.odb
 long-routes-lp: $(LP)/final/final.odb
 	$(call run_long_routes,trr_lp,$<,constraints/trr_func.sdc)
 
-own-checks-lp: scan-shift-lp four-state-lp flat-timing-lp check-targets-lp check-utilization-lp long-routes-lp check-spares-lp
+own-checks-lp: scan-shift-lp four-state-lp flat-timing-lp check-targets-lp check-utilization-lp long-routes-lp check-spares-lp \
+  own-power-lp own-power-bad macro-gates-bad
 
 # Whole sign-off of the revision alone
 # Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record.

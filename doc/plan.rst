@@ -81,7 +81,7 @@ Memories
 
 The sizes follow from the organisation (derived): 2 ways x 32 sets x 64 bytes = 4 KB = 256 rows x 16 bytes for the cache, and 32 slots x 256 bytes = 8 KB = 2 banks x 256 rows x 16 bytes for each parameter buffer.
 
-The macro's read data is valid for one cycle after a read and unknown after any cycle without ``ce_in``, so every read is captured in a register at once. The macro has no write mask. The kit's simulation model ORs each write into the row, so the project names its own model (``model/fakeram_256x64.sv``, which overwrites, returns unknown data after a cycle without ``ce_in`` and has the LEF's pins) as the macro's model at both levels. The macro's Liberty view is typical only, so sign-off derates it by 10%, and every figure that rests on it is an estimate. Its view gives 218 ps from clock to read data and 50 ps of setup and of hold on every input. This page uses 240 ps for the read with the derate, and allows 55 ps for setup and for hold (estimates).
+The macro's read data is valid for one cycle after a read and unknown after any cycle without ``ce_in``, so every read is captured in a register at once. In release 1.6 the macro's clock is gated by ``ce``, so after an idle cycle the read data holds instead of going unknown. This changes nothing that the design reads. The parameter buffer captures a bank's data only in the cycle after a read of that bank (``read_valid_1`` with ``read_bank_1``), and the cache captures only in the cycle after ``s_read_q``, which implies ``s_ce_q``. No other logic reads ``rd_out``. The macro has no write mask. The kit's simulation model ORs each write into the row, so the project names its own model (``model/fakeram_256x64.sv``, which overwrites, returns unknown data after a cycle without ``ce_in`` and has the LEF's pins) as the macro's model at both levels. The macro's Liberty view is typical only, so sign-off derates it by 10%, and every figure that rests on it is an estimate. Its view gives 218 ps from clock to read data and 50 ps of setup and of hold on every input. This page uses 240 ps for the read with the derate, and allows 55 ps for setup and for hold (estimates).
 
 Clocks
 ------
@@ -107,6 +107,8 @@ Clocks
 Each slice builds its own tree from that pin. The slice's timing view gives the insertion delay from its clock pin to its registers, and the top's tree uses it as the sink delay of each slice clock pin. The top's own registers are balanced so that they see the edge at the same time as the slices' registers, which means the slice clock pins arrive one insertion delay before the top's mean. The top's sign-off configuration therefore lists the four slice clock pins as offset registers, with that reason. A flat timing run of the whole hierarchy (each level's routed netlist and parasitics) confirms the balance, and it holds the slices' own port registers to the sign-off's port-skew window.
 
 Clock gates are ``trr_clock_gate`` wrappers around an ICG cell. The gate's enable includes the reset, so no flop behind a closed gate misses its reset, and ``scan_en`` drives the test enable.
+
+The macro clock gates of release 1.6 are the exception. Each sits in the ``trr_sram_256x64`` wrapper and is enabled by the macro's ``ce`` alone, because a macro has no reset and its ``ce`` is 0 once reset has acted (the parameter buffer's from its reset staging and request queue, the cache's from the reset of ``s_ce_q``). The revision's clock step finds each macro gate by its load, places it at the macro's clock pin, swaps it for ``ICGx4_ASAP7_75t_L`` (the wrapper's ``ICGx1`` takes about 100 ps at the slow corner to drive the macro's 25 fF clock pin), and hangs it on the net one tree level above the nearest register leaf in a slice and two levels above at the top. The gate's delay then stands in for the tree's last buffers, so the macro's clock arrives where release 1.5's did and its inputs need no extra hold buffers. The gate output gets no buffer of its own.
 
 Resets
 ------

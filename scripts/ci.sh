@@ -107,6 +107,19 @@ step overflow_sources make overflow-sources
 step overflow_lock signoff run signoff/trr_error_overflow.toml --only lock,design --out "$out/trr_error_overflow.lock"
 step overflow_reach make overflow-reach
 
+# Release 1.6: lock, design rules, bench, mutants and coverage of the revision's RTL, its slice flow through global
+# placement with the stitched netlist proved against that RTL, and the early checks of both levels
+step lp_sources make lp-sources
+start_step lp_function signoff run signoff/trr_lp.toml --only lock,design,bench,mutants,coverage --out "$out/trr_lp.function"
+step lp_slice_lock signoff run signoff/trr_slice_lp.toml --only lock,design --out "$out/trr_slice_lp.lock"
+step lp_slice_flow make scan-stitch-slice-lp
+step lp_slice_equivalence make equivalence-slice-lp
+step lp_slice_early signoff run signoff/trr_slice_lp.toml --early build/trr_slice_lp_route/scan_stitch/scan_stitch.def --out "$out/trr_slice_lp.early"
+step lp_slice_views make abstract-slice-lp
+step lp_top_synthesis make synth-top-lp
+step lp_top_early signoff run signoff/trr_lp.toml --early build/trr_lp_route/synth/synth.v --out "$out/trr_lp.early"
+step lp_gate_check make macro-gates-bad
+
 finish_steps
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
