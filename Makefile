@@ -997,10 +997,10 @@ $(LP_SLICE_RTL) $(LP_TOP_RTL): $(LP)/src/patched.done
 
 # Slice through routing, with release 1.4's pins and the revision's clock stage
 # The pin table is written from release 1.4's routed slice, on purpose, by make slice-pin-table.
-LP_SLICE_PINS := flow/trr_slice_lp_route/floorplan.tcl flow/trr/pins.tcl constraints/trr_slice_pins.csv
+LP_SLICE_PINS := flow/trr_slice_lp_route/floorplan.tcl flow/trr/pins.tcl constraints/trr_slice_pins.csv flow/lp_gates.tcl
 slice-pin-table: $(SPARE_SLICE)/final/final.odb
 	python3 constraints/write_slice_pins.py --def $(SPARE_SLICE)/final/final.def --out constraints/trr_slice_pins.csv
-$(eval $(call slice_part,trr_slice_lp_route,$(LP_SLICE_RTL),constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc,$(LP_SLICE_SETTINGS) flow/trr_slice_lp_route/settings.tcl $(LP_SLICE_PINS),$(LP)/src/patched.done,flow/trr_slice_lp_route/cts.tcl flow/lp_clock.tcl))
+$(eval $(call slice_part,trr_slice_lp_route,$(LP_SLICE_RTL),constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc,$(LP_SLICE_SETTINGS) flow/trr_slice_lp_route/settings.tcl $(LP_SLICE_PINS),$(LP)/src/patched.done,flow/trr_slice_lp_route/cts.tcl flow/lp_clock.tcl flow/lp_gates.tcl))
 
 # Slice crosstalk repair, functional mode then shift mode
 $(LP_SLICE)/repair/inputs.sum: $(LP_SLICE_ROUTE)/final/final.odb flow/common.tcl $(PNR_HOOKS) $(REPAIR_SCRIPT) $(LP_SLICE_SETTINGS) \
@@ -1029,7 +1029,7 @@ $(LP_SLICE)/final/trr_slice.gds: $(LP_SLICE)/final/final.odb
 $(eval $(call slice_views,trr_slice_lp,constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc))
 
 # Top through routing on the revision's slice views, with the revision's clock stage
-$(eval $(call top_part,trr_lp_route,$(LP_TOP_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(LP_TOP_SETTINGS) flow/trr_lp_route/settings.tcl,trr_slice_lp,$(LP)/src/patched.done,flow/trr_lp_route/cts.tcl flow/lp_clock.tcl))
+$(eval $(call top_part,trr_lp_route,$(LP_TOP_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(LP_TOP_SETTINGS) flow/trr_lp_route/settings.tcl flow/trr_lp_route/floorplan.tcl flow/lp_gates.tcl,trr_slice_lp,$(LP)/src/patched.done,flow/trr_lp_route/cts.tcl flow/lp_clock.tcl flow/lp_gates.tcl))
 trr_lp_BLOCK_LEFS = $(trr_slice_lp_LEF)
 trr_lp_BLOCK_LIBS = $(trr_slice_lp_LIB)
 

@@ -5,37 +5,14 @@
 # every gate output with few loads. These procedures take their places in the clock stage: the gates come off the tree
 # instead of the SRAM pins, go back on it a level above the nearest leaf, and get no buffer of their own.
 
-# Find the clock gates that drive SRAM clock pins
-proc macro_gates {master pin_name} {
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master} continue
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gates [$iterm getInst] $inst
-      }
-    }
-  }
-  return $gates
-}
+source $::env(FLOW)/lp_gates.tcl
 
-# Take the macro gates off the clock net, size them and place each at its macro's clock pin
-# Returns pairs of gate clock pin and net, as the released step returns SRAM pins.
+# Take the macro gates off the clock net and size them
+# Returns pairs of gate clock pin and net, as the released step returns SRAM pins. The floorplan placed each gate at its
+# macro's clock pin, and the stage's legalization makes room for the larger gate.
 proc detach_sram_clocks {master pin_name} {
-  set block [ord::get_db_block]
   set detached {}
   foreach {gate macro} [macro_gates $master $pin_name] {
-    lassign [box_centre [[$macro findITerm $pin_name] getBBox]] x y
-    set box [$macro getBBox]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    if {$x - [$box xMin] < [$box xMax] - $x} {
-      set x [expr {[$box xMin] - [[$gate getMaster] getWidth]}]
-    } else {
-      set x [$box xMax]
-    }
-    $gate setLocation $x [expr {$y - $y % $row_height}]
     $gate setPlacementStatus PLACED
     $gate swapMaster [[ord::get_db] findMaster $::macro_gate_cell]
     set pin [$gate findITerm CLK]
