@@ -12,6 +12,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 # The grade slice places at the edge of its utilization check, so its synthesis weighs area first, at high effort.
 # Built at 1 GHz with the default goal, it placed at 53.1%; with these at 52.95% and more setup slack.
 trr_slice_1g_SYNTH_OPTIONS := -goal area -effort high
+# So does the low-power revision's slice, whose macro clock gates add about 1 um2 to it.
+trr_slice_lp_route_SYNTH_OPTIONS := -goal area -effort high
 
 # Place and route
 PNR := $(PIN) laypnr -threads $(THREADS) -no_splash -exit
