@@ -1246,11 +1246,12 @@ check-withdrawn: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE)/scan_stitc
 # These are each level's synthesized and final netlists, and those that the sign-off command writes from the final
 # layout and for gate-level simulation. No netlist is optional here: a missing one fails the check.
 WITHDRAWN_SIGNOFF_DIRS ?= $(BUILD)/signoff/trr_slice $(BUILD)/signoff/trr $(BUILD)/signoff/trr_error_clear $(BUILD)/signoff/trr_slice_si $(BUILD)/signoff/trr_si \
-  $(BUILD)/signoff/trr_slice_spare $(BUILD)/signoff/trr_spare $(BUILD)/signoff/trr_error_overflow $(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g
+  $(BUILD)/signoff/trr_slice_spare $(BUILD)/signoff/trr_spare $(BUILD)/signoff/trr_error_overflow $(BUILD)/signoff/trr_slice_1g $(BUILD)/signoff/trr_1g \
+  $(BUILD)/signoff/trr_slice_lp $(BUILD)/signoff/trr_lp
 SIGNOFF_WRITTEN_NETLISTS := layout/final.v layout/final.pg.v gatesim/synth/flat.sv gatesim/final/flat.sv
 GRADE_FLOW_NETLISTS = $(GRADE_SLICE)/synth/synth.v $(GRADE_SLICE)/final/final.v $(GRADE)/synth/synth.v $(GRADE)/final/final.v
 SIGNOFF_NETLISTS_OF_FLOW ?= $(SLICE)/synth/synth.v $(SLICE)/final/final.v $(TOP)/synth/synth.v $(TOP)/final/final.v $(ECO)/synth/synth.v $(ECO)/eco/final.v \
-  $(GRADE_FLOW_NETLISTS) $(SI_FLOW_NETLISTS) $(SPARE_FLOW_NETLISTS) $(OVF_FLOW_NETLISTS)
+  $(GRADE_FLOW_NETLISTS) $(SI_FLOW_NETLISTS) $(SPARE_FLOW_NETLISTS) $(OVF_FLOW_NETLISTS) $(LP_FLOW_NETLISTS)
 SIGNOFF_NETLISTS = $(SIGNOFF_NETLISTS_OF_FLOW) $(foreach folder,$(WITHDRAWN_SIGNOFF_DIRS),$(addprefix $(folder)/,$(SIGNOFF_WRITTEN_NETLISTS)))
 check-withdrawn-signoff:
 	tclsh scripts/check_withdrawn_shape.tcl $(SIGNOFF_NETLISTS)
@@ -1429,8 +1430,11 @@ signoff: final-top check-withdrawn
 	$(MAKE) final-1g
 	signoff run signoff/trr_slice_1g.toml $(SIGNOFF_ARGS)
 	signoff run signoff/trr_1g.toml $(SIGNOFF_ARGS)
+	$(MAKE) final-lp
+	signoff run signoff/trr_slice_lp.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trr_lp.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff
-	$(MAKE) own-checks own-checks-eco own-checks-si own-checks-spare own-checks-overflow own-checks-1g
+	$(MAKE) own-checks own-checks-eco own-checks-si own-checks-spare own-checks-overflow own-checks-1g own-checks-lp
 
 # Whole sign-off of the 1 GHz grade alone
 # Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record, so that a release run without
