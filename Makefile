@@ -1166,7 +1166,7 @@ long-routes-lp: $(LP)/final/final.odb
 	$(call run_long_routes,trr_lp,$<,constraints/trr_func.sdc)
 
 own-checks-lp: scan-shift-lp four-state-lp flat-timing-lp check-targets-lp check-utilization-lp long-routes-lp check-spares-lp \
-  own-power-lp own-power-bad macro-gates-bad
+  own-power-lp own-power-bad macro-gates-bad equivalence-lp macro-clocks-lp
 
 # Whole sign-off of the revision alone
 # Its rows of runs/signoff.csv are recorded by this target with SIGNOFF_ARGS=--record.

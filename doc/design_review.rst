@@ -412,3 +412,43 @@ Release 1.5's first layout routed every touched net again whole and missed the g
      - medium
      - *Paracas-TRR interface*, Resets, gives ranges at those edges and counts the ``clk`` columns from the later release.
      - the bench's three release orders of ``rst_n`` against ``presetn`` in ``+test=reset_apb`` and ``+test=reset_both`` (run r38)
+
+Release 1.6: macro clock gates
+------------------------------
+
+Release 1.6 builds release 1.5's function again from RTL with each SRAM's clock gated by its enable, for lower power. The five cases below were found in that request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LP-01
+     - The released clock stage hangs each SRAM clock pin on the nearest register leaf of its old net, which behind a gate is the gate's output with no register below it, so the stage stops on all 18 macros. Without that step the bare-gate buffering puts a buffer behind each gate, and the macro's clock arrives a gate and a buffer later against its 50 ps of input hold.
+     - high
+     - The revision's clock step takes the gates off the tree instead, swaps each for ``ICGx4_ASAP7_75t_L`` and hangs it one level above the nearest register leaf in a slice and two at the top, and leaves it out of the bare-gate buffering. Each macro's clock arrives within 16 ps of release 1.5's at SS, with positive input hold at FF and no hold buffers added for it.
+     - ``make macro-clocks-lp`` (each macro's clock arrival and worst input hold before and after), runs r42 and r43
+   * - LP-02
+     - The top's power includes the slices' own, so slices at their 16.0 mW goal would fail a top goal of 82.0 mW with every saving made, while slices below it would let both cache gates stay open unseen.
+     - high
+     - The top's goal is 82.4 mW, four slices at 16.0 mW and 18.4 mW of its own, and an own check holds the top's power outside ``u_slice0`` to ``u_slice3`` to 18.4 mW.
+     - sign-off ``goals`` of ``trr_lp``, ``make own-power-lp``, and ``make own-power-bad`` on release 1.5's top (19.69 mW, fails)
+   * - LP-03
+     - The slice's 22.9 mW comes from release 1.0's bench, while release 1.6 is judged on release 1.5's, so a comparison across benches would credit or charge the revision with the workload's difference.
+     - medium
+     - Release 1.4's slice layout was measured on release 1.5's bench, 22.91 mW against 22.90 mW, and both releases are compared on that bench.
+     - run r41
+   * - LP-04
+     - Sign-off replaces a mutant that only changes a RAM's pins while idle, so a gate held open is no survivor, and no bench test can see an open gate.
+     - medium
+     - Only the power checks hold the gates closed: an open parameter buffer gate adds about 1.9 mW to a slice against the slice's 0.9 mW of margin, and an open cache gate about 0.8 mW against the top's own 0.8 mW.
+     - sign-off ``goals`` of both configurations, ``make own-power-lp``
+   * - LP-05
+     - The plan says that every clock gate's enable includes the reset, and the macro gates' does not.
+     - low
+     - *Paracas-TRR plan*, Clocks, states the exception: a macro has no reset and its ``ce`` is 0 once reset has acted.
+     - the four-state reset check (``make four-state-lp``) and sign-off's gate-level runs from random starts and from all ones (``gatesim``)
