@@ -17,3 +17,9 @@ set macro_gate_cell ICGx4_ASAP7_75t_L
 if {[info exists ::lp_clock_stage]} {
   source $::env(FLOW)/lp_clock.tcl
 }
+
+# Scan enable
+# The clock stage keeps the tree's inverters at this size, and a load farther than the reach from its driver gets a
+# buffer of its own.
+set scan_enable_inverter INVx8_ASAP7_75t_L
+set scan_enable_reach 40.0
