@@ -23,3 +23,8 @@ if {[info exists ::lp_clock_stage]} {
 # buffer of its own.
 set scan_enable_inverter INVx8_ASAP7_75t_L
 set scan_enable_reach 40.0
+
+# Crosstalk repair
+# Flat timing of the whole block read the pass-through's first stage 7 ps worse in hold at FF than the top alone
+# (u_passthru.stage1_q[28], -1.3 ps), so the revision's top repairs hold with coupling to 6 ps in place of 3.
+set hold_target 6
