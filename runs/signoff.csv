@@ -75,6 +75,25 @@ trr_error_overflow,setup_slack_ns,0.230807
 trr_error_overflow,synth_cells,15532
 trr_error_overflow,timed_endpoints,35154
 trr_error_overflow,wire_length_um,589533
+trr_lp,bench_cycles,3374
+trr_lp,bench_param_read_contended_max,5
+trr_lp,bench_param_read_contended_min,5
+trr_lp,bench_param_read_cycles,5
+trr_lp,bench_param_read_min_cycles,5
+trr_lp,bench_prims_per_cycle,4
+trr_lp,cell_area_um2,4406.73
+trr_lp,core_area_um2,86085.9
+trr_lp,die_area_um2,86175.6
+trr_lp,excepted_endpoints,676
+trr_lp,exceptions,10
+trr_lp,hold_slack_ns,0.006556
+trr_lp,max_delays_ns,1.25
+trr_lp,period_ns,1.25
+trr_lp,power_mw,78.3125
+trr_lp,setup_slack_ns,0.223236
+trr_lp,synth_cells,15605
+trr_lp,timed_endpoints,35158
+trr_lp,wire_length_um,583902
 trr_si,bench_cycles,3374
 trr_si,bench_param_read_contended_max,5
 trr_si,bench_param_read_contended_min,5
@@ -130,6 +149,24 @@ trr_slice_1g,setup_slack_ns,0.048851
 trr_slice_1g,synth_cells,18764
 trr_slice_1g,timed_endpoints,33806
 trr_slice_1g,wire_length_um,208140
+trr_slice_lp,bench_cycles,3374
+trr_slice_lp,bench_param_read_contended_max,5
+trr_slice_lp,bench_param_read_contended_min,5
+trr_slice_lp,bench_param_read_cycles,5
+trr_slice_lp,bench_param_read_min_cycles,5
+trr_slice_lp,bench_prims_per_cycle,4
+trr_slice_lp,cell_area_um2,4616.35
+trr_slice_lp,core_area_um2,13449.8
+trr_slice_lp,die_area_um2,13465.6
+trr_slice_lp,excepted_endpoints,0
+trr_slice_lp,exceptions,2
+trr_slice_lp,hold_slack_ns,0.008774
+trr_slice_lp,period_ns,1.25
+trr_slice_lp,power_mw,15.1207
+trr_slice_lp,setup_slack_ns,0.180818
+trr_slice_lp,synth_cells,18786
+trr_slice_lp,timed_endpoints,33814
+trr_slice_lp,wire_length_um,208491
 trr_slice_si,bench_cycles,3483
 trr_slice_si,bench_param_read_contended_max,5
 trr_slice_si,bench_param_read_contended_min,5
