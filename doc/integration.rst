@@ -412,3 +412,13 @@ The change was made as it would be on a chip in production: release 1.4's top ke
 M1 is unchanged in the GDS because each new via onto a cell pin sits inside the pin's own M1 shape. Sign-off's ``frozen`` check reads vias by their layers in the DEF and counts a new V1 via on M1 too, so it holds V4 to M9.
 
 ``make masks-overflow`` reads this list by XOR of the two GDS files and writes it as ``trr_mask_list.csv`` beside the views. The views of release 1.5 are in ``build/trr_error_overflow/views``, with the slice views of ``build/trr_slice_spare/views``. Its spare map, ``trr_error_overflow_spare_map.csv``, marks the 8 spares that the change uses (column ``used``), so that a later change takes only the rest. Every spare type still reaches every logic cell within 50 um and the late-change units within 30 um.
+
+Release 1.6: the low-power revision
+-----------------------------------
+
+Release 1.6 is release 1.5's function built again from RTL, with the clock of each of the 18 SRAM macros gated by the macro's own enable. It is for new chips. A chip planned for release 1.5 takes it without moving anything: the abstract's outline, the pins, the pin table and the pin order are release 1.5's, the slices keep release 1.4's pins, and sign-off's ``frozen`` check holds both levels to them. The register map, ``ID`` (0x54525203), the resets, the timing budgets, the 5-cycle parameter read and the throughput do not change, so your software sees no difference. Release 1.5 stays the path for chips already built on release 1.4's base masks, because release 1.6 changes every layer.
+
+The views are in ``build/trr_lp/views`` and ``build/trr_slice_lp/views``, under the file names of the 800 MHz part (``trr.lef``, ``trr_CORNER.lib``, ``trr.gds`` and so on), with the spare maps ``trr_lp_spare_map.csv`` and ``trr_slice_lp_spare_map.csv``. Read the top and slice views of one release only. The Liberty views carry the lower power of the gated macros. The block's power on the bench's sustained workload falls from 111.3 mW to 78.3 mW, and the static drop from 1.30% to 0.86% at the top and from 0.25% to 0.15% in a slice, inside the same shares of 2% and 1%. *Paracas-TRR release notes*, Release 1.6, gives the figures.
+
+Inside the block each macro's clock pin is driven by an ``ICGx4_ASAP7_75t_L`` beside it, enabled by the macro's ``ce`` and opened by ``scan_en`` in test. The gate has no reset in its enable, because the macro has no reset and its ``ce`` is 0 once ``rst_n`` has acted. Before that, a netlist simulation from a random state clocks a macro whenever its random ``ce`` is high, so judge no macro output before the reset, as for the rest of the block. After an idle cycle the macro's read data holds instead of going unknown, and the design never reads it then. In scan shift ``scan_en`` opens every macro gate.
+

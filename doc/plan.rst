@@ -1050,22 +1050,22 @@ Release 1.5's figures are those of its release run, read in run r41. Both releas
      - 22.91 mW
      - 15.21 mW
      - the goal of ``trr_slice_lp``
-     -
+     - 15.12 mW (run r43)
    * - top outside the slices
      - 19.69 mW
      - 18.02 mW
      - 18.4 mW
-     -
+     - 17.83 mW (run r43)
    * - top, ``power_mw``
      - 111.27 mW
      - 78.9 mW
      -
-     -
+     - 78.31 mW (run r43)
    * - leakage share of the slice, typical corner
      - 2.4%
      - 3.7%
      -
-     -
+     - 3.7% (run r43)
 
 Breakdown of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1076,39 +1076,39 @@ Breakdown of release 1.5
    * - unit
      - cells
      - release 1.5 (mW)
-     - release 1.6 (mW), measured
+     - release 1.6 (mW), measured in run r43
    * - parameter buffer macros, 2.5 mW each included
      - 4
      - 19.165
-     -
+     - 11.440
    * - clock tree
      - 578
      - 1.220
-     -
+     - 1.158
    * - list readers
      - 3,440
      - 0.756
-     -
+     - 0.753
    * - merge
      - 936
      - 0.600
-     -
+     - 0.595
    * - vertex fetch
      - 1,911
      - 0.503
-     -
+     - 0.503
    * - parameter buffer
      - 1,635
      - 0.202
-     -
+     - 0.203
    * - return bus registers
      - 264
      - 0.079
-     -
+     - 0.079
    * - other, mostly buffers of the layout (fill and taps left out)
      - 14,183
      - 0.385
-     -
+     - 0.388
 
 .. list-table:: Top (run r41)
    :header-rows: 1
@@ -1116,51 +1116,51 @@ Breakdown of release 1.5
    * - unit
      - cells
      - release 1.5 (mW)
-     - release 1.6 (mW), measured
+     - release 1.6 (mW), measured in run r43
    * - four slices, 22.895 mW each
      - 4
      - 91.581
-     -
+     - 60.484 (15.121 each)
    * - pointer cache macros, 2.5 mW each included
      - 2
      - 9.658
-     -
+     - 7.947
    * - buffers of the layout
      - 7,368
      - 3.926
-     -
+     - 4.021
    * - clock tree
      - 658
      - 1.778
-     -
+     - 1.623
    * - pass-through
      - 640
      - 1.423
-     -
+     - 1.353
    * - logic outside any unit
      - 8,064
      - 0.980
-     -
+     - 0.964
    * - pointer cache
      - 4,724
      - 0.793
-     -
+     - 0.798
    * - AXI read
      - 1,048
      - 0.548
-     -
+     - 0.548
    * - return bus
      - 268
      - 0.358
-     -
+     - 0.353
    * - walker
      - 418
      - 0.111
-     -
+     - 0.111
    * - APB registers, clock-domain crossing and reset synchronizers
      - 230
      - 0.109
-     -
+     - 0.109
 
 The macros take 84% of the slice and 78% of the block. The clock pin of ``fakeram_256x64`` takes 1.345 pJ on every edge whether ``ce_in`` is high or not, which is 2.152 mW a macro at 800 MHz and 38.7 mW for the block's 18 macros. The rest of a macro's figure is the specification's 2.5 mW, which gating does not change.
 
@@ -1198,3 +1198,5 @@ The pass-through's two stages (1.42 mW) and their 1.29 mW of buffers carry a bus
 Leakage is 2.4% of the slice's power at the typical corner and 0.27% of the top's. The macros leak 0.129 mW each, which no cell choice changes, and all standard cells of the block leak 0.22 mW (0.19% of the block). A move of cells from LVT to RVT could save no more than that, and it would cost setup margin on the merge loop (Vt mix, cells and sizing), so it does not pay and release 1.6 keeps the Vt mix.
 
 With all five measures the slice is predicted at 13.9 mW, the top outside its slices at 17.3 mW and the block at 72.8 mW on release 1.5's bench.
+
+Release 1.6 made the first measure alone, and measured 7.79 mW a slice and 1.86 mW at the top against 7.70 and 1.67 mW predicted (run r43). The other four change what a register, or a slice's input pin, holds between transfers. Release 1.6 is proved against release 1.5's RTL with the slices and macros compared at their pins, which cannot show such a change to be harmless, and the slices' enable registers would need gates inferred by synthesis with their test enables joined to ``scan_en``. They are left for a later release.

@@ -698,3 +698,178 @@ Commands
      - the mask list against release 1.4 and its failing case, the reach of the remaining spares, the bench's reach of the same-edge cases, the endpoint slacks against release 1.4's sign-off, and all own checks of release 1.5's top
    * - ``make compare-routes-overflow``, ``make compare-routes-bad``, ``make leaf-sinks-overflow``, ``make whole-overflow``
      - the wiring against release 1.4's shape by shape with the nets beside the change, its two failing inputs, the clock leaf's sinks before and after, and release 1.5's first, whole-net layout
+Release 1.6
+-----------
+
+Release 1.6 is a low-power revision of the 800 MHz part for new chips. It builds release 1.5's function again from RTL, with the clock of each ``fakeram_256x64`` gated by the macro's enable: the ``trr_sram_256x64`` wrapper puts a ``trr_clock_gate`` on the macro's clock, enabled by its ``ce`` and opened by ``scan_en`` (``lp/01_macro_clock_gate.patch`` on release 1.5's sources). The macro's clock pin takes 1.345 pJ on every edge whether the macro is enabled or not, and on the bench's workload a parameter buffer macro is enabled in 10.2% to 10.9% of cycles and a cache macro in 61.3% (run r41). The function, register map, ``ID`` (0x54525203), ports, pin table, pin order, outline, timing budgets and the 5-cycle parameter read are release 1.5's, and the bench is release 1.5's, unchanged. The configurations are ``trr_slice_lp`` and ``trr_lp``.
+
+.. figure:: images/trr_lp_routed.png
+   :alt: Routed top of release 1.6: four slices (grey), the cache macros (red) and the spares (magenta)
+
+   Routed top of release 1.6, with its spares in magenta. Drawn by ``make picture-lp`` from the top of run r43.
+
+Both levels are laid out by the released stage scripts from synthesis to GDS, then repaired against crosstalk and given spares as releases 1.3 and 1.4 were. The revision adds its own steps where the gates need them (*Paracas-TRR plan*, Clocks, and run r42):
+
+- The slice's floorplan places every pin from a table written from release 1.4's slice, because the released pin placer orders pins by the netlist.
+- The floorplan places each macro gate at its macro's clock pin and holds it there through placement.
+- The clock stage takes the gates off the tree, swaps each for ``ICGx4_ASAP7_75t_L`` and hangs it one level above the nearest register leaf in a slice and two at the top, and gives it no buffer of its own. Each macro's clock then arrives within 19 ps of release 1.5's at SS and 5 ps at FF, with positive hold on every macro input and no hold buffers added for it.
+- The top's clock stage keeps its scan enable tree through inverters and buffers far scan enables, and the top's crosstalk repair holds hold with coupling to 6 ps, so that flat timing of the whole block passes at the pass-through.
+- The slice is synthesized for area, like the 1 GHz slice, because its gates put it past the rounding edge of its utilization check.
+
+The gates cannot be proved against release 1.5's RTL with the macros compared at their pins, because a gated macro clock pin is not the ungated one. ``make equivalence-lp`` checks that each gate is enabled by its macro's own ``ce_in`` and opened by ``scan_en``, then proves a copy of each netlist with the gates bypassed against release 1.5's RTL. Both levels pass, and a wrong enable fails the gate check.
+
+Status
+~~~~~~
+
+Release 1.6's record run (run r43) gave SIGNOFF PASS for ``trr_slice_lp`` (29 checks) and ``trr_lp`` (31 checks, ``power``, ``frozen``, ``levels``, ``faults`` with release 1.5's two planted faults and ``goals`` among them), and every own check of the revision passed. The release run of all twelve configurations from a clean clone of commit 59c2f06 (run r44) is in progress, so release 1.6 is not yet declared signed off, and release 1.5 stays the 800 MHz hand-off until it ends.
+
+Figures
+~~~~~~~
+
+Release 1.5's figures are those of its release run (r40), with its slice, release 1.4's, measured on release 1.5's bench (run r41). Release 1.6's are those of run r43.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - slice power (goal at most 16.0 mW)
+     - 22.91 mW
+     - 15.12 mW
+   * - top power (goal at most 82.4 mW)
+     - 111.27 mW
+     - 78.31 mW
+   * - top outside its slices (own check, at most 18.4 mW)
+     - 19.69 mW
+     - 17.83 mW
+   * - slice macros, 2.5 mW each included
+     - 19.17 mW
+     - 11.44 mW
+   * - cache macros, 2.5 mW each included
+     - 9.66 mW
+     - 7.95 mW
+   * - clock tree, slice / top
+     - 1.22 / 1.78 mW
+     - 1.16 / 1.62 mW
+   * - leakage share at the power corner, slice / top
+     - 2.4% / 0.27%
+     - 3.7% / 0.39%
+   * - static IR drop, slice / top (limits 1% / 2%)
+     - 0.25% / 1.30%
+     - 0.15% / 0.86%
+   * - sign-off setup at SS, slice / top
+     - +120.0 / +230.8 ps
+     - +180.8 / +223.2 ps
+   * - sign-off hold at FF, slice / top
+     - +7.7 / +8.0 ps
+     - +8.8 / +6.6 ps
+   * - flat timing, setup SS / hold FF
+     - +111.7 / +8.4 ps
+     - +200.7 / +3.5 ps
+   * - coupling estimate, setup SS / hold SS / hold FF, slice
+     - +16.1 / +14.3 / +3.3 ps
+     - +85.3 / +7.8 / +3.0 ps
+   * - coupling estimate, setup SS / hold SS / hold FF, top
+     - +20.5 / +4.3 / +3.0 ps
+     - +34.0 / +7.5 / +6.2 ps
+   * - routed cells, slice / top, spares and ties included
+     - 23,339 / 24,356
+     - 23,033 / 24,494
+   * - spares and ties, slice / top
+     - 392 / 938
+     - 434 / 966
+   * - slice utilization placed / routed
+     - 53.0% / 55.5%
+     - 53.0% / 55.6%
+   * - scan chains
+     - 40, chain 32 with 1,008 flops
+     - 40, chain 32 with 1,007 flops
+
+.. list-table:: Measures and their savings
+   :header-rows: 1
+
+   * - measure
+     - predicted (run r41)
+     - measured
+   * - macro clock gating, slice
+     - 7.70 mW
+     - 7.79 mW (22.91 to 15.12 mW)
+   * - macro clock gating, top's own
+     - 1.67 mW
+     - 1.86 mW (19.69 to 17.83 mW)
+   * - other measures of *Paracas-TRR plan*, Power of release 1.6
+     - 0.1 to 1.35 mW each
+     - not made in release 1.6
+
+Each macro's clock arrival and worst input hold at FF, against release 1.5's layouts (``make macro-clocks-lp``, run r43; the slice's four macros stand for their copies in all four slices):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock arrival at SS, release 1.5 / 1.6 (ps)
+     - clock arrival at FF, release 1.5 / 1.6 (ps)
+     - worst input hold at FF, release 1.5 / 1.6 (ps)
+   * - ``u_param_buffer.u_bank0_high.u_macro``
+     - 259.2 / 273.8
+     - 135.0 / 138.3
+     - +21.0 / +20.1
+   * - ``u_param_buffer.u_bank0_low.u_macro``
+     - 261.7 / 277.4
+     - 139.3 / 139.8
+     - +23.7 / +21.0
+   * - ``u_param_buffer.u_bank1_high.u_macro``
+     - 261.8 / 272.5
+     - 138.9 / 138.3
+     - +24.8 / +22.2
+   * - ``u_param_buffer.u_bank1_low.u_macro``
+     - 258.2 / 277.0
+     - 135.2 / 139.6
+     - +18.5 / +18.5
+   * - ``u_ptr_cache.u_data_hi.u_macro``
+     - 396.3 / 394.9
+     - 208.1 / 201.1
+     - +32.6 / +22.0
+   * - ``u_ptr_cache.u_data_lo.u_macro``
+     - 391.0 / 396.3
+     - 203.3 / 204.1
+     - +31.5 / +22.8
+
+
+The slice's saving came out at 7.79 mW against 7.70 predicted, because its clock tree also draws 0.06 mW less. The top's own fell by 1.86 mW against 1.67 predicted: its cache macros by 1.71 mW and its clock tree by 0.16 mW, while the layout's buffers rose by 0.10 mW. *Paracas-TRR plan*, Power of release 1.6, gives the breakdown by unit, the further measures and their predicted savings.
+
+Open items
+~~~~~~~~~~
+
+Open in release 1.6, none of them failing a check:
+
+- The netlists prove against release 1.5's RTL only with the gates bypassed, because the checker compares a macro's clock pin as it stands. The gate check shows that each gate is enabled by its macro's own ``ce_in`` and opened by ``scan_en``, and *Paracas-TRR plan*, Memories, gives why an idle macro's held data changes nothing. The bench runs on both the RTL and the final netlists in sign-off.
+- No bench test and no mutant can see a gate held open, since sign-off sets aside a mutant that only changes a RAM's pins while idle. Only the power goals and the own check of the top's power hold the gates closed (*Paracas-TRR design review*, LP-04).
+- The further measures of *Paracas-TRR plan*, Power of release 1.6 (the enable registers of the slices and the top, ``err_addr_q`` and ``ret_data_q``), were not made. Each changes what a register or a slice pin holds between transfers, which the proof against release 1.5's RTL with the slices and macros compared at their pins cannot show, and the slices' enable registers would need gates that synthesis infers, with their test enables joined to ``scan_en``.
+- The slice is synthesized for area so that it places at 53.011% against the utilization check's rounding edge of 53.05%. The released slice places at 53.048%.
+- The slice's macro clocks arrive 11 to 19 ps later than release 1.5's at SS, and their worst input hold at FF is 0 to 2.7 ps smaller, at +18.5 ps or more.
+- The top's hold at FF in sign-off is +6.6 ps against release 1.5's +8.0 ps, and its coupling repair adds 575 cells with the hold target of 6 ps.
+- The top holds 24,494 routed cells, of which 966 are spares and ties, above the 24,000 ceiling of the targets when they count, and 23,528 without them.
+- ``duplicates`` finds the revision's leaf search and its scan enable walk in ``flow/lp_clock.tcl`` alike with the released ones in ``flow/clock.tcl`` and ``flow/trr/cts.tcl``, which stay as they are so that the released parts rebuild unchanged, ``scripts/macro_enables.sh`` alike with ``scripts/overflow_reach.sh``, the two revision settings files alike in shape, and the revision's own-check targets alike in shape with release 1.4's.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make final-lp``, ``make signoff-lp``
+     - release 1.6: both levels from the patched sources to GDS, and their sign-off with the own checks (record the rows with ``SIGNOFF_ARGS=--record``)
+   * - ``make views-lp``, ``make check-views-lp``, ``make picture-lp``, ``make crosstalk-lp``, ``make check-spares-lp``
+     - release 1.6's views with the spare maps, their read-back, its layout picture, the layout tool's coupling estimate in both modes and the spares' reach
+   * - ``make power-lp``, ``make power-table POWER_REPORT=folder``, ``make macro-enables``
+     - the power figures and the power by unit from sign-off's reports, and each macro's enable share on the workload
+   * - ``make own-power-lp``, ``make own-power-bad``
+     - the top's power outside its slices against 18.4 mW, and the same check failing on release 1.5's top
+   * - ``make equivalence-lp``, ``make macro-gates-bad``, ``make macro-clocks-lp``
+     - the gate check and the proof against release 1.5's RTL with the gates bypassed, the gate check failing on a wrong enable, and each macro's clock arrival and input hold against release 1.5
+   * - ``make own-checks-lp``
+     - every own check of release 1.6

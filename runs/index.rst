@@ -391,6 +391,28 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      -
      -
      -
+   * - r42
+     - bb89e0c to 4c4e9c8
+     - trr_slice_lp, trr_lp, layouts of release 1.6
+     - final, with macro clock arrival, pins, utilization and the proof settled; slice placed at 53.088%, 53.051% and 53.011%
+     - slice +180.8 ps at sign-off of the released layout (run r43)
+     -
+     -
+     -
+     - 0
+     - slice 13,465.6 um2, die 86,175.6 um2
+     -
+   * - r43
+     - c29bf56 to 59c2f06
+     - trr_slice_lp, trr_lp, recorded sign-off
+     - SIGNOFF PASS for both; the top's first two runs failed electrical (scan enable slew) and flat hold
+     - +180.8 / +223.2
+     - 0
+     - +8.8 / +6.6 (FF)
+     -
+     - 0
+     - as r42
+     - 23,033 / 24,494
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -431,3 +453,5 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r39_overflow_kept_wiring
    r40_release_signoff
    r41_power_analysis
+   r42_lp_layouts
+   r43_lp_signoff

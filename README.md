@@ -16,8 +16,9 @@ The routed top of release 1.5, the 800 MHz hand-off, drawn by `make picture-over
 | 1.3 | `trr_slice_si`, `trr_si` | 48ae9f5 | r32 | signed off | release 1.1 at 800 MHz, repaired against crosstalk |
 | 1.4 | `trr_slice_spare`, `trr_spare` | f2dfecd | r35 | signed off | release 1.3 with spare cells for metal-only fixes |
 | 1.5 | `trr_slice_spare`, `trr_error_overflow` | e685e4d | r40 | signed off | release 1.4 with the `overflow` flag and ID 0x54525203, as a metal-only change of six masks that keeps every touched net's wiring: **the 800 MHz hand-off to take** |
+| 1.6 | `trr_slice_lp`, `trr_lp` | 59c2f06 | r43, r44 | recorded sign-off passed (r43); release run r44 in progress | release 1.5's function from RTL with each SRAM's clock gated by its enable: 78.3 mW against 111.3 mW on the workload, same abstract, pins and ID |
 
-Take release 1.5 for an 800 MHz chip and release 1.2 for a 1 GHz chip. A chip already built from release 1.4 becomes release 1.5 by a re-spin of V1, M2, V2, M3, V3 and M4 alone (*Paracas-TRR integration notes*, Release 1.5). Only SIGNOFF PASS is signed off, and the release run r40, `make signoff` from a clean clone of commit e685e4d, gave SIGNOFF PASS for all ten configurations with every own check passing. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
+Take release 1.5 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Release 1.6 is not declared signed off until its release run r44, `make signoff` of all twelve configurations from a clean clone of commit 59c2f06, has ended. A chip already built from release 1.4 becomes release 1.5 by a re-spin of V1, M2, V2, M3, V3 and M4 alone (*Paracas-TRR integration notes*, Release 1.5). Only SIGNOFF PASS is signed off, and the release run r40, `make signoff` from a clean clone of commit e685e4d, gave SIGNOFF PASS for all ten configurations with every own check passing. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
 
 ## Targets of the 800 MHz hand-off
 
@@ -50,6 +51,14 @@ The figures are those of release 1.4 (runs r33 and r35), which release 1.5 keeps
 Release 1.0's figures against the same targets are in *Paracas-TRR release notes*, Release 1.0.
 
 ## Open items
+
+Release 1.6, none of them failing a check in run r43:
+
+- The netlists prove against release 1.5's RTL only with the macro gates bypassed, after a check that each gate takes its macro's own `ce_in` and `scan_en`. No bench test or mutant sees a gate held open; the power goals and the top's own power check hold them closed.
+- The plan's further power measures (enable registers, `err_addr_q`, `ret_data_q`) were not made, because the proof against release 1.5 with slices and macros compared at their pins cannot show them harmless.
+- The slice is synthesized for area to place at 53.011%, inside its utilization check's rounding; its macro clocks arrive 11 to 19 ps later than release 1.5's at SS, with input hold of +18.5 ps or more.
+- The top's sign-off hold at FF is +6.6 ps (release 1.5 +8.0 ps), and the top holds 24,494 routed cells with 966 spares and ties, above the 24,000 ceiling when they count.
+- `duplicates` finds the revision's clock step alike with the released clock scripts, which stay unchanged, and `scripts/macro_enables.sh` alike with `scripts/overflow_reach.sh`.
 
 Release 1.5, none of them failing a check:
 
@@ -109,7 +118,7 @@ Releases 1.0 and 1.1:
 
 ## Building and testing
 
-You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade, with the equivalence of the grade's synthesized netlists with release 1.1's RTL, the lock and design rules of both release 1.3 and both release 1.4 configurations, and the lock and design rules of release 1.5 with the bench's reach of its same-edge cases. The testbench, mutant and coverage checks run in the background beside the make steps.
+You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), OpenROAD, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off. `make ci` is the test command: it runs the specification lock, design rules, testbench, mutants and coverage at both levels, the slice flow through global placement with its checks, the equivalence of that netlist with the RTL, the floorplan and withdrawn-shape checks, the top floorplan's pins against the pin table, and the early sign-off checks of both levels, the lock, design rules, testbench, mutants, coverage and early checks of the release 1.1 top, and the lock, design rules, placed slice and early checks of both levels of the 1 GHz grade, with the equivalence of the grade's synthesized netlists with release 1.1's RTL, the lock and design rules of both release 1.3 and both release 1.4 configurations, the lock and design rules of release 1.5 with the bench's reach of its same-edge cases, and release 1.6's lock, design rules, testbench, mutants and coverage, its slice flow through scan stitching with that netlist proved against its RTL, its early checks at both levels and its gate check's failing input. The testbench, mutant and coverage checks run in the background beside the make steps.
 
 | command | what it does |
 |---|---|
@@ -121,11 +130,12 @@ You need the tools named in [tools/README.rst](tools/README.rst) (synthesis, lay
 | `make long-routes`, `make long-routes-eco`, `make long-routes-1g` | times the return bus to each slice and the pass-through of a routed top at the kit's and at the references' wire resistance; a negative slack at the latter fails |
 | `make views` | the hand-off views of both levels under `build/LEVEL/views`, and `make check-views` reads them back |
 | `make picture` | the layout pictures of release 1.0's top and slice |
-| `make signoff` | every stage of both levels, the release 1.1 change, the release 1.3 repair, the release 1.4 spares, the release 1.5 metal change and the 1 GHz grade to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si`, `trr_si`, `trr_slice_spare`, `trr_spare`, `trr_error_overflow`, `trr_slice_1g` and `trr_1g` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the six tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage of both levels, the release 1.1 change, the release 1.3 repair, the release 1.4 spares, the release 1.5 metal change, the 1 GHz grade and release 1.6 to GDS, then the whole sign-off of `trr_slice`, `trr`, `trr_error_clear`, `trr_slice_si`, `trr_si`, `trr_slice_spare`, `trr_spare`, `trr_error_overflow`, `trr_slice_1g`, `trr_1g`, `trr_slice_lp` and `trr_lp` in that order, the withdrawn-shape check on every sign-off netlist and the own checks of the seven tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-eco`, `make own-checks-eco`, `make frozen-except` | release 1.1 |
 | `make final-1g`, `make signoff-1g`, `make own-checks-1g`, `make views-1g`, `make check-views-1g`, `make crosstalk`, `make equivalence-grade` | release 1.2 |
 | `make final-si`, `make signoff-si`, `make crosstalk-start`, `make crosstalk-si`, `make views-si`, `make check-views-si`, `make picture-si`, `make own-checks-si`, `make frozen-except-si` | release 1.3 |
 | `make final-spare`, `make signoff-spare`, `make views-spare`, `make check-views-spare`, `make picture-spare`, `make crosstalk-spare`, `make check-spares`, `make own-checks-spare`, `make frozen-except-spare`, `make metal-change-trial` | release 1.4 |
 | `make final-overflow`, `make signoff-overflow`, `make views-overflow`, `make check-views-overflow`, `make picture-overflow`, `make crosstalk-overflow`, `make masks-overflow`, `make masks-moved-cell`, `make check-spares-overflow`, `make overflow-reach`, `make compare-slacks-overflow`, `make own-checks-overflow` | release 1.5 |
+| `make final-lp`, `make signoff-lp`, `make views-lp`, `make check-views-lp`, `make picture-lp`, `make crosstalk-lp`, `make check-spares-lp`, `make power-lp`, `make own-power-lp`, `make equivalence-lp`, `make macro-clocks-lp`, `make own-checks-lp` | release 1.6 |
 
 The release notes describe each release's commands under its own Commands heading. Every `make signoff-*` target takes `SIGNOFF_ARGS=--record` to record its rows. Only SIGNOFF PASS is signed off. Build results go under `build/`, which can be a link to a larger disk.
