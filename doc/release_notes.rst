@@ -721,12 +721,12 @@ The gates cannot be proved against release 1.5's RTL with the macros compared at
 Status
 ~~~~~~
 
-Release 1.6's record run (run r43) gave SIGNOFF PASS for ``trr_slice_lp`` (29 checks) and ``trr_lp`` (31 checks, ``power``, ``frozen``, ``levels``, ``faults`` with release 1.5's two planted faults and ``goals`` among them), and every own check of the revision passed. The release run of all twelve configurations from a clean clone of commit 59c2f06 (run r44) is in progress, so release 1.6 is not yet declared signed off, and release 1.5 stays the 800 MHz hand-off until it ends.
+Release 1.6 is not signed off. Its record run (run r43) gave SIGNOFF PASS for ``trr_slice_lp`` (29 checks) and ``trr_lp`` (31 checks, ``power``, ``frozen``, ``levels``, ``faults`` with release 1.5's two planted faults and ``goals`` among them), and every own check of the revision passed. The release run from a clean clone of commit 59c2f06 (run r44) gave SIGNOFF PASS with ``record`` compared for eleven of the twelve configurations, ``trr_slice_lp`` among them, and was stopped at the session's end while it signed off ``trr_lp``, before the withdrawn-shape check and the own checks. Release 1.5 stays the 800 MHz hand-off until a release run of all twelve ends. ``signoff/pending`` is empty.
 
 Figures
 ~~~~~~~
 
-Release 1.5's figures are those of its release run (r40), with its slice, release 1.4's, measured on release 1.5's bench (run r41). Release 1.6's are those of run r43.
+Release 1.5's figures are those of its release run (r40), with its slice, release 1.4's, measured on release 1.5's bench (run r41). Release 1.6's are those of run r43, and ``trr_slice_lp``'s were met again from the clean clone in run r44.
 
 .. list-table::
    :header-rows: 1

@@ -413,6 +413,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r42
      - 23,033 / 24,494
+   * - r44
+     - 59c2f06
+     - all twelve, release run from a clean clone
+     - stopped at the session's end while signing off trr_lp; SIGNOFF PASS with record compared for the other eleven
+     - as r40 for the ten released; trr_slice_lp +180.8
+     - 0
+     - as r40; trr_slice_lp +8.8 (FF)
+     -
+     - 0
+     - as r40 and r43
+     - as r40 and r43
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -455,3 +466,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r41_power_analysis
    r42_lp_layouts
    r43_lp_signoff
+   r44_release_signoff

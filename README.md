@@ -16,9 +16,9 @@ The routed top of release 1.5, the 800 MHz hand-off, drawn by `make picture-over
 | 1.3 | `trr_slice_si`, `trr_si` | 48ae9f5 | r32 | signed off | release 1.1 at 800 MHz, repaired against crosstalk |
 | 1.4 | `trr_slice_spare`, `trr_spare` | f2dfecd | r35 | signed off | release 1.3 with spare cells for metal-only fixes |
 | 1.5 | `trr_slice_spare`, `trr_error_overflow` | e685e4d | r40 | signed off | release 1.4 with the `overflow` flag and ID 0x54525203, as a metal-only change of six masks that keeps every touched net's wiring: **the 800 MHz hand-off to take** |
-| 1.6 | `trr_slice_lp`, `trr_lp` | 59c2f06 | r43, r44 | recorded sign-off passed (r43); release run r44 in progress | release 1.5's function from RTL with each SRAM's clock gated by its enable: 78.3 mW against 111.3 mW on the workload, same abstract, pins and ID |
+| 1.6 | `trr_slice_lp`, `trr_lp` | 59c2f06 | r43, r44 | not signed off: recorded sign-off passed (r43), release run r44 stopped at 11 of 12 | release 1.5's function from RTL with each SRAM's clock gated by its enable: 78.3 mW against 111.3 mW on the workload, same abstract, pins and ID |
 
-Take release 1.5 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Release 1.6 is not declared signed off until its release run r44, `make signoff` of all twelve configurations from a clean clone of commit 59c2f06, has ended. A chip already built from release 1.4 becomes release 1.5 by a re-spin of V1, M2, V2, M3, V3 and M4 alone (*Paracas-TRR integration notes*, Release 1.5). Only SIGNOFF PASS is signed off, and the release run r40, `make signoff` from a clean clone of commit e685e4d, gave SIGNOFF PASS for all ten configurations with every own check passing. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
+Take release 1.5 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Release 1.6 is not signed off: its recorded sign-off passed at both levels (r43), and the release run r44, `make signoff` from a clean clone of commit 59c2f06, passed eleven of the twelve configurations with their records compared and was stopped while it signed off `trr_lp`. Its figures are in the release notes, Release 1.6. A chip already built from release 1.4 becomes release 1.5 by a re-spin of V1, M2, V2, M3, V3 and M4 alone (*Paracas-TRR integration notes*, Release 1.5). Only SIGNOFF PASS is signed off, and the release run r40, `make signoff` from a clean clone of commit e685e4d, gave SIGNOFF PASS for all ten configurations with every own check passing. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
 
 ## Targets of the 800 MHz hand-off
 
