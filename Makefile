@@ -352,7 +352,9 @@ endef
 # The patches of eco/ are applied to a copy of the released RTL, bench and model, which the change's synthesis and
 # sign-off read. The released top's routed database is its start, so the 1.0 stages above stay as they are.
 ECO := $(BUILD)/trr_error_clear
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/error_clear_*.patch))
+# The configuration copy mend of releases 1.2 and 1.5, applied after each one's own patches
+MEND_PATCHES := $(sort $(wildcard eco/copy_reset_*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 ECO_RTL := $(addprefix $(ECO)/src/,$(TOP_RTL))
 trr_error_clear_BLOCK_LEFS = $(SLICE_LEF)
@@ -437,9 +439,11 @@ $(ECO)/views/views.done: $(ECO)/views/inputs.sum
 # Release 1.2: the 1 GHz grade
 # The grade builds release 1.1's function at 1 GHz as parts of its own, trr_slice_1g and trr_1g, beside the 800 MHz part.
 # Its sources are release 1.1's patched copy with the grade's own restructuring patches from grade_1g/ on top, which keep
-# every register and its next-state function.
+# every register and its next-state function, and then the configuration copy mend. Release 1.3 builds on the grade's
+# sources without the mend.
 GRADE := $(BUILD)/trr_1g
-GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade_1g/*.patch))
+GRADE_BASE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade_1g/*.patch))
+GRADE_PATCHES := $(GRADE_BASE_PATCHES) $(MEND_PATCHES)
 GRADE_SLICE_RTL := $(addprefix $(GRADE)/src/,$(SLICE_RTL))
 GRADE_TOP_RTL := $(addprefix $(GRADE)/src/,$(TOP_RTL))
 
@@ -494,7 +498,7 @@ equivalence-grade: $(GRADE_SLICE)/synth/synth.v $(GRADE)/synth/synth.v $(ECO)/sr
 # and the bench tests of si/.
 SI_SLICE := $(BUILD)/trr_slice_si
 SI := $(BUILD)/trr_si
-SI_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard si/*.patch))
+SI_PATCHES := $(GRADE_BASE_PATCHES) $(sort $(wildcard si/*.patch))
 SI_RTL := $(addprefix $(SI)/src/,$(TOP_RTL))
 REPAIR_SCRIPT := flow/crosstalk_repair.tcl
 trr_slice_si_FUNC := constraints/trr_slice_func.sdc
@@ -794,7 +798,8 @@ picture-spare: $(SPARE)/final/final.odb
 # The patches of metal/ are applied to a copy of release 1.4's sources. The change's synthesis gives the netlist that
 # sign-off proves the changed layout against; the layout itself is release 1.4's, changed in its wiring alone.
 OVF := $(BUILD)/trr_error_overflow
-OVF_PATCHES := $(SI_PATCHES) $(sort $(wildcard metal/*.patch))
+OVF_BASE_PATCHES := $(SI_PATCHES) $(sort $(wildcard metal/*.patch))
+OVF_PATCHES := $(OVF_BASE_PATCHES) $(MEND_PATCHES)
 OVF_RTL := $(addprefix $(OVF)/src/,$(TOP_RTL))
 trr_error_overflow_BLOCK_LEFS = $(trr_slice_spare_LEF)
 trr_error_overflow_BLOCK_LIBS = $(trr_slice_spare_LIB)
@@ -979,7 +984,7 @@ LP := $(BUILD)/trr_lp
 LP_SLICE := $(BUILD)/trr_slice_lp
 LP_ROUTE := $(BUILD)/trr_lp_route
 LP_SLICE_ROUTE := $(BUILD)/trr_slice_lp_route
-LP_PATCHES := $(OVF_PATCHES) $(sort $(wildcard lp/*.patch))
+LP_PATCHES := $(OVF_BASE_PATCHES) $(sort $(wildcard lp/*.patch))
 LP_SLICE_RTL := $(addprefix $(LP)/src/,$(SLICE_RTL))
 LP_TOP_RTL := $(addprefix $(LP)/src/,$(TOP_RTL))
 LP_SLICE_SETTINGS := flow/trr_slice/settings.tcl flow/trr_slice_spare/settings.tcl flow/spare_settings.tcl flow/crosstalk_settings.tcl \
