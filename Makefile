@@ -25,9 +25,9 @@ export FLOW := flow
         long-routes-si own-checks-si signoff-si picture-si final-slice-spare final-spare views-spare check-views-spare \
         frozen-except-spare crosstalk-spare spare-maps check-spares scan-shift-spare flat-timing-spare check-targets-spare \
         check-utilization-spare long-routes-spare own-checks-spare signoff-spare picture-spare metal-change-trial \
-        overflow-sources synth-overflow final-overflow frozen-except-overflow check-spares-overflow masks-overflow masks-moved-cell \
-        views-overflow check-views-overflow whole-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
-        check-targets-overflow long-routes-overflow compare-slacks-overflow compare-routes-overflow compare-routes-bad leaf-sinks-overflow own-checks-overflow signoff-overflow picture-overflow \
+        overflow-sources synth-overflow place-top-overflow global-route-top-overflow final-overflow check-spares-overflow \
+        views-overflow check-views-overflow crosstalk-overflow overflow-reach scan-shift-overflow four-state-overflow flat-timing-overflow \
+        check-targets-overflow long-routes-overflow own-checks-overflow signoff-overflow picture-overflow \
         lp-sources slice-pin-table scan-stitch-slice-lp abstract-slice-lp synth-top-lp equivalence-slice-lp place-slice-lp global-route-slice-lp final-slice-lp place-top-lp global-route-top-lp final-lp check-spares-lp views-lp check-views-lp \
         crosstalk-lp equivalence-lp macro-gates-bad macro-clocks-lp scan-shift-lp four-state-lp flat-timing-lp check-targets-lp check-utilization-lp long-routes-lp \
         own-checks-lp signoff-lp picture-lp FORCE
@@ -50,10 +50,10 @@ define stamp
 endef
 
 # Run one layout stage: part, stage, input database or netlist, constraints, corner, mode
-# A grade of a level (NAME_1g), its crosstalk repair (NAME_si), its spares (NAME_spare), the overflow change of the
-# top (trr_error_overflow) or the low-power revision (NAME_lp_route, NAME_lp) runs the level's stage scripts with its
-# own settings. A part's own stage script, where flow/PART holds one, takes the level's place.
-stage_scripts = $(patsubst %_lp,%,$(patsubst %_lp_route,%,$(patsubst trr_error_overflow,trr,$(patsubst %_spare,%,$(patsubst %_si,%,$(patsubst %_1g,%,$(1)))))))
+# A grade of a level (NAME_1g), its crosstalk repair (NAME_si), its spares (NAME_spare), release 1.5's top
+# (trr_error_overflow_route, trr_error_overflow) or the low-power revision (NAME_lp_route, NAME_lp) runs the level's
+# stage scripts with its own settings. A part's own stage script, where flow/PART holds one, takes the level's place.
+stage_scripts = $(patsubst %_lp,%,$(patsubst trr_error_overflow,trr,$(patsubst %_route,%,$(patsubst %_spare,%,$(patsubst %_si,%,$(patsubst %_1g,%,$(1)))))))
 define run_stage
 	@echo "flow: $(1) $(2)$(if $(5), $(5))$(if $(6), $(6))"
 	@mkdir -p $(BUILD)/$(1)/$(2)
@@ -794,138 +794,79 @@ picture-spare: $(SPARE)/final/final.odb
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(SPARE)/final/final.def --lef $(PICTURE_LEFS) $(trr_slice_spare_LEF) \
 	  --mark $(SPARE)/final/spare_cells.txt --png doc/images/trr_spare_routed.png
 
-# Release 1.5: the overflow flag, as a metal-only change on release 1.4's routed top
-# The patches of metal/ are applied to a copy of release 1.4's sources. The change's synthesis gives the netlist that
-# sign-off proves the changed layout against; the layout itself is release 1.4's, changed in its wiring alone.
+# Crosstalk repair, spares, GDS and views of a top laid out from RTL: part, routed part, slice part, settings
+# The repair runs in functional mode, then in shift mode, as in release 1.3, and the spares go in as in release 1.4.
+define top_repair_spare
+$(1)_BLOCK_LEFS = $$($(3)_LEF)
+$(1)_BLOCK_LIBS = $$($(3)_LIB)
+$(BUILD)/$(1)/repair/inputs.sum: $(BUILD)/$(2)/final/final.odb $$($(3)_LEF) $$($(3)_LIB) $$($(3)_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) \
+  $(REPAIR_SCRIPT) $(4) constraints/trr_func.sdc $(KIT_DONE) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/repair/final.odb: $(BUILD)/$(1)/repair/inputs.sum
+	$$(call run_repair,$(1),trr,repair,$(BUILD)/$(2)/final/final.odb,constraints/trr_func.sdc,func)
+$(BUILD)/$(1)/repaired/inputs.sum: $(BUILD)/$(1)/repair/final.odb $$($(3)_LEF) $$($(3)_LIB) $$($(3)_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) \
+  $(REPAIR_SCRIPT) $(4) constraints/trr_shift.sdc FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/repaired/final.odb: $(BUILD)/$(1)/repaired/inputs.sum
+	$$(call run_repair,$(1),trr,repaired,$(BUILD)/$(1)/repair/final.odb,constraints/trr_shift.sdc,shift,$(BUILD)/$(1)/repair/start_cells.txt)
+$(BUILD)/$(1)/sites/inputs.sum: $(BUILD)/$(1)/repaired/final.odb $$($(3)_LEF) $(SPARE_MAP_SCRIPT) $(4) $(KIT_DONE) FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/sites/spare_sites.txt: $(BUILD)/$(1)/sites/inputs.sum
+	$$(call spare_sites,$(1),$(BUILD)/$(1)/repaired/final.def,$$($(3)_LEF))
+$(BUILD)/$(1)/final/inputs.sum: $(BUILD)/$(1)/repaired/final.odb $(BUILD)/$(1)/sites/spare_sites.txt $$($(3)_LEF) $$($(3)_LIB) $$($(3)_CORNER_LIBS) \
+  flow/common.tcl $(PNR_HOOKS) $(SPARE_SCRIPT) $(4) constraints/trr_func.sdc $(KIT_DONE) FORCE
+	$$(call stamp,$(TOOL_VERSIONS))
+$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.sum
+	$$(call run_spare,$(1),trr,$(BUILD)/$(1)/repaired/final.odb,constraints/trr_func.sdc,)
+$(BUILD)/$(1)/final/trr.gds: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(3)/final/trr_slice.gds
+	$$(call stream_gds,trr,$(BUILD)/$(1)/final,$$($(3)_LEF),$(BUILD)/$(3)/final/trr_slice.gds)
+$$(eval $$(call top_views,$(1),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(4),$(3)))
+endef
+
+# Release 1.5: the overflow flag and the configuration copy mend, on release 1.4's floorplan and slices
+# The patches of metal/ and the mend go on a copy of release 1.4's sources. The top is laid out again from that RTL into
+# trr_error_overflow_route with release 1.4's floorplan, pins and settings, on release 1.4's slices, then repaired for
+# crosstalk and given spares as in releases 1.3 and 1.4, into trr_error_overflow. The metal-only change of release 1.5's
+# first layout (flow/spare_change.tcl with flow/trr_error_overflow/overflow.change) is no longer built.
 OVF := $(BUILD)/trr_error_overflow
+OVF_ROUTE := $(BUILD)/trr_error_overflow_route
 OVF_BASE_PATCHES := $(SI_PATCHES) $(sort $(wildcard metal/*.patch))
 OVF_PATCHES := $(OVF_BASE_PATCHES) $(MEND_PATCHES)
 OVF_RTL := $(addprefix $(OVF)/src/,$(TOP_RTL))
-trr_error_overflow_BLOCK_LEFS = $(trr_slice_spare_LEF)
-trr_error_overflow_BLOCK_LIBS = $(trr_slice_spare_LIB)
+OVF_SETTINGS := flow/trr/settings.tcl flow/trr_spare/settings.tcl flow/spare_settings.tcl flow/crosstalk_settings.tcl \
+  flow/trr_error_overflow/settings.tcl
 
 $(OVF)/src/inputs.sum: $(ECO_SOURCES) $(OVF_PATCHES) FORCE
 	$(call stamp,)
 $(OVF)/src/patched.done: $(OVF)/src/inputs.sum
-	$(call patch_sources,$(OVF)/src,$(OVF_PATCHES),metal change)
+	$(call patch_sources,$(OVF)/src,$(OVF_PATCHES),release 1.5)
 overflow-sources: $(OVF)/src/patched.done
+$(OVF_RTL): $(OVF)/src/patched.done
 
-$(OVF)/synth/inputs.sum: $(OVF)/src/patched.done $(SYNTH_SCRIPT) constraints/trr_func.sdc $(SLICE_LIB) $(KIT_DONE) FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(OVF_RTL))
-$(OVF)/synth/synth.v: $(OVF)/synth/inputs.sum
-	@echo "synthesis: trr with the overflow flag"
-	@TOP=trr OUT=$(OVF)/synth SDC=constraints/trr_func.sdc RTL="$(OVF_RTL)" BLOCK_LIBS=$(SLICE_LIB) BLACKBOXES=trr_slice RESETS="rst_n presetn" \
-	  $(SYNTH) $(SYNTH_SCRIPT) > $(OVF)/synth/synth.log 2>&1 || { tail -30 $(OVF)/synth/synth.log; exit 1; }
-	@cat $(OVF)/synth/results.txt
-synth-overflow: $(OVF)/synth/synth.v
+# Top through routing on release 1.4's slice views
+$(eval $(call top_part,trr_error_overflow_route,$(OVF_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(OVF_SETTINGS) flow/trr_error_overflow_route/settings.tcl,trr_slice_spare,$(OVF)/src/patched.done))
+$(eval $(call top_repair_spare,trr_error_overflow,trr_error_overflow_route,trr_slice_spare,$(OVF_SETTINGS)))
+synth-overflow: $(OVF_ROUTE)/synth/synth.v
+place-top-overflow: $(OVF_ROUTE)/detail_place/detail_place.odb
+global-route-top-overflow: $(OVF_ROUTE)/global_route/global_route.odb
+final-overflow: $(OVF)/final/trr.gds $(OVF_ROUTE)/synth/synth.v
 
-# Metal-only change of release 1.4's routed top
-# The change file finds its nets from register pins and wires spare gates and a spare flop into them. Every cell and
-# fill cell keeps its place, and only the touched nets are routed again.
-OVF_CHANGE := flow/trr_error_overflow/overflow.change
-# The change keeps each touched net's wiring but the stubs of pins that leave it, and joins each new pin to it by a
-# branch routed with every other wire held (ROUTE_METHOD=splice). Release 1.5's first layout, which routed each touched
-# net again whole (run r36), is built by the same stage into $(OVF)/whole, as a bad input of the wiring comparison.
-OVF_CHANGE_INPUTS := $(SPARE)/final/final.odb $(OVF_CHANGE) $(trr_slice_spare_LEF) $(trr_slice_spare_LIB) $(trr_slice_spare_CORNER_LIBS) \
-  flow/common.tcl $(PNR_HOOKS) flow/spare_change.tcl flow/route_branches.tcl scripts/route_shapes.py flow/trr/settings.tcl \
-  flow/trr_spare/settings.tcl flow/trr_error_overflow/settings.tcl flow/spare_settings.tcl constraints/trr_func.sdc $(KIT_DONE)
-define overflow_change
-$(OVF)/$(1)/inputs.sum: $(OVF_CHANGE_INPUTS) FORCE
-	$$(call stamp,$(TOOL_VERSIONS) $(2))
-$(OVF)/$(1)/final.odb: $(OVF)/$(1)/inputs.sum
-	@echo "change: trr_error_overflow, $(2)"
-	@ROUTE_METHOD=$(2) ROUTER="$(PNR)" DESIGN=trr PART=trr_error_overflow OUT=$(OVF)/$(1) INPUT=$(SPARE)/final/final.odb \
-	  SDC=constraints/trr_func.sdc CHANGE=$(OVF_CHANGE) BLOCK_LEFS="$(trr_error_overflow_BLOCK_LEFS)" \
-	  BLOCK_LIBS="$(trr_error_overflow_BLOCK_LIBS)" $(PNR) flow/spare_change.tcl > $(OVF)/$(1)/change.log 2>&1 \
-	  || { tail -30 $(OVF)/$(1)/change.log; exit 1; }
-	@grep -h '^change:\|^stage: \(slow\|fast\)\|^route_shapes:' $(OVF)/$(1)/change.log
-endef
-$(eval $(call overflow_change,final,splice))
-$(eval $(call overflow_change,whole,whole))
-$(OVF)/final/trr.gds: $(OVF)/final/final.odb $(SPARE_SLICE)/final/trr_slice.gds
-	$(call stream_gds,trr,$(OVF)/final,$(trr_slice_spare_LEF),$(SPARE_SLICE)/final/trr_slice.gds)
-final-overflow: $(OVF)/final/trr.gds $(OVF)/synth/synth.v
-whole-overflow: $(OVF)/whole/final.odb
-$(eval $(call top_views,trr_error_overflow,constraints/trr_func.sdc,constraints/trr_shift.sdc,flow/trr/settings.tcl flow/trr_spare/settings.tcl flow/trr_error_overflow/settings.tcl,trr_slice_spare))
-
-# Refill the configuration's list of clocked spares, on purpose, after a change to the change file
-frozen-except-overflow: $(OVF)/final/final.odb
-	tclsh scripts/frozen_except.tcl $(OVF)/final/clocked_spares.txt signoff/trr_error_overflow.toml
-
-# Spare map with the used spares marked, and the reach of the spares that remain
+# Spare map and hand-off views
 $(OVF)/final/spare_map.csv: $(OVF)/final/final.odb $(SPARE_MAP_SCRIPT)
-	@python3 $(SPARE_MAP_SCRIPT) write --part trr_error_overflow --def $(OVF)/final/final.def --lef $(PICTURE_LEFS) $(trr_error_overflow_BLOCK_LEFS) \
-	  --map $@ --figures $(OVF)/final/spare_figures.txt --used $(OVF)/final/used_spares.txt
+	$(call spare_map,trr_error_overflow)
 check-spares-overflow: $(OVF)/final/spare_map.csv
 	$(call check_spare_map,trr_error_overflow,$<)
-
-# Mask list: the GDS layers that differ from release 1.4's top, none of them a base layer
-# A copy of release 1.4's GDS with one cell moved by a site must fail it.
-MASK_LIST := $(PYTHON_EXE) scripts/mask_list.py --top trr --name PLACEMENT_BLK=31/0 --name REGIONS=32/0
-$(OVF)/final/trr_mask_list.csv: $(SPARE)/final/trr.gds $(OVF)/final/trr.gds scripts/mask_list.py $(KIT_DONE)
-	@$(MASK_LIST) --old $(SPARE)/final/trr.gds --new $(OVF)/final/trr.gds --out $@
-masks-overflow: $(OVF)/final/trr_mask_list.csv
-masks-moved-cell: $(SPARE)/final/trr.gds
-	@mkdir -p $(BUILD)/mask_list
-	@$(PYTHON_EXE) tests/cases/make_moved_cell_gds.py --gds $(SPARE)/final/trr.gds --out $(BUILD)/mask_list/trr_moved_cell.gds
-	@$(MASK_LIST) --old $(SPARE)/final/trr.gds --new $(BUILD)/mask_list/trr_moved_cell.gds --out $(BUILD)/mask_list/trr_moved_cell.csv; \
-	  status=$$?; if [ $$status -eq 1 ]; then echo "mask list: the moved cell fails the list, as it must"; \
-	  else echo "mask list: FAIL  the moved cell gave exit $$status, not 1"; exit 1; fi
-
-# Wiring of the change against its start, shape by shape
-# Every touched net keeps its start wiring but the listed stubs, and every other net stays as it was, up to the goal's
-# allowance of rerouted nets beyond the 27 that the change touches. The nets that run within one track of a wire that
-# the change added or took off are listed with their parallel length.
-ROUTE_SHAPES := python3 scripts/route_shapes.py
-OVF_LEFS = $(KIT_LEFS) $(trr_error_overflow_BLOCK_LEFS)
-OVF_STUBS := flow/trr_error_overflow/overflow.stubs
-OVF_MOVED_NETS := 7
-compare-routes-overflow: $(OVF)/final/final.odb $(OVF_STUBS)
-	@$(ROUTE_SHAPES) compare --start $(SPARE)/final/final.def --end $(OVF)/final/final.def --lef $(OVF_LEFS) --stubs $(OVF_STUBS) \
-	  --max-moved $(OVF_MOVED_NETS) --report $(OVF)/final/route_compare.txt
-	@$(ROUTE_SHAPES) beside --start $(SPARE)/final/final.def --end $(OVF)/final/final.def --lef $(OVF_LEFS) --report $(OVF)/final/beside.txt
-
-# Clock arrival and hold at FF of every sink of the flop's clock leaf, before and after the change
-define leaf_sinks
-	@DESIGN=trr PART=trr_error_overflow OUT=$(OVF)/final INPUT=$(1) SDC=constraints/trr_func.sdc LEAF=clknet_leaf_46_clk REPORT=$(2) \
-	  BLOCK_LEFS="$(trr_error_overflow_BLOCK_LEFS)" BLOCK_LIBS="$(trr_error_overflow_BLOCK_LIBS)" \
-	  $(PNR) scripts/leaf_sinks.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
-endef
-leaf-sinks-overflow: $(OVF)/final/final.odb
-	$(call leaf_sinks,$(SPARE)/final/final.odb,$(OVF)/final/leaf_sinks_start.tsv)
-	$(call leaf_sinks,$(OVF)/final/final.odb,$(OVF)/final/leaf_sinks_end.tsv)
-	@join -t "$$(printf '\t')" -a 2 -e - -o 0,1.2,2.2,1.3,2.3 <(tail -n +2 $(OVF)/final/leaf_sinks_start.tsv | sort) \
-	  <(tail -n +2 $(OVF)/final/leaf_sinks_end.tsv | sort) | sed '1i sink\tarrival before\tarrival after\thold before\thold after' \
-	  > $(OVF)/final/leaf_sinks.tsv
-	@echo "leaf sinks: clock arrival and hold at FF before and after in $(OVF)/final/leaf_sinks.tsv"
-	@column -t -s "$$(printf '\t')" $(OVF)/final/leaf_sinks.tsv
-
-# The comparison must fail on the whole-net layout and on a copy of the change with one kept wire of net99 taken away
-define expect_route_failure
-	@$(ROUTE_SHAPES) compare --start $(SPARE)/final/final.def --end $(1) --lef $(OVF_LEFS) --stubs $(OVF_STUBS) \
-	  --max-moved $(OVF_MOVED_NETS) --report $(1).compare.txt; status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "route compare: $(1) fails the comparison, as it must"; \
-	  else echo "route compare: FAIL  $(1) gave exit $$status, not 1"; exit 1; fi
-endef
-compare-routes-bad: $(OVF)/whole/final.odb $(OVF)/final/final.odb $(OVF_STUBS)
-	$(call expect_route_failure,$(OVF)/whole/final.def)
-	@python3 tests/cases/make_missing_wire_def.py --def $(OVF)/final/final.def --net net99 --out $(OVF)/final/missing_wire.def
-	$(call expect_route_failure,$(OVF)/final/missing_wire.def)
-
-# Hand-off views, with the spare map and the mask list
-views-overflow: $(OVF)/views/views.done $(OVF)/final/spare_map.csv masks-overflow
+views-overflow: $(OVF)/views/views.done $(OVF)/final/spare_map.csv
 	@cp constraints/trr_pins.csv $(OVF)/views/trr_pins.csv
 	@cp $(OVF)/final/spare_map.csv $(OVF)/views/trr_error_overflow_spare_map.csv
-	@cp $(OVF)/final/trr_mask_list.csv $(OVF)/views/trr_mask_list.csv
 views: views-overflow
 check-views-overflow: views-overflow
 	$(call check_views,trr_error_overflow,trr_slice_spare)
-	@test -s $(OVF)/views/trr_error_overflow_spare_map.csv && grep -q ',yes' $(OVF)/views/trr_error_overflow_spare_map.csv \
-	  && echo "views: spare map with the used spares present" || { echo "views: FAIL  the spare map or its used marks are missing"; exit 1; }
-	@test -s $(OVF)/views/trr_mask_list.csv && echo "views: mask list present" || { echo "views: FAIL  the mask list is missing"; exit 1; }
+	@test -s $(OVF)/views/trr_error_overflow_spare_map.csv && echo "views: spare map present" \
+	  || { echo "views: FAIL  the spare map is missing"; exit 1; }
 check-views: check-views-overflow
 
-# Coupling estimate of the changed top in both modes
+# Coupling estimate in both modes
 crosstalk-overflow: $(OVF)/final/final.odb
 	$(call run_crosstalk,trr_error_overflow,$<,constraints/trr_func.sdc)
 	$(call run_crosstalk,trr_error_overflow,$<,constraints/trr_shift.sdc,_shift)
@@ -934,12 +875,12 @@ crosstalk-overflow: $(OVF)/final/final.odb
 overflow-reach: $(OVF)/src/patched.done $(KIT_DONE)
 	KIT=$(KIT) SIMULATE=$(SIMULATE) $(PIN) scripts/overflow_reach.sh
 
-# Own checks of the changed top, with the spare slices
+# Own checks of the top, with release 1.4's slices
 scan-shift-overflow: $(OVF)/final/final.odb
 	$(call scan_shift_spare_top,$(OVF))
 
-four-state-overflow: $(OVF)/synth/synth.v
-	FOUR_STATE_TOP=$(OVF)/synth/synth.v FOUR_STATE_WORK=$(OVF)/four_state SIMULATE=$(SIMULATE) $(PIN) tclsh scripts/four_state_reset.tcl
+four-state-overflow: $(OVF_ROUTE)/synth/synth.v
+	FOUR_STATE_TOP=$(OVF_ROUTE)/synth/synth.v FOUR_STATE_WORK=$(OVF)/four_state SIMULATE=$(SIMULATE) $(PIN) tclsh scripts/four_state_reset.tcl
 
 flat-timing-overflow: $(OVF)/final/final.odb
 	$(call flat_timing_spare_top,$(OVF))
@@ -950,31 +891,22 @@ check-targets-overflow: $(OVF)/final/final.odb
 long-routes-overflow: $(OVF)/final/final.odb
 	$(call run_long_routes,trr_error_overflow,$<,constraints/trr_func.sdc)
 
-# Endpoint slacks against release 1.4's sign-off: paths that cross no rerouted net move by at most 2 ps
-SLACK_TABLES = $(BUILD)/signoff/$(1)/timing/func/$(2)/sta.tsv
-compare-slacks-overflow: $(OVF)/final/final.odb
-	python3 scripts/compare_slacks.py --old-def $(SPARE)/final/final.def --new-def $(OVF)/final/final.def --netlist $(OVF)/final/final.v \
-	  --setup $(call SLACK_TABLES,trr_spare,SS) $(call SLACK_TABLES,trr_error_overflow,SS) \
-	  --hold $(call SLACK_TABLES,trr_spare,FF) $(call SLACK_TABLES,trr_error_overflow,FF) \
-	  --report $(OVF)/final/slack_shift.txt --pending signoff/pending --key own:overflow_slack_shift
+own-checks-overflow: scan-shift-overflow four-state-overflow flat-timing-overflow check-targets-overflow long-routes-overflow \
+  check-spares-overflow overflow-reach
 
-own-checks-overflow: scan-shift-overflow four-state-overflow flat-timing-overflow check-targets-overflow long-routes-overflow check-spares-overflow \
-  masks-overflow masks-moved-cell overflow-reach compare-slacks-overflow compare-routes-overflow compare-routes-bad leaf-sinks-overflow
-
-# Whole sign-off of the changed top alone
+# Whole sign-off of the top alone
 # Its row of runs/signoff.csv is recorded by this target with SIGNOFF_ARGS=--record.
-OVF_FLOW_NETLISTS = $(OVF)/synth/synth.v $(OVF)/final/final.v
+OVF_FLOW_NETLISTS = $(OVF_ROUTE)/synth/synth.v $(OVF)/final/final.v
 signoff-overflow: final-overflow final-spare
 	signoff run signoff/trr_error_overflow.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-withdrawn-signoff WITHDRAWN_SIGNOFF_DIRS="$(BUILD)/signoff/trr_error_overflow" SIGNOFF_NETLISTS_OF_FLOW="$(OVF_FLOW_NETLISTS)"
 	$(MAKE) own-checks-overflow
 
-# Layout picture of release 1.5's top, with the spares that the change uses marked
+# Layout picture of release 1.5's top, with its spares marked
 picture-overflow: $(OVF)/final/final.odb
 	@mkdir -p doc/images
-	@awk '{print "used", $$1}' $(OVF)/final/used_spares.txt > $(OVF)/final/used_marks.txt
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(OVF)/final/final.def --lef $(PICTURE_LEFS) $(trr_slice_spare_LEF) \
-	  --mark $(OVF)/final/used_marks.txt --png doc/images/trr_error_overflow_routed.png
+	  --mark $(OVF)/final/spare_cells.txt --png doc/images/trr_error_overflow_routed.png
 
 # Release 1.6: the low-power revision of the 800 MHz part
 # Release 1.5's function is built again from RTL with each SRAM's clock gated by its enable. The patches of lp/ go on a
@@ -998,6 +930,13 @@ $(LP)/src/inputs.sum: $(ECO_SOURCES) $(LP_PATCHES) FORCE
 $(LP)/src/patched.done: $(LP)/src/inputs.sum
 	$(call patch_sources,$(LP)/src,$(LP_PATCHES),low-power revision)
 lp-sources: $(LP)/src/patched.done
+
+# Release 1.5's sources without the configuration copy mend, which the revision is built on and proved against
+LP_BASE := $(LP)/base
+$(LP_BASE)/src/inputs.sum: $(ECO_SOURCES) $(OVF_BASE_PATCHES) FORCE
+	$(call stamp,)
+$(LP_BASE)/src/patched.done: $(LP_BASE)/src/inputs.sum
+	$(call patch_sources,$(LP_BASE)/src,$(OVF_BASE_PATCHES),release 1.5 without the mend)
 $(LP_SLICE_RTL) $(LP_TOP_RTL): $(LP)/src/patched.done
 
 # Slice through routing, with release 1.4's pins and the revision's clock stage
@@ -1035,34 +974,7 @@ $(eval $(call slice_views,trr_slice_lp,constraints/trr_slice_func.sdc,constraint
 
 # Top through routing on the revision's slice views, with the revision's clock stage
 $(eval $(call top_part,trr_lp_route,$(LP_TOP_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(LP_TOP_SETTINGS) flow/trr_lp_route/settings.tcl flow/trr_lp_route/floorplan.tcl flow/lp_gates.tcl,trr_slice_lp,$(LP)/src/patched.done,flow/trr_lp_route/cts.tcl flow/lp_clock.tcl flow/lp_gates.tcl))
-trr_lp_BLOCK_LEFS = $(trr_slice_lp_LEF)
-trr_lp_BLOCK_LIBS = $(trr_slice_lp_LIB)
-
-# Top crosstalk repair
-$(LP)/repair/inputs.sum: $(LP_ROUTE)/final/final.odb $(trr_slice_lp_LEF) $(trr_slice_lp_LIB) $(trr_slice_lp_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) \
-  $(REPAIR_SCRIPT) $(LP_TOP_SETTINGS) constraints/trr_func.sdc $(KIT_DONE) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(LP)/repair/final.odb: $(LP)/repair/inputs.sum
-	$(call run_repair,trr_lp,trr,repair,$(LP_ROUTE)/final/final.odb,constraints/trr_func.sdc,func)
-$(LP)/repaired/inputs.sum: $(LP)/repair/final.odb $(trr_slice_lp_LEF) $(trr_slice_lp_LIB) $(trr_slice_lp_CORNER_LIBS) flow/common.tcl $(PNR_HOOKS) \
-  $(REPAIR_SCRIPT) $(LP_TOP_SETTINGS) constraints/trr_shift.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(LP)/repaired/final.odb: $(LP)/repaired/inputs.sum
-	$(call run_repair,trr_lp,trr,repaired,$(LP)/repair/final.odb,constraints/trr_shift.sdc,shift,$(LP)/repair/start_cells.txt)
-
-# Top spares, GDS and views
-$(LP)/sites/inputs.sum: $(LP)/repaired/final.odb $(trr_slice_lp_LEF) $(SPARE_MAP_SCRIPT) $(LP_TOP_SETTINGS) $(KIT_DONE) FORCE
-	$(call stamp,)
-$(LP)/sites/spare_sites.txt: $(LP)/sites/inputs.sum
-	$(call spare_sites,trr_lp,$(LP)/repaired/final.def,$(trr_slice_lp_LEF))
-$(LP)/final/inputs.sum: $(LP)/repaired/final.odb $(LP)/sites/spare_sites.txt $(trr_slice_lp_LEF) $(trr_slice_lp_LIB) $(trr_slice_lp_CORNER_LIBS) \
-  flow/common.tcl $(PNR_HOOKS) $(SPARE_SCRIPT) $(LP_TOP_SETTINGS) constraints/trr_func.sdc $(KIT_DONE) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
-$(LP)/final/final.odb: $(LP)/final/inputs.sum
-	$(call run_spare,trr_lp,trr,$(LP)/repaired/final.odb,constraints/trr_func.sdc,)
-$(LP)/final/trr.gds: $(LP)/final/final.odb $(LP_SLICE)/final/trr_slice.gds
-	$(call stream_gds,trr,$(LP)/final,$(trr_slice_lp_LEF),$(LP_SLICE)/final/trr_slice.gds)
-$(eval $(call top_views,trr_lp,constraints/trr_func.sdc,constraints/trr_shift.sdc,$(LP_TOP_SETTINGS),trr_slice_lp))
+$(eval $(call top_repair_spare,trr_lp,trr_lp_route,trr_slice_lp,$(LP_TOP_SETTINGS)))
 scan-stitch-slice-lp: $(LP_SLICE_ROUTE)/scan_stitch/scan_stitch.odb
 place-slice-lp: $(LP_SLICE_ROUTE)/detail_place/detail_place.odb
 abstract-slice-lp: $(trr_slice_lp_LIB)
@@ -1100,20 +1012,20 @@ crosstalk-lp: $(LP)/final/final.odb
 	$(call run_crosstalk,trr_lp,$<,constraints/trr_func.sdc)
 	$(call run_crosstalk,trr_lp,$<,constraints/trr_shift.sdc,_shift)
 
-# The revision's netlists against release 1.5's RTL
+# The revision's netlists against release 1.5's RTL without the mend
 # With the macros compared at their pins, each gated macro clock pin differs from release 1.5's, whatever the gates are
 # taken for, so the proof runs on a copy of each netlist in which every macro is clocked from its gate's input and the
 # gates are gone. The copy is made only where each macro's gate is enabled by the macro's own ce_in and opened by scan_en.
 BYPASS_GATES := python3 scripts/bypass_macro_gates.py
-equivalence-lp: $(LP_SLICE_ROUTE)/synth/synth.v $(LP_ROUTE)/synth/synth.v $(OVF)/src/patched.done
+equivalence-lp: $(LP_SLICE_ROUTE)/synth/synth.v $(LP_ROUTE)/synth/synth.v $(LP_BASE)/src/patched.done
 	@mkdir -p $(LP_SLICE_ROUTE)/bypass $(LP_ROUTE)/bypass
 	@$(BYPASS_GATES) --netlist $(LP_SLICE_ROUTE)/synth/synth.v --out $(LP_SLICE_ROUTE)/bypass/synth.v --expect 4
 	@$(BYPASS_GATES) --netlist $(LP_ROUTE)/synth/synth.v --out $(LP_ROUTE)/bypass/synth.v --expect 2
 	@echo "equivalence: trr_slice_lp against release 1.5, macro gates bypassed"
 	@TOP=trr_slice OUT=$(LP_SLICE_ROUTE)/equivalence NETLIST=$(LP_SLICE_ROUTE)/bypass/synth.v STAGES=$(LP_SLICE_ROUTE)/synth/stages \
-	  RTL="$(addprefix $(OVF)/src/,$(SLICE_RTL))" $(EQUIV_RUN)
+	  RTL="$(addprefix $(LP_BASE)/src/,$(SLICE_RTL))" $(EQUIV_RUN)
 	@echo "equivalence: trr_lp against release 1.5, macro gates bypassed"
-	@TOP=trr OUT=$(LP_ROUTE)/equivalence NETLIST=$(LP_ROUTE)/bypass/synth.v STAGES=$(LP_ROUTE)/synth/stages RTL="$(OVF_RTL)" \
+	@TOP=trr OUT=$(LP_ROUTE)/equivalence NETLIST=$(LP_ROUTE)/bypass/synth.v STAGES=$(LP_ROUTE)/synth/stages RTL="$(addprefix $(LP_BASE)/src/,$(TOP_RTL))" \
 	  BLACKBOXES=trr_slice BLOCK_LIBS=$(trr_slice_lp_LIB) CLOCKS="clk pclk" $(EQUIV_RUN)
 
 # The revision's stitched slice netlist against the revision's own RTL, gates and all

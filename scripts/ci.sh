@@ -83,10 +83,11 @@ step top_early signoff run signoff/trr.toml --early build/trr/synth/synth.v --ou
 step eco_synthesis make synth-eco
 step eco_early signoff run signoff/trr_error_clear.toml --early build/trr_error_clear/synth/synth.v --out "$out/trr_error_clear.early"
 
-# The 1 GHz grade: lock, design rules, the slice flow through placement and the early checks of both levels
+# The 1 GHz grade: lock, design rules, the top's bench with the configuration copy mend, the slice flow through
+# placement and the early checks of both levels
 step grade_sources make grade-sources
 step grade_slice_lock signoff run signoff/trr_slice_1g.toml --only lock,design --out "$out/trr_slice_1g.lock"
-step grade_top_lock signoff run signoff/trr_1g.toml --only lock,design --out "$out/trr_1g.lock"
+start_step grade_top_function signoff run signoff/trr_1g.toml --only lock,design,bench --out "$out/trr_1g.function"
 step grade_slice_flow make scan-stitch-slice-1g
 step grade_slice_early signoff run signoff/trr_slice_1g.toml --early build/trr_slice_1g/scan_stitch/scan_stitch.def --out "$out/trr_slice_1g.early"
 step grade_top_synthesis make synth-top-1g
@@ -102,9 +103,10 @@ step si_top_lock signoff run signoff/trr_si.toml --only lock,design --out "$out/
 step spare_slice_lock signoff run signoff/trr_slice_spare.toml --only lock,design --out "$out/trr_slice_spare.lock"
 step spare_top_lock signoff run signoff/trr_spare.toml --only lock,design --out "$out/trr_spare.lock"
 
-# Release 1.5: lock and design rules of the overflow change, and the bench's reach of its same-edge cases
+# Release 1.5: lock, design rules and bench of the top with the configuration copy mend, and the bench's reach of the
+# overflow flag's same-edge cases
 step overflow_sources make overflow-sources
-step overflow_lock signoff run signoff/trr_error_overflow.toml --only lock,design --out "$out/trr_error_overflow.lock"
+start_step overflow_function signoff run signoff/trr_error_overflow.toml --only lock,design,bench --out "$out/trr_error_overflow.function"
 step overflow_reach make overflow-reach
 
 # Release 1.6: lock, design rules, bench, mutants and coverage of the revision's RTL, its slice flow through global

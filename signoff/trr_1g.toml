@@ -72,8 +72,8 @@ reason = "only SLVERR and DECERR mark a beat as failed, and both have rresp[1] s
 # Crossings between clk and pclk, all inside trr_cdc_handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.configured_q", "u_cdc.copy_ack_q", "u_cdc.copy_req_q", "u_cdc.stat_ack_q", "u_cdc.stat_req_q"]
-reason = "requests and acknowledges of the two four-phase handshakes, and the configured flag, each enter a two-stage synchronizer"
+from = ["u_cdc.configured_q", "u_cdc.copy_ack_q", "u_cdc.copy_req_q", "u_cdc.stat_ack_q", "u_cdc.stat_armed_q", "u_cdc.stat_req_q"]
+reason = "requests and acknowledges of the two four-phase handshakes, the configured flag and the status side's armed flag each enter a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"

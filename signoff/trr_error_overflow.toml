@@ -2,7 +2,7 @@ include = "signoff/trr_error_overflow.limits.toml"
 design = "designs/trr_error_overflow.json"
 
 [files]
-synth = "build/trr_error_overflow/synth/synth.v"
+synth = "build/trr_error_overflow_route/synth/synth.v"
 def = "build/trr_error_overflow/final/final.def"
 gds = "build/trr_error_overflow/final/trr.gds"
 
@@ -72,8 +72,8 @@ reason = "only SLVERR and DECERR mark a beat as failed, and both have rresp[1] s
 # Crossings between clk and pclk, all inside trr_cdc_handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.configured_q", "u_cdc.copy_ack_q", "u_cdc.copy_req_q", "u_cdc.stat_ack_q", "u_cdc.stat_req_q"]
-reason = "requests and acknowledges of the two four-phase handshakes, and the configured flag, each enter a two-stage synchronizer"
+from = ["u_cdc.configured_q", "u_cdc.copy_ack_q", "u_cdc.copy_req_q", "u_cdc.stat_ack_q", "u_cdc.stat_armed_q", "u_cdc.stat_req_q"]
+reason = "requests and acknowledges of the two four-phase handshakes, the configured flag and the status side's armed flag each enter a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -89,8 +89,8 @@ reason = "the configuration snapshot holds still while a copy is in flight, and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.stat_index_q"]
-to = ["u_cdc.stat_data_q", "u_axi_read.error_count_q", "u_axi_read.error_addr_q", "u_axi_read.error_addr_valid_q", "spare_011_flop0"]
-reason = "the status index holds still while a fetch or clear is in flight; stat_data_q loads, and the error fields and the overflow flag (spare_011_flop0 in the changed layout) clear, only in the cycle that answers the synchronized request"
+to = ["u_cdc.stat_data_q", "u_axi_read.error_count_q", "u_axi_read.error_addr_q", "u_axi_read.error_addr_valid_q", "u_axi_read.error_overflow_q"]
+reason = "the status index holds still while a fetch or clear is in flight; stat_data_q loads, and the error fields and the overflow flag clear, only in the cycle that answers the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -111,40 +111,8 @@ build = "make overflow-sources"
 fails = "bench"
 says = "overflow mismatch"
 
-# The metal-only change of release 1.5 on release 1.4's routed top
-# Spare gates and a spare flop are wired into the error capture, the status word and the ID by wiring alone, so every
-# cell and fill cell keeps its place. The change keeps the touched nets' wiring and adds branches on M2 to M4 alone, so
-# every layer from V4 up stays as it was; M1 to M4 and V1 to V3 change by the new branches, their vias onto the new
-# pins and the stubs taken off (the plan, Metal change of release 1.5).
+# Release 1.5's top, laid out again from its RTL with release 1.4's floorplan, pins and slices
 [frozen]
 start = "build/trr_spare/final/final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.5 changes release 1.4's top in its wiring alone, on M1 to M4 and V1 to V3; logic is not kept, because the function changes (the overflow flag and the ID), and the cell under except is the spare flop that the change hangs on a clock leaf, which the clock tree gains as a sink"
-# clocked spares, written by scripts/frozen_except.tcl
-except = [
-  "spare_011_flop0",
-]
-# end of clocked spares
-
-# From the change plan: no cell added, removed, resized or moved, and the 27 nets that the change touches routed
-# again, with an allowance of one neighbour for every four of them, the rate of the inverter-pair trial on this top
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 34
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a chip planned for release 1.4 or for release 1.5's metal-only layout takes the mended top without moving anything, so it keeps release 1.4's ports, pins, pin order and outline"
