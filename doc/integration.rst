@@ -95,7 +95,7 @@ Two neighbours must reset with ``rst_n``:
 
 The binning front end needs no reset of its own. ``job_ready`` falls with ``rst_n``, and jobs are accepted again once the configuration copy lands after the reset.
 
-The APB registers keep their values over ``rst_n``, and the block copies them into ``clk`` again by itself.
+The APB registers keep their values over ``rst_n``, and the block copies them into ``clk`` again by itself. *Paracas-TRR interface*, Resets, section ``rst_n`` alone, gives when that copy lands and what becomes of a copy or register access that the reset cuts.
 
 Simulating the block
 ~~~~~~~~~~~~~~~~~~~~
@@ -107,7 +107,7 @@ In releases 1.0 and 1.1 the top's checks in ``trr_ptr_cache`` and ``trr_axi_read
 Raster pipe obligations
 -----------------------
 
-A raster pipe must free each slot exactly once, after it has received the block's last-in-block descriptor and read the words it needs, and never for an empty-tile descriptor. It must drop primitives flagged with primitive error and still free their slot. Tile error arrives only on a tile's last descriptor and means that the tile's primitive list may be incomplete. A parameter read returns in exactly 5 cycles when no vertex data contends for its bank.
+A raster pipe must free each slot exactly once, after it has received the block's last-in-block descriptor and the responses to its reads of that slot, and never for an empty-tile descriptor. A slot holds its block from its allocation, before the block's first descriptor, so a raster pipe must never free a slot that it has not been given. A free of a slot that holds no block is ignored. The raster pipe must drop primitives flagged with primitive error and still free their slot. Tile error arrives only on a tile's last descriptor and means that the tile's primitive list may be incomplete. A parameter read returns in exactly 5 cycles when no vertex data contends for its bank. A contended read has no fixed bound. It waits while vertex beats keep its bank's write staging full, and a raster pipe that reads one bank in every cycle while 8-beat blocks arrive has seen reads of 60 cycles.
 
 The testbench measures the parameter read latency from request to data at each level, on the RTL and on the final netlists (run r15, testbench of commit 745c542; the netlist rows are the layouts signed off in run r18). "Contended" counts a read whose slice took a vertex beat in the 16 cycles before the response.
 
@@ -140,7 +140,7 @@ The testbench measures the parameter read latency from request to data at each l
      - 5 and 5
      - 16 and 20
 
-The worst contended reads come from ``+test=contention``, which keeps a bank busy with vertex data on purpose. The SRAM's view is typical only, so these cycle counts hold for the RTL's behaviour and are not timing estimates.
+The worst contended reads come from ``+test=contention``, which keeps a bank busy with vertex data on purpose. They are what the project's tests saw and not a bound, so do not size a wait from them. The SRAM's view is typical only, so these cycle counts hold for the RTL's behaviour and are not timing estimates.
 
 Timing at the ports
 -------------------
@@ -267,7 +267,7 @@ Software that re-arms the error capture writes 3 to ``ERROR_CLEAR`` in place of 
 The 1 GHz grade
 ---------------
 
-Release 1.2 adds a 1 GHz speed grade of the block, with the function of release 1.1. It is a part of its own beside the 800 MHz part, and both can be built. For your chip the two parts differ in timing and power only. The grade has the same pins, pin table, outline in the LEF (415.152 x 207.576 um), layers and supply pins as the 800 MHz part, and it keeps release 1.1's register map, the resets, the raster pipe obligations and the scan ports. A parameter read still takes 5 cycles without contention, and reset lengths are counted in cycles as before.
+Release 1.2 adds a 1 GHz speed grade of the block, with the function of release 1.1. It is a part of its own beside the 800 MHz part, and both can be built. For your chip the grade differs from release 1.1 in timing and power, and after ``rst_n`` alone as given below. The grade has the same pins, pin table, outline in the LEF (415.152 x 207.576 um), layers and supply pins as the 800 MHz part, and it keeps release 1.1's register map, the raster pipe obligations and the scan ports. After ``rst_n`` alone it drops a configuration copy or status request left over from before the reset, as *Paracas-TRR interface*, Resets, section ``rst_n`` alone, gives. A parameter read still takes 5 cycles without contention, and reset lengths are counted in cycles as before.
 
 The grade's modules keep the names ``trr`` and ``trr_slice``, and its views keep the file names of the 800 MHz part's views (``trr.lef``, ``trr_CORNER.lib``, ``trr.gds``, ``trr_MODE.sdc`` and so on). You therefore choose the part by its view folders:
 
@@ -389,7 +389,7 @@ The views of release 1.4 differ from release 1.3's only by the spares. The netli
 Release 1.5: the overflow flag
 ------------------------------
 
-Release 1.5 is release 1.4 with one function added: ``ERROR_ADDR_HI[30]``, ``overflow``, is 1 when two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so that your driver knows that ``ERROR_ADDR`` holds only one of them. Read it with the rest of ``ERROR_ADDR_HI``, with the same handshake and latency. An address clear clears it, a count clear leaves it. *Paracas-TRR interface*, Overflow, gives the rule edge by edge.
+Release 1.5 is release 1.4 with one register function added: ``ERROR_ADDR_HI[30]``, ``overflow``, is 1 when two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so that your driver knows that ``ERROR_ADDR`` holds only one of them. Read it with the rest of ``ERROR_ADDR_HI``, with the same handshake and latency. An address clear clears it, a count clear leaves it. *Paracas-TRR interface*, Overflow, gives the rule edge by edge. Like release 1.2, release 1.5 also drops a configuration copy or status request left over from ``rst_n`` (*Paracas-TRR interface*, Resets, section ``rst_n`` alone).
 
 Release 1.5 is signed off (run r40) and is the 800 MHz hand-off. Its change keeps every cell of release 1.4 and the timing of its sign-off (setup +230.8 ps at SS, hold +8.0 ps at FF), so a chip planned around release 1.4 takes it unchanged.
 
@@ -416,7 +416,7 @@ M1 is unchanged in the GDS because each new via onto a cell pin sits inside the 
 Release 1.6: the low-power revision
 -----------------------------------
 
-Release 1.6 is release 1.5's function built again from RTL, with the clock of each of the 18 SRAM macros gated by the macro's own enable. It is for new chips. A chip planned for release 1.5 takes it without moving anything: the abstract's outline, the pins, the pin table and the pin order are release 1.5's, the slices keep release 1.4's pins, and sign-off's ``frozen`` check holds both levels to them. The register map, ``ID`` (0x54525203), the resets, the timing budgets, the 5-cycle parameter read and the throughput do not change, so your software sees no difference. Release 1.5 stays the path for chips already built on release 1.4's base masks, because release 1.6 changes every layer.
+Release 1.6 is release 1.5's function built again from RTL, with the clock of each of the 18 SRAM macros gated by the macro's own enable. It is for new chips. A chip planned for release 1.5 takes it without moving anything: the abstract's outline, the pins, the pin table and the pin order are release 1.5's, the slices keep release 1.4's pins, and sign-off's ``frozen`` check holds both levels to them. The register map, ``ID`` (0x54525203), the timing budgets, the 5-cycle parameter read and the throughput do not change. Only after ``rst_n`` alone does your software see a difference, because release 1.6 takes a configuration copy or status request that is still high after the reset, where release 1.5 drops it. Release 1.5 stays the path for chips already built on release 1.4's base masks, because release 1.6 changes every layer.
 
 The views are in ``build/trr_lp/views`` and ``build/trr_slice_lp/views``, under the file names of the 800 MHz part (``trr.lef``, ``trr_CORNER.lib``, ``trr.gds`` and so on), with the spare maps ``trr_lp_spare_map.csv`` and ``trr_slice_lp_spare_map.csv``. Read the top and slice views of one release only. The Liberty views carry the lower power of the gated macros. The block's power on the bench's sustained workload falls from 111.3 mW to 78.3 mW, and the static drop from 1.30% to 0.86% at the top and from 0.25% to 0.15% in a slice, inside the same shares of 2% and 1%. *Paracas-TRR release notes*, Release 1.6, gives the figures.
 

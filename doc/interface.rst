@@ -19,7 +19,7 @@ Clocks and resets
      - every port except APB, every unit, the four slices
    * - ``pclk``
      - 100 MHz (10 ns), asynchronous to ``clk``
-     - the APB port and the configuration registers
+     - the APB port and the configuration registers. ``pclk`` may stop, and a configuration copy or an access to a ``clk`` register then waits until it runs again
    * - ``rst_n``
      - active low, asynchronous assertion
      - resets the ``clk`` domain, the slices and the L2 side of the AXI link
@@ -178,7 +178,7 @@ A list is a run of 16-byte entries at increasing addresses, ending with an end w
    * - [103:64]
      - vertex block address. Bits [68:64] are ignored (32-byte aligned)
    * - [127:104]
-     - reserved
+     - reserved, ignored
 
 An entry whose mask is 0 produces nothing and takes no slot. Ordinals within one tile must span less than 2^15: a is older than b when (b - a) mod 2^16 lies in 1 to 2^15 - 1.
 
@@ -207,7 +207,7 @@ Descriptor (``descN_data``)
    * - [46]
      - last in block: this slot may be freed once its parameters are read
    * - [47]
-     - empty tile: the tile has no primitive. Core, ordinal, primitive and slot are 0
+     - empty tile: the tile has no primitive. Core, ordinal, primitive, slot, last in block and primitive error are 0
    * - [48]
      - primitive error: the vertex block read failed, so drop this primitive (the slot is still freed after last in block)
    * - [49]
@@ -240,7 +240,7 @@ A list read that fails (a failed fill of a line holding a list entry) ends that 
 Parameter buffer and slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has 32 slots of 256 bytes. An entry gets a slot when it is the oldest entry of its list without one, taking the list's reserved slot if that is free, else one from the shared pool of the other 28. The slot number appears in every descriptor of the block. A descriptor is emitted only once its whole block is in the buffer (resident). The raster pipe must pulse ``prmN_free_valid`` with the slot exactly once after it has received the last in block descriptor of that slot and finished reading its words, and never for an empty tile descriptor. A free of a slot that holds no block is ignored. The slot's words keep their values until the slot is given to another block. A slot freed in a cycle can be given to a new block from the next cycle on.
+Each slice has 32 slots of 256 bytes. An entry gets a slot when it is the oldest entry of its list without one, taking the list's reserved slot if that is free, else one from the shared pool of the other 28. The slot holds the block from this allocation on, before the block's first descriptor, so a raster pipe must never free a slot that it has not been given. The slot number appears in every descriptor of the block. A descriptor is emitted only once its whole block is in the buffer (resident). The raster pipe must pulse ``prmN_free_valid`` with the slot exactly once after it has received the last in block descriptor of that slot and the responses to its reads of that slot, and never for an empty tile descriptor. A free of a slot that holds no block is ignored. The slot's words keep their values until the slot is given to another block. A slot freed in a cycle can be given to a new block from the next cycle on.
 
 A parameter read is accepted on the edge at which ``prmN_req_valid`` and ``prmN_req_ready`` are 1 (edge 0). Without contention, ``prmN_rsp_valid`` and the data are 1 at the fifth edge after it (edge 5): the latency is 5 cycles. Responses come in request order, one a cycle. A read contends with vertex data when the write staging of its bank is full; the read then waits, and later responses and ``prmN_req_ready`` follow. A slice accepts one read a cycle when there is no contention.
 
@@ -280,7 +280,7 @@ Order where requests meet
      - round robin over the five sources. Order between sources is free
    * - return bus
      - an R beat and a pointer-cache response
-     - the R beat goes first, unless the response has waited ``RET_WAIT`` cycles. Then ``m_axi_rready`` is 0 for one cycle and the response takes the bus, so no response waits longer than ``RET_WAIT`` + 2 cycles
+     - the R beat goes first, unless the response has waited ``RET_WAIT`` cycles. Each response counts them from the cycle in which it is ready, also while another response is ahead of it. Then ``m_axi_rready`` is 0 for one cycle and the response takes the bus, so no response waits longer than ``RET_WAIT`` + 2 cycles
    * - parameter bank
      - a raster read and a vertex beat write to the same bank
      - the read goes first, unless the bank's write staging is full. Then the write goes first and the read waits (contention)
@@ -299,7 +299,7 @@ The round robin of the pointer cache is a fixed rotation over the walker and sli
 Registers
 ---------
 
-The registers are on the APB port, at the byte addresses below. Configuration registers answer with no wait state. In the first ``pclk`` edges after ``presetn`` every access can take wait states, and the ``clk`` registers answer with ``apb_pslverr`` = 1 (see Resets). A write to a read-only register, or any access to an address not listed, completes with ``apb_pslverr`` = 1, writes nothing and reads 0.
+The registers are on the APB port, at the byte addresses below. Configuration registers answer with no wait state. In the first ``pclk`` edges after ``presetn`` every access can take wait states, and the ``clk`` registers answer with ``apb_pslverr`` = 1 (see Resets). A write to a read-only register, or any access to an address not listed, completes with ``apb_pslverr`` = 1, writes nothing and reads 0. Bits that no field names read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -333,12 +333,12 @@ The registers are on the APB port, at the byte addresses below. Configuration re
      - ``STATUS``
      - r, ``clk``
      - 0
-     - [0] configured: the ``clk`` side holds a copy of the configuration. [1] busy: a job, tile or read is in flight
+     - [0] configured: the ``clk`` side holds a copy of the configuration. [1] busy: a job, tile or read is in flight. Slots that the raster pipes still hold, and their parameter reads, do not make it busy
    * - 0x014
      - ``TILES_DONE``
      - r, ``clk``
      - 0
-     - [31:0] tiles completed since ``rst_n`` (the last-of-tile descriptor accepted), wrapping
+     - [31:0] tiles completed since ``rst_n``, wrapping. A tile counts from the third ``clk`` edge after its last-of-tile descriptor is accepted
    * - 0x018
      - ``ERROR_COUNT``
      - r, ``clk``
@@ -353,7 +353,7 @@ The registers are on the APB port, at the byte addresses below. Configuration re
      - ``ERROR_ADDR_HI``
      - r, ``clk``
      - 0
-     - [7:0] bits [39:32] of that address. [30] overflow, from release 1.5: two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so at least one of them is not captured (see Overflow). [31] valid: a read has failed since then. Writes are ignored
+     - [7:0] bits [39:32] of that address. [30] overflow, from release 1.5: two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so at least one of them is not captured (see Overflow). [31] valid: a read has failed since then. A write completes with ``apb_pslverr`` = 1 and changes nothing
    * - 0x024
      - ``ID``
      - r
@@ -367,9 +367,9 @@ The registers are on the APB port, at the byte addresses below. Configuration re
 
 The registers marked ``clk`` live in the ``clk`` domain. A read of one holds ``apb_pready`` at 0 while the value is fetched from ``clk`` through a four-phase handshake, at most 8 ``pclk`` cycles, and returns a value taken during the access. While the ``pclk`` side sees the ``clk`` side in reset (``rst_n`` synchronized into ``pclk``), such a read completes at once with ``apb_pslverr`` = 1 and reads 0.
 
-A write to ``ERROR_CLEAR`` with bit 0 or 1 set uses the same handshake. It holds ``apb_pready`` at 0 until the clear has taken effect in ``clk``, at most 8 ``pclk`` cycles, and then completes with ``apb_pslverr`` = 0. While the ``pclk`` side sees the ``clk`` side in reset, it completes at once with ``apb_pslverr`` = 1 and clears nothing. A write with bits [1:0] both 0 and a read of ``ERROR_CLEAR`` complete with no wait state and ``apb_pslverr`` = 0, whatever state ``clk`` is in, and change nothing.
+A write to ``ERROR_CLEAR`` with bit 0 or 1 set uses the same handshake. It holds ``apb_pready`` at 0 until the clear has taken effect in ``clk``, at most 8 ``pclk`` cycles, and then completes with ``apb_pslverr`` = 0. While the ``pclk`` side sees the ``clk`` side in reset, it completes at once with ``apb_pslverr`` = 1 and clears nothing. A write with bits [1:0] both 0 and a read of ``ERROR_CLEAR`` complete with no wait state and ``apb_pslverr`` = 0, whatever state ``clk`` is in, and change nothing. Shortly after ``rst_n``, a read or a clear can also end with ``apb_pslverr`` = 1 as Resets, ``rst_n`` alone, gives.
 
-The configuration (``CTRL``, ``REGION_BASE``, ``RET_WAIT``) is copied to ``clk`` as a whole through a second four-phase handshake. A copy starts whenever the APB values differ from the last copy, and whenever the ``clk`` side asks for one after its reset. A copy lands within 8 ``pclk`` cycles of its start.
+The configuration (``CTRL``, ``REGION_BASE``, ``RET_WAIT``) is copied to ``clk`` as a whole through a second four-phase handshake. A copy starts whenever the APB values differ from the last copy, after ``presetn``, and whenever the ``clk`` side holds no configuration (``STATUS.configured`` = 0), as after ``rst_n``. A copy lands within 8 ``pclk`` cycles of its start, unless ``rst_n`` drops it. After ``rst_n`` the first copy to land holds the APB values as they stand after the ``clk`` side has left reset (see Resets, ``rst_n`` alone).
 
 Error clear and failed reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,7 +421,7 @@ A count clear alone (bit 0 of ``ERROR_CLEAR`` without bit 1) leaves ``overflow``
 
 At the ports, a failed read that reaches the capture on the clear's own edge cannot be told from one that reaches it an edge later: both leave the captured address and ``overflow`` the same. The three outcomes of the table above hold for ``overflow`` as for the address: a failed read whose last beat is accepted 16 or more ``clk`` cycles before the setup edge of an address clear is cleared from it; one accepted after the write completes counts towards it.
 
-``overflow`` lives in the ``clk`` domain with the rest of ``ERROR_ADDR_HI`` and is read through the same status handshake, with the same latency: a read of ``ERROR_ADDR_HI`` returns valid, overflow and address bits from one ``clk`` cycle. ``rst_n`` alone clears it, like the error address; ``presetn`` alone leaves it, as it leaves every ``clk`` register. Writes to ``ERROR_ADDR_HI`` are ignored, as before.
+``overflow`` lives in the ``clk`` domain with the rest of ``ERROR_ADDR_HI`` and is read through the same status handshake, with the same latency: a read of ``ERROR_ADDR_HI`` returns valid, overflow and address bits from one ``clk`` cycle. ``rst_n`` alone clears it, like the error address; ``presetn`` alone leaves it, as it leaves every ``clk`` register. A write to ``ERROR_ADDR_HI`` completes with ``apb_pslverr`` = 1 and changes nothing, as for every read-only register.
 
 ``ID`` reads 0x54525203 in release 1.5, so that software can tell it from release 1.4 (0x54525202), which has no ``overflow`` bit and reads 0 there.
 
@@ -448,12 +448,18 @@ Edge numbers count rising ``clk`` edges. A0 is the first edge after ``rst_n`` fa
      - the ``clk`` side of the top leaves reset; ``m_axi_rready`` is 1 again from R2
    * - R4
      - the slices leave reset; ``prmN_req_ready`` is 1 again from R4
-   * - after the configuration copy lands
-     - ``job_ready`` follows ``CTRL.enable`` again. The ``clk`` side asks for the copy itself, so this holds after ``rst_n`` alone
+   * - after the configuration copy lands, within 9 ``pclk`` cycles after ``rst_n`` rises
+     - ``job_ready`` follows ``CTRL.enable`` again. It stays 0 until then
 
-``rst_n`` clears every job, tile, lookup, read and slot. Reads in flight are lost, so the L2 must reset with ``rst_n`` (AXI4 resets both ends of a link together). Each raster pipe must also reset with ``rst_n``: it discards every descriptor, read and pending free from before the reset, because after it every slot is free and a late free would release a new block's slot. ``TILES_DONE``, ``ERROR_COUNT``, the error address and, from release 1.5, ``overflow`` clear. The APB registers keep their values.
+``rst_n`` clears every job, tile, lookup, read and slot, and empties the pointer cache. Reads in flight are lost, so the L2 must reset with ``rst_n`` (AXI4 resets both ends of a link together). Each raster pipe must also reset with ``rst_n``: it discards every descriptor, read and pending free from before the reset, because after it every slot is free and a late free would release a new block's slot. ``TILES_DONE``, ``ERROR_COUNT``, the error address and, from release 1.5, ``overflow`` clear. The APB registers keep their values.
 
-A write to ``ERROR_CLEAR`` whose setup edge comes before ``rst_n`` falls and which has not completed by then, or whose setup edge comes within two ``pclk`` cycles after ``rst_n`` rises, completes within 8 ``pclk`` cycles after ``rst_n`` rises. The second case arises because the ``pclk`` side sees ``rst_n`` only through its synchronizer. It completes with ``apb_pslverr`` = 0 if the ``pclk`` side saw the clear take effect, or did not see the ``clk`` side in reset at all, and with ``apb_pslverr`` = 1 otherwise. Either way ``ERROR_COUNT``, the error address and ``overflow`` are 0 after the reset. A failed read whose last beat is accepted after ``rst_n`` rises and before the write completes may or may not be cleared.
+The ``clk`` side takes only a configuration copy that the ``pclk`` side started after the ``clk`` side had left reset. The request synchronizers leave reset at R4, and from R6 on the ``clk`` side arms the copy handshake at the first edge at which it sees the synchronized request low. A copy request that is already high then, because the copy was in flight when ``rst_n`` fell or the ``pclk`` side started it while the ``clk`` side was in reset, is acknowledged without being taken. ``STATUS.configured`` stays 0, so the ``pclk`` side starts a new copy of its current values. The first copy to land therefore holds the APB values as they stand after the ``clk`` side has left reset, for every ``rst_n`` length from the minimum up and wherever ``rst_n`` falls in a copy. Of the releases, 1.2 and 1.5 follow this rule, and the others take a request that is still high after the reset.
+
+The status handshake, which carries the reads of ``clk`` registers and the writes to ``ERROR_CLEAR`` with bit 0 or 1 set, arms in the same way. A request that is already high when it arms is acknowledged with neither answer nor clear, and the access ends with ``apb_pslverr`` = 1. Until that acknowledge has fallen in ``pclk``, every such access completes with ``apb_pslverr`` = 1, as while the ``clk`` side is in reset.
+
+A read of a ``clk`` register or a clear that has not completed when ``rst_n`` falls, or whose setup edge comes while ``rst_n`` is low or within two ``pclk`` cycles after it rises, completes within 8 ``pclk`` cycles after ``rst_n`` rises, with ``apb_pslverr`` = 0 or 1. A read then returns unspecified data. A clear that completes with ``apb_pslverr`` = 0 has taken effect, and one that completes with ``apb_pslverr`` = 1 may or may not have. Either way ``ERROR_COUNT``, the error address and ``overflow`` are 0 after the reset. A failed read whose last beat is accepted after ``rst_n`` rises and before the write completes may or may not be cleared.
+
+Accesses to ``clk`` registers after ``rst_n`` alone follow the two ``clk``-register columns of the table under ``presetn`` alone, counted as in Both resets: the first ``pclk`` edge after ``rst_n`` rises behaves as edge 3, and edges 4 to 6 follow from it. The ``pclk`` side sees ``rst_n`` only through its synchronizer and may miss a pulse shorter than about three ``pclk`` cycles, in whole or in part. An access set up on the edges that behave as 3 and 4 may then answer as at edge 6, or with ``apb_pslverr`` = 1 after up to 4 wait states. An access set up within 8 ``pclk`` cycles after ``rst_n`` rises can also meet a request left high by an earlier access, one that ``rst_n`` cut or one of those just named. It then completes with ``apb_pslverr`` = 1 by the rule above, or with ``apb_pslverr`` = 0 after up to 6 wait states, because its request edge moves (see Error clear and failed reads). Later accesses behave as at edge 6 and later.
 
 ``presetn`` alone
 ~~~~~~~~~~~~~~~~~
@@ -506,9 +512,9 @@ After ``presetn`` rises, the ``pclk`` side leaves reset after two ``pclk`` edges
      - as at edge 4, or as at edge 6
    * - 6 and later
      - no wait state, ``apb_pslverr`` = 0, the register's value
-     - 3 wait states, ``apb_pslverr`` = 0, the register's value
+     - 3 wait states, or 4 directly after another access to a ``clk`` register, ``apb_pslverr`` = 0, the register's value
      - no wait state, ``apb_pslverr`` = 0, written
-     - 3 wait states, ``apb_pslverr`` = 0, cleared
+     - 3 wait states, or 4 directly after another access to a ``clk`` register, ``apb_pslverr`` = 0, cleared
 
 Each range comes from a synchronizer. ``presetn`` can rise inside the sampling window of its synchronizer at edge 1, so that the ``pclk`` side leaves reset one edge later, and the later end of each range at edges 1, 2 and 5 follows from that. An access set up on edge 1, or on edge 2 when the ``pclk`` side leaves reset late, is held with ``apb_pready`` at 0 until the ``pclk`` side leaves reset, and is then answered as if it were set up on the next edge. The 3 wait states are those of the handshake with ``clk`` at its nominal 800 MHz and ``pclk`` at 100 MHz.
 
@@ -522,7 +528,7 @@ The columns of ``clk`` registers in the table of ``presetn`` alone then depend o
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 2 ``clk`` cycles (2.5 ns) with ``clk`` running, and ``presetn`` for at least 2 ``pclk`` cycles (20 ns) with ``pclk`` running. Both synchronizers assert at once, so one edge clears every register behind them, and every handshake between the domains resets from its own side: the side that is not reset sees the other's request or acknowledge fall and returns to idle. The synchronizer then holds each domain in reset for two more edges after the release, and the slices for four. The second cycle of the minimum covers the synchronizer flops' reset pulse width with margin. Each side also ignores the other's request or acknowledge while it sees the other domain in reset, so a register that has not yet had a reset edge cannot start a handshake.
+``rst_n`` must stay low for at least 2 ``clk`` cycles (2.5 ns) with ``clk`` running, and ``presetn`` for at least 2 ``pclk`` cycles (20 ns) with ``pclk`` running. Both synchronizers assert at once, so one edge clears every register behind them, and every handshake between the domains resets from its own side. After ``presetn`` the ``clk`` side sees the request fall and returns to idle. After ``rst_n`` the ``pclk`` side sees a high acknowledge fall, but it keeps a request that is high until the ``clk`` side acknowledges it after the reset, as ``rst_n`` alone gives. The synchronizer then holds each domain in reset for two more edges after the release, and the slices for four. The second cycle of the minimum covers the synchronizer flops' reset pulse width with margin. Each side also ignores the other's request or acknowledge while it sees the other domain in reset, so a register that has not yet had a reset edge cannot start a handshake.
 
 Slice ports
 -----------
