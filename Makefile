@@ -844,7 +844,7 @@ overflow-sources: $(OVF)/src/patched.done
 $(OVF_RTL): $(OVF)/src/patched.done
 
 # Top through routing on release 1.4's slice views
-$(eval $(call top_part,trr_error_overflow_route,$(OVF_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(OVF_SETTINGS) flow/trr_error_overflow_route/settings.tcl,trr_slice_spare,$(OVF)/src/patched.done))
+$(eval $(call top_part,trr_error_overflow_route,$(OVF_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(OVF_SETTINGS) flow/trr_error_overflow_route/settings.tcl,trr_slice_spare,$(OVF)/src/patched.done,flow/trr_error_overflow_route/cts.tcl flow/scan_enable.tcl))
 $(eval $(call top_repair_spare,trr_error_overflow,trr_error_overflow_route,trr_slice_spare,$(OVF_SETTINGS)))
 synth-overflow: $(OVF_ROUTE)/synth/synth.v
 place-top-overflow: $(OVF_ROUTE)/detail_place/detail_place.odb
@@ -973,7 +973,7 @@ $(LP_SLICE)/final/trr_slice.gds: $(LP_SLICE)/final/final.odb
 $(eval $(call slice_views,trr_slice_lp,constraints/trr_slice_func.sdc,constraints/trr_slice_shift.sdc))
 
 # Top through routing on the revision's slice views, with the revision's clock stage
-$(eval $(call top_part,trr_lp_route,$(LP_TOP_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(LP_TOP_SETTINGS) flow/trr_lp_route/settings.tcl flow/trr_lp_route/floorplan.tcl flow/lp_gates.tcl,trr_slice_lp,$(LP)/src/patched.done,flow/trr_lp_route/cts.tcl flow/lp_clock.tcl flow/lp_gates.tcl))
+$(eval $(call top_part,trr_lp_route,$(LP_TOP_RTL),constraints/trr_func.sdc,constraints/trr_shift.sdc,$(LP_TOP_SETTINGS) flow/trr_lp_route/settings.tcl flow/trr_lp_route/floorplan.tcl flow/lp_gates.tcl,trr_slice_lp,$(LP)/src/patched.done,flow/trr_lp_route/cts.tcl flow/lp_clock.tcl flow/lp_gates.tcl flow/scan_enable.tcl))
 $(eval $(call top_repair_spare,trr_lp,trr_lp_route,trr_slice_lp,$(LP_TOP_SETTINGS)))
 scan-stitch-slice-lp: $(LP_SLICE_ROUTE)/scan_stitch/scan_stitch.odb
 place-slice-lp: $(LP_SLICE_ROUTE)/detail_place/detail_place.odb
