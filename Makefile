@@ -483,13 +483,20 @@ views: $(ECO)/views/views.done
 # Each grade netlist, synthesized from the grade's patched sources, is proved against release 1.1's RTL. Sign-off's rtl
 # check pairs the same netlist's registers by name with the patched RTL, so together they show that the grade's patches
 # change no design logic.
-equivalence-grade: $(GRADE_SLICE)/synth/synth.v $(GRADE)/synth/synth.v $(ECO)/src/patched.done
+# The top is proved against release 1.1's RTL with the configuration copy mend, in a copy of its own.
+GRADE_REFERENCE := $(GRADE)/reference
+GRADE_REFERENCE_PATCHES := $(ECO_PATCHES) $(filter %_rtl.patch,$(MEND_PATCHES))
+$(GRADE_REFERENCE)/src/inputs.sum: $(ECO_SOURCES) $(GRADE_REFERENCE_PATCHES) FORCE
+	$(call stamp,)
+$(GRADE_REFERENCE)/src/patched.done: $(GRADE_REFERENCE)/src/inputs.sum
+	$(call patch_sources,$(GRADE_REFERENCE)/src,$(GRADE_REFERENCE_PATCHES),release 1.1 with the mend)
+equivalence-grade: $(GRADE_SLICE)/synth/synth.v $(GRADE)/synth/synth.v $(ECO)/src/patched.done $(GRADE_REFERENCE)/src/patched.done
 	@echo "equivalence: trr_slice_1g against release 1.1"
 	@TOP=trr_slice OUT=$(GRADE_SLICE)/equivalence NETLIST=$(GRADE_SLICE)/synth/synth.v STAGES=$(GRADE_SLICE)/synth/stages \
 	  RTL="$(addprefix $(ECO)/src/,$(SLICE_RTL))" $(EQUIV_RUN)
-	@echo "equivalence: trr_1g against release 1.1"
-	@TOP=trr OUT=$(GRADE)/equivalence NETLIST=$(GRADE)/synth/synth.v STAGES=$(GRADE)/synth/stages RTL="$(ECO_RTL)" \
-	  BLACKBOXES=trr_slice BLOCK_LIBS=$(trr_slice_1g_LIB) CLOCKS="clk pclk" $(EQUIV_RUN)
+	@echo "equivalence: trr_1g against release 1.1 with the configuration copy mend"
+	@TOP=trr OUT=$(GRADE)/equivalence NETLIST=$(GRADE)/synth/synth.v STAGES=$(GRADE)/synth/stages \
+	  RTL="$(addprefix $(GRADE_REFERENCE)/src/,$(TOP_RTL))" BLACKBOXES=trr_slice BLOCK_LIBS=$(trr_slice_1g_LIB) CLOCKS="clk pclk" $(EQUIV_RUN)
 
 # Release 1.3: crosstalk repair of the 800 MHz part
 # The repair works on the released slice's and release 1.1's routed databases, so the stages above stay as they are.
