@@ -789,7 +789,7 @@ signoff-spare: final-spare
 METAL_TRIAL := $(BUILD)/metal_trial
 metal-change-trial: $(SPARE)/final/final.odb
 	@mkdir -p $(METAL_TRIAL)/top
-	@DESIGN=trr PART=trr_spare OUT=$(METAL_TRIAL)/top INPUT=$< SDC=constraints/trr_func.sdc CHANGE=tests/metal_change/inverter_pair.change \
+	@ROUTE_METHOD=whole DESIGN=trr PART=trr_spare OUT=$(METAL_TRIAL)/top INPUT=$< SDC=constraints/trr_func.sdc CHANGE=tests/metal_change/inverter_pair.change \
 	  BLOCK_LEFS="$(trr_spare_BLOCK_LEFS)" BLOCK_LIBS="$(trr_spare_BLOCK_LIBS)" \
 	  $(PNR) flow/spare_change.tcl > $(METAL_TRIAL)/top/change.log 2>&1 || { tail -30 $(METAL_TRIAL)/top/change.log; exit 1; }
 	@grep -h '^change:\|^stage: \(slow\|fast\)' $(METAL_TRIAL)/top/change.log
