@@ -32,7 +32,7 @@ proc keep_scan_enable_tree {buffer inverter} {
 # scan_en is held constant in both modes, so no repair sees the slew of its nets. At release 1.6's top a kept BUFx12f
 # drove 45 scan enables spread over 110 x 170 um, two of them in the strip south of the slices, and broke the slew
 # limit in shift mode. Loads farther than the reach from their driver get a kept buffer for each square of that size.
-proc split_scan_enables {buffer reach} {
+proc split_scan_enables {buffer reach {repeat 0.0}} {
   set block [ord::get_db_block]
   set span [expr {int($reach * [$block getDbUnitsPerMicron])}]
   set nets [list [[$block findBTerm scan_en] getNet]]
@@ -72,10 +72,24 @@ proc split_scan_enables {buffer reach} {
       set location [list [expr {double($sum_x) / [llength $iterms] / $dbu}] [expr {double($sum_y) / [llength $iterms] / $dbu}]]
       insert_buffer -load_pins $pins -buffer_cell $buffer -location $location -buffer_name scan_enable_split -net_name scan_enable_split
       set added [[[lindex $iterms 0] getNet] getFirstOutput]
-      [$added getInst] setDoNotTouch 1
       puts [format "clock: %s drives %d scan enables of %s at (%.1f, %.1f)" [[$added getInst] getName] [llength $iterms] \
         [$net getName] {*}$location]
       incr count
+
+      # Drive a buffer farther than the repeat distance from its driver through a repeater halfway
+      lassign $location x y
+      set distance [expr {(abs($x * $dbu - $driver_x) + abs($y * $dbu - $driver_y)) / double($dbu)}]
+      if {$repeat > 0 && $distance > $repeat} {
+        set middle [list [expr {($x + $driver_x / double($dbu)) / 2}] [expr {($y + $driver_y / double($dbu)) / 2}]]
+        insert_buffer -load_pins [list [sta::db_to_sta_pin [[$added getInst] findITerm A]]] -buffer_cell $buffer -location $middle \
+          -buffer_name scan_enable_split -net_name scan_enable_split
+        set repeater [[[[$added getInst] findITerm A] getNet] getFirstOutput]
+        [$repeater getInst] setDoNotTouch 1
+        puts [format "clock: %s repeats %s's input at (%.1f, %.1f), %.1f um from the driver" [[$repeater getInst] getName] \
+          [[$added getInst] getName] {*}$middle $distance]
+        incr count
+      }
+      [$added getInst] setDoNotTouch 1
     }
   }
   puts "clock: $count scan enable buffers added for far loads"
@@ -84,7 +98,8 @@ proc split_scan_enables {buffer reach} {
 # Keep the tree, buffer its far loads and legalize the placement again
 proc finish_scan_enables {} {
   keep_scan_enable_tree $::scan_enable_buffer $::scan_enable_inverter
-  split_scan_enables $::scan_enable_buffer $::scan_enable_reach
+  set repeat [expr {[info exists ::scan_enable_repeat] ? $::scan_enable_repeat : 0.0}]
+  split_scan_enables $::scan_enable_buffer $::scan_enable_reach $repeat
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

@@ -9,3 +9,6 @@ source $::env(FLOW)/crosstalk_settings.tcl
 # buffer of its own.
 set scan_enable_inverter INVx8_ASAP7_75t_L
 set scan_enable_reach 40.0
+# A far-load buffer farther than this from its driver takes a repeater halfway. One 155 um from its driver, in the
+# strip south of the slices, saw 352 ps of slew on its input.
+set scan_enable_repeat 80.0
