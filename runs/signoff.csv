@@ -62,19 +62,19 @@ trr_error_overflow,bench_param_read_contended_min,5
 trr_error_overflow,bench_param_read_cycles,5
 trr_error_overflow,bench_param_read_min_cycles,5
 trr_error_overflow,bench_prims_per_cycle,4
-trr_error_overflow,cell_area_um2,4409.28
+trr_error_overflow,cell_area_um2,4371.32
 trr_error_overflow,core_area_um2,86085.9
 trr_error_overflow,die_area_um2,86175.6
-trr_error_overflow,excepted_endpoints,676
+trr_error_overflow,excepted_endpoints,680
 trr_error_overflow,exceptions,10
-trr_error_overflow,hold_slack_ns,0.007977
+trr_error_overflow,hold_slack_ns,0.008362
 trr_error_overflow,max_delays_ns,1.25
 trr_error_overflow,period_ns,1.25
-trr_error_overflow,power_mw,111.267
-trr_error_overflow,setup_slack_ns,0.230807
-trr_error_overflow,synth_cells,15532
-trr_error_overflow,timed_endpoints,35154
-trr_error_overflow,wire_length_um,589533
+trr_error_overflow,power_mw,111.084
+trr_error_overflow,setup_slack_ns,0.229862
+trr_error_overflow,synth_cells,15652
+trr_error_overflow,timed_endpoints,35178
+trr_error_overflow,wire_length_um,591124
 trr_lp,bench_cycles,3374
 trr_lp,bench_param_read_contended_max,5
 trr_lp,bench_param_read_contended_min,5
