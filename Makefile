@@ -863,7 +863,7 @@ $(OVF)/final/spare_map.csv: $(OVF)/final/final.odb $(SPARE_MAP_SCRIPT)
 	$(call spare_map,trr_error_overflow)
 check-spares-overflow: $(OVF)/final/spare_map.csv
 	$(call check_spare_map,trr_error_overflow,$<)
-views-overflow: $(OVF)/views/views.done $(OVF)/final/spare_map.csv
+views-overflow: $(SPARE_SLICE)/views/views.done $(OVF)/views/views.done $(OVF)/final/spare_map.csv
 	@cp constraints/trr_pins.csv $(OVF)/views/trr_pins.csv
 	@cp $(OVF)/final/spare_map.csv $(OVF)/views/trr_error_overflow_spare_map.csv
 views: views-overflow
