@@ -24,19 +24,19 @@ trr_1g,bench_param_read_contended_min,5
 trr_1g,bench_param_read_cycles,5
 trr_1g,bench_param_read_min_cycles,5
 trr_1g,bench_prims_per_cycle,4
-trr_1g,cell_area_um2,4365.88
+trr_1g,cell_area_um2,4532.44
 trr_1g,core_area_um2,86085.9
 trr_1g,die_area_um2,86175.6
-trr_1g,excepted_endpoints,672
+trr_1g,excepted_endpoints,676
 trr_1g,exceptions,10
-trr_1g,hold_slack_ns,0.007385
+trr_1g,hold_slack_ns,0.005784
 trr_1g,max_delays_ns,1
 trr_1g,period_ns,1
-trr_1g,power_mw,138.876
-trr_1g,setup_slack_ns,0.112206
-trr_1g,synth_cells,15596
-trr_1g,timed_endpoints,35150
-trr_1g,wire_length_um,582225
+trr_1g,power_mw,139.457
+trr_1g,setup_slack_ns,0.117257
+trr_1g,synth_cells,15586
+trr_1g,timed_endpoints,35174
+trr_1g,wire_length_um,585968
 trr_error_clear,bench_cycles,3374
 trr_error_clear,bench_param_read_contended_max,5
 trr_error_clear,bench_param_read_contended_min,5
