@@ -374,7 +374,7 @@ The request for the ``overflow`` bit and the new ID was worked through against r
      - ``make check-spares-overflow``
 
 Release 1.5: kept wiring and the reset table
--------------------------------------------
+--------------------------------------------
 
 Release 1.5's first layout routed every touched net again whole and missed the goal on rerouted nets. Its second layout keeps the touched nets' wiring, and the interface gained the table of accesses after ``presetn``. The five cases below were found in that request and in the first layout's records.
 
@@ -452,3 +452,48 @@ Release 1.6 builds release 1.5's function again from RTL with each SRAM's clock 
      - low
      - *Paracas-TRR plan*, Clocks, states the exception: a macro has no reset and its ``ce`` is 0 once reset has acted.
      - the four-state reset check (``make four-state-lp``) and sign-off's gate-level runs from random starts and from all ones (``gatesim``)
+
+Configuration copy mend of releases 1.2 and 1.5
+-----------------------------------------------
+
+The configuration copy could land with values from before or during ``rst_n`` alone. The cases below were found in the fault's three failing cases, in the first two versions of the mend against the locked testbench, and in the first sign-off of release 1.5's new top (run r45). Tests are runs of the mended testbench of releases 1.2 and 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CC-01
+     - A copy in flight when a 2-cycle ``rst_n`` falls is taken again after the reset, with ``CTRL.enable`` = 1 after software wrote 0, so ``job_ready`` is 1 on up to 17 edges after R2.
+     - high
+     - After ``rst_n`` the ``clk`` side arms the handshake only once it has seen the synchronized request low, and acknowledges without taking a request that is still high then.
+     - ``+test=reset_clk``, copy sweeps with ``rst_n`` of 2 cycles
+   * - CC-02
+     - A copy that the ``pclk`` side starts while it sees the ``clk`` side in reset carries the values of that moment, and writes later in the reset wait for the next copy. With an 80-cycle ``rst_n`` a job is walked at the old ``REGION_BASE``.
+     - high
+     - As CC-01: that request is high when the ``clk`` side arms, so it is dropped, and ``STATUS.configured`` = 0 makes the ``pclk`` side start a new copy.
+     - ``+test=reset_clk``, sweeps with ``rst_n`` of 40 and 80 cycles
+   * - CC-03
+     - Dropping the first copy and status request after every ``rst_n`` costs the first status read after each reset a round trip: 9 wait states against the interface's 8.
+     - medium
+     - The ``clk`` side drops only a request that is high when it arms, so nothing is dropped when no request was raised before or during the reset.
+     - every run of the locked testbench
+   * - CC-04
+     - A status request dropped after ``rst_n`` and asked again by the ``pclk`` side makes a clear take 10 wait states and complete 105 ns after ``rst_n`` rises, against 8 ``pclk`` cycles.
+     - medium
+     - The ``pclk`` side ends an access whose request is acknowledged without an answer with ``apb_pslverr`` = 1, as a read or clear that ``rst_n`` cuts may.
+     - ``+test=error_clear``, ``+test=reset_clk`` cut-access sweeps
+   * - CC-05
+     - ``stat_data_q`` resets while the ``pclk`` side may be taking an answer given just before a short ``rst_n`` that it never sees.
+     - medium
+     - ``stat_data_q`` has no reset, and the armed flag that tells an answer from a drop crosses with the acknowledge and is settled whenever an answer can be taken.
+     - sign-off ``crossings`` and the cut-access sweeps; the sweeps also pass on the released handshake, so no test catches this case
+   * - CC-06
+     - Release 1.5's top laid out from RTL with the released clock stage breaks the slew limit on 17 scan enable pins (336 ps against 320 ps), and buffering the far loads leaves one buffer 155 um from its driver at 352 ps on its input.
+     - medium
+     - The top's clock stage keeps the scan enable tree through its inverters, buffers its far loads and drives a buffer more than 80 um from its driver through a repeater halfway.
+     - sign-off ``electrical`` of ``trr_error_overflow``

@@ -391,27 +391,13 @@ Release 1.5: the overflow flag
 
 Release 1.5 is release 1.4 with one register function added: ``ERROR_ADDR_HI[30]``, ``overflow``, is 1 when two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so that your driver knows that ``ERROR_ADDR`` holds only one of them. Read it with the rest of ``ERROR_ADDR_HI``, with the same handshake and latency. An address clear clears it, a count clear leaves it. *Paracas-TRR interface*, Overflow, gives the rule edge by edge. Like release 1.2, release 1.5 also drops a configuration copy or status request left over from ``rst_n`` (*Paracas-TRR interface*, Resets, section ``rst_n`` alone).
 
-Release 1.5 is signed off (run r40) and is the 800 MHz hand-off. Its change keeps every cell of release 1.4 and the timing of its sign-off (setup +230.8 ps at SS, hold +8.0 ps at FF), so a chip planned around release 1.4 takes it unchanged.
+Release 1.5 is the 800 MHz hand-off. Its top is laid out from its RTL on release 1.4's floorplan, pins, pin table, pin order, outline, grid and slices (``trr_slice_spare`` unchanged), with the crosstalk repair of release 1.3 and spares placed as in release 1.4, so a chip planned around release 1.4 takes it without moving anything. Every mask of the top differs from release 1.4's.
 
-Your software tells the two releases apart by ``ID``: release 1.5 reads 0x54525203, release 1.4 reads 0x54525202 and always reads 0 in bit 30 of ``ERROR_ADDR_HI``. Ports, pins, outline, timing budgets, latency and throughput are release 1.4's, and the slices are ``trr_slice_spare`` unchanged.
+Your software tells the two releases apart by ``ID``: release 1.5 reads 0x54525203, release 1.4 reads 0x54525202 and always reads 0 in bit 30 of ``ERROR_ADDR_HI``. Ports, pins, outline, timing budgets, latency and throughput are release 1.4's.
 
-The change was made as it would be on a chip in production: release 1.4's top keeps every cell and fill cell in place, and spare gates and one spare flop of four groups (9, 11, 12 and 17) are wired into the error capture, the status word and the read data. Every net that the change touches keeps its wiring but the stubs of pins that leave it, and each new pin joins by a short branch on M2 to M4, so no other net moves. The flop joins the clock leaf of ``error_addr_valid_q`` and the scan chain ahead of it, so scan chain 32 is one bit longer (1,008 flops) and no longer inverts. A chip built from release 1.4 becomes release 1.5 by a re-spin of these six masks, and no other:
+Release 1.5 was first made as a change in six metal masks of release 1.4's top (commit e685e4d, run r40), which a chip built from release 1.4 takes by a re-spin of V1, M2, V2, M3, V3 and M4. That layout does not carry the configuration copy mend and keeps the fault that *Paracas-TRR release notes*, Configuration copy mend, describes. Take it only for a chip that is already built on release 1.4's base masks, and there write no configuration register while ``rst_n`` is low or in the 8 ``pclk`` cycles before it falls.
 
-.. list-table::
-   :header-rows: 1
-
-   * - masks
-     - release 1.5 against release 1.4
-   * - front end, V0 and M1
-     - unchanged
-   * - V1, M2, V2, M3, V3, M4
-     - changed
-   * - V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
-     - unchanged
-
-M1 is unchanged in the GDS because each new via onto a cell pin sits inside the pin's own M1 shape. Sign-off's ``frozen`` check reads vias by their layers in the DEF and counts a new V1 via on M1 too, so it holds V4 to M9.
-
-``make masks-overflow`` reads this list by XOR of the two GDS files and writes it as ``trr_mask_list.csv`` beside the views. The views of release 1.5 are in ``build/trr_error_overflow/views``, with the slice views of ``build/trr_slice_spare/views``. Its spare map, ``trr_error_overflow_spare_map.csv``, marks the 8 spares that the change uses (column ``used``), so that a later change takes only the rest. Every spare type still reaches every logic cell within 50 um and the late-change units within 30 um.
+The views of release 1.5 are in ``build/trr_error_overflow/views``, with the slice views of ``build/trr_slice_spare/views``. Its spare map, ``trr_error_overflow_spare_map.csv``, lists the top's spares. Every spare type reaches every logic cell within 50 um and the late-change units within 30 um.
 
 Release 1.6: the low-power revision
 -----------------------------------

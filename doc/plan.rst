@@ -822,7 +822,7 @@ The configurations ``trr_slice_spare`` and ``trr_spare`` bound the change by the
 Metal change of release 1.5
 ---------------------------
 
-Release 1.5 adds the ``overflow`` bit of ``ERROR_ADDR_HI`` and ID 0x54525203 (*Paracas-TRR interface*, Overflow) to release 1.4's routed top, in the metal layers alone. The RTL change is a patch under ``metal/`` on release 1.4's sources. The layout change is a change file that ``flow/spare_change.tcl`` applies to ``build/trr_spare/final`` (``make final-overflow``), and the slices stay release 1.4's.
+Release 1.5 adds the ``overflow`` bit of ``ERROR_ADDR_HI`` and ID 0x54525203 (*Paracas-TRR interface*, Overflow) to release 1.4's routed top, in the metal layers alone. The RTL change is a patch under ``metal/`` on release 1.4's sources. The layout change is a change file that ``flow/spare_change.tcl`` applies to ``build/trr_spare/final``, and the slices stay release 1.4's. This section plans that metal-only layout, which ``make final-overflow`` builds at commit e685e4d. Release 1.5's top with the configuration copy mend is laid out from its RTL instead (*Paracas-TRR release notes*, Configuration copy mend).
 
 Gates
 ~~~~~

@@ -1,7 +1,7 @@
 Paracas-TRR release notes
 =========================
 
-Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU, built on ASAP7 as the top ``trr`` with four hardened ``trr_slice`` blocks and 18 ``fakeram_256x64`` macros. It is released as an 800 MHz part and, from release 1.2, as a 1 GHz speed grade of the same function and outline. Take release 1.4 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Each release below gives what it changes, its status, its figures with the runs that made them, and its open items. The runs and their records are in `runs/ <../runs/index.rst>`_.
+Paracas-TRR is the tile region-array and pointer-table reader of a mobile GPU, built on ASAP7 as the top ``trr`` with four hardened ``trr_slice`` blocks and 18 ``fakeram_256x64`` macros. It is released as an 800 MHz part and, from release 1.2, as a 1 GHz speed grade of the same function and outline. Take release 1.5 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Each release below gives what it changes, its status, its figures with the runs that made them, and its open items. The runs and their records are in `runs/ <../runs/index.rst>`_.
 
 Release 1.0
 -----------
@@ -244,12 +244,12 @@ No RTL was restructured: every path class closes at 1 GHz with the released floo
 - Each slice's clock pin gets a short chain of clock buffers after the top's tree, because the top's gated registers arrived up to 46 ps after the slices' and moved the block's mean clock arrival in flat timing.
 - The slice's port budgets are split by interface from the grade's flat paths: 620 ps outside the raster ports, 700 ps outside ``tile_ready``, 560 ps elsewhere.
 
-The grade's sources are release 1.1's with two patches of their own under ``grade_1g/``. The first arms the top's eight RTL checks at the first ``clk`` edge that sees ``rst_n`` low, as the slices' are, in simulation code only: at 1.0 ns the testbench's reset falls in the instant of the first ``clk`` edge, and from a random start state the unarmed checks stopped every gate-level run of the grade slice (run r26). Both grade netlists synthesize byte for byte as before, and ``make equivalence-grade`` (a CI step) proves them against release 1.1's RTL. The second adds checks to the testbench's ``+test=errors`` and ``+test=cache`` that catch four of run r24's mutant survivors (run r27). The 800 MHz part keeps the locked RTL and testbench.
+The grade carries the configuration copy mend (section Configuration copy mend below), and its top is laid out again with it. The grade's sources are release 1.1's with two patches of their own under ``grade_1g/``, and then the mend. The first arms the top's eight RTL checks at the first ``clk`` edge that sees ``rst_n`` low, as the slices' are, in simulation code only: at 1.0 ns the testbench's reset falls in the instant of the first ``clk`` edge, and from a random start state the unarmed checks stopped every gate-level run of the grade slice (run r26). Both grade netlists synthesized byte for byte as before, and ``make equivalence-grade`` (a CI step) proves the slice against release 1.1's RTL and the top against release 1.1's RTL with the mend. The second adds checks to the testbench's ``+test=errors`` and ``+test=cache`` that catch four of run r24's mutant survivors (run r27). The 800 MHz part keeps the locked RTL and testbench.
 
 Status
 ~~~~~~
 
-Release 1.2 is signed off. The release run, ``make signoff`` without ``--record`` from a clean clone of commit 1fb2044 with an empty build folder (run r28, 78 minutes), gave SIGNOFF PASS for ``trr_slice``, ``trr``, ``trr_error_clear``, ``trr_slice_1g`` and ``trr_1g``. ``record`` compared all five configurations with ``runs/signoff.csv`` and passed, and every own check passed on the three tops. ``signoff/pending`` is empty. The grade's rows of ``runs/signoff.csv`` were recorded in run r27 (``make signoff-1g SIGNOFF_ARGS=--record`` at commit 7254530), where both grade levels also gave SIGNOFF PASS. The grade's layouts are those of run r23's attempt A5, unchanged since run r24. Later commits change only the records and documents.
+Release 1.2 is signed off. Its top with the configuration copy mend is signed off in run r45 (section Configuration copy mend), and the rest of this section gives the grade as first released. The release run, ``make signoff`` without ``--record`` from a clean clone of commit 1fb2044 with an empty build folder (run r28, 78 minutes), gave SIGNOFF PASS for ``trr_slice``, ``trr``, ``trr_error_clear``, ``trr_slice_1g`` and ``trr_1g``. ``record`` compared all five configurations with ``runs/signoff.csv`` and passed, and every own check passed on the three tops. ``signoff/pending`` is empty. The grade's rows of ``runs/signoff.csv`` were recorded in run r27 (``make signoff-1g SIGNOFF_ARGS=--record`` at commit 7254530), where both grade levels also gave SIGNOFF PASS. The grade's layouts are those of run r23's attempt A5, unchanged since run r24. Later commits change only the records and documents.
 
 Figures
 ~~~~~~~
@@ -356,7 +356,7 @@ Commands
    * - ``make own-checks-1g``, ``make views-1g``, ``make check-views-1g``, ``make crosstalk``
      - the grade's own checks, views and their read-back, and the layout tool's coupling estimate of the 1.1 top and the grade
    * - ``make equivalence-grade``
-     - proves the grade's synthesized netlists against release 1.1's RTL
+     - proves the grade's synthesized slice against release 1.1's RTL and its top against release 1.1's RTL with the configuration copy mend
 
 Release 1.3
 -----------
@@ -575,24 +575,33 @@ Commands
 Release 1.5
 -----------
 
-Release 1.5 adds ``ERROR_ADDR_HI[30]``, ``overflow``: 1 when two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so that at least one of them is not in ``ERROR_ADDR``. It follows the capture's own edge rules, is read with the rest of ``ERROR_ADDR_HI`` and clears with the address. ``ID`` reads 0x54525203 (*Paracas-TRR interface*, Overflow). Nothing else changes: ports, pins, timing budgets, latency, throughput and the slices are release 1.4's (``trr_slice_spare``).
+Release 1.5 adds ``ERROR_ADDR_HI[30]``, ``overflow``: 1 when two or more failed reads have reached the error capture since ``rst_n`` or the last address clear, so that at least one of them is not in ``ERROR_ADDR``. It follows the capture's own edge rules, is read with the rest of ``ERROR_ADDR_HI`` and clears with the address. ``ID`` reads 0x54525203 (*Paracas-TRR interface*, Overflow). It also carries the configuration copy mend (section Configuration copy mend below). Ports, pins, timing budgets, latency, throughput and the slices are release 1.4's (``trr_slice_spare``).
+
+The top is laid out from release 1.5's RTL, the patches under ``metal/`` and the mend on release 1.4's sources (``make final-overflow``): the released top stages with release 1.4's floorplan, pins and settings on release 1.4's slices (``trr_error_overflow_route``), then the crosstalk repair of release 1.3 and the spares of release 1.4 (``trr_error_overflow``). The configuration ``trr_error_overflow`` holds ports, pins, pin order and outline to release 1.4's top (``[frozen]``). Run r45 gives the layout and its figures.
+
+.. figure:: images/trr_error_overflow_routed.png
+   :alt: Routed top of release 1.5: four slices (grey), the cache macros (red) and the spares (magenta)
+
+   Routed top of release 1.5: four slices (grey), the cache macros (red) and the 952 spare cells and ties (magenta). Drawn by ``make picture-overflow`` from the top of run r45.
+
+Metal-only layout
+~~~~~~~~~~~~~~~~~
+
+Release 1.5 was first released as a change in the metal layers of release 1.4's routed top (commit e685e4d, run r40), for chips already built on release 1.4's base masks. That layout does not carry the configuration copy mend. Its scripts stay in the tree but are no longer built or run by CI, and they run at commit e685e4d: ``flow/trr_error_overflow/overflow.change`` and ``overflow.stubs`` through ``flow/spare_change.tcl`` with ``flow/route_branches.tcl`` and ``scripts/route_shapes.py``, and the checks ``scripts/mask_list.py``, ``scripts/compare_slacks.py``, ``scripts/leaf_sinks.tcl``, ``tests/cases/make_moved_cell_gds.py`` and ``tests/cases/make_missing_wire_def.py``. The rest of this section describes that layout.
 
 The change is made as on a chip in production, in the metal layers of release 1.4's routed top and with its spares. The RTL and bench changes are patches under ``metal/`` on release 1.4's sources. The layout change (``flow/trr_error_overflow/overflow.change``, applied by ``flow/spare_change.tcl``, ``make final-overflow``) wires eight spares of groups 9, 11, 12 and 17 into the error capture, status word 4 and the ID bit, hangs the spare flop on the clock leaf of ``error_addr_valid_q`` and stitches it into scan chain 32. It finds every generated net by a walk back from a register pin, and stops on any other cell. Every cell and fill cell keeps its place. Each touched net keeps its wiring except the stubs that served pins leaving it, and each new pin joins its net by a branch on M2 to M4, routed in a scratch layout where every other wire is held and spliced into the net (run r39). The plan gives the gates, spares, clock, scan, stubs and routes (*Paracas-TRR plan*, Metal change of release 1.5). The configuration ``trr_error_overflow`` proves the changed netlist against the patched RTL (``equiv``, ``rtl``) and holds base layers, placement, ports, pins, pin order, outline, clock tree and V4 to M9 to release 1.4's top (``[frozen]``).
 
-.. figure:: images/trr_error_overflow_routed.png
-   :alt: Routed top of release 1.5: the eight spares that the change uses in magenta, north of slices 0 and 1
-
-   Routed top of release 1.5: the eight spares that the change uses in magenta, north of slices 0 and 1. Drawn by ``make picture-overflow`` from the top of run r36 (commit cfeddcb); the picture shows cells only, and the top of run r39 draws the same.
+Its picture, with the eight spares that the change uses marked, is in the repository at commit e685e4d (``doc/images/trr_error_overflow_routed.png``).
 
 Status
 ~~~~~~
 
-Release 1.5 is signed off and is the recommended 800 MHz hand-off. The release run, ``make signoff`` without ``--record`` from a clean clone of commit e685e4d with an empty build folder (run r40, 152 minutes), gave SIGNOFF PASS for all ten configurations, ``trr_error_overflow`` with 32 checks (``equiv``, ``rtl``, ``frozen``, ``goals``, ``faults``, ``levels`` and ``record`` among them). ``record`` compared each with ``runs/signoff.csv`` and passed, the withdrawn-shape check passed on every sign-off netlist, and every own check passed on the six tops, release 1.5's wiring comparison, slack comparison and mask list among them. ``signoff/pending`` is empty. Release 1.5's row was recorded in run r39 (``make signoff-overflow SIGNOFF_ARGS=--record`` at commit 0b69549, row committed in e685e4d), and the commits after e685e4d change only records, documents and ``tools/README.rst``. Release 1.5's first layout, which routed each touched net again whole (runs r36 and r37), was SIGNOFF OPEN on the rerouted-net goal, 66 against 34.
+Release 1.5 is the recommended 800 MHz hand-off. Its layout from RTL with the configuration copy mend is signed off in run r45 (section Configuration copy mend). The metal-only layout was signed off as follows. The release run, ``make signoff`` without ``--record`` from a clean clone of commit e685e4d with an empty build folder (run r40, 152 minutes), gave SIGNOFF PASS for all ten configurations, ``trr_error_overflow`` with 32 checks (``equiv``, ``rtl``, ``frozen``, ``goals``, ``faults``, ``levels`` and ``record`` among them). ``record`` compared each with ``runs/signoff.csv`` and passed, the withdrawn-shape check passed on every sign-off netlist, and every own check passed on the six tops, release 1.5's wiring comparison, slack comparison and mask list among them. ``signoff/pending`` is empty. Release 1.5's row was recorded in run r39 (``make signoff-overflow SIGNOFF_ARGS=--record`` at commit 0b69549, row committed in e685e4d), and the commits after e685e4d change only records, documents and ``tools/README.rst``. Release 1.5's first layout, which routed each touched net again whole (runs r36 and r37), was SIGNOFF OPEN on the rerouted-net goal, 66 against 34.
 
 Figures
 ~~~~~~~
 
-Release 1.5's first layout, which routed each touched net again whole (run r36), is kept buildable as ``make whole-overflow`` and is given beside the released one.
+The figures are those of the metal-only layout. Its first version, which routed each touched net again whole (run r36, ``make whole-overflow`` at commit e685e4d), is given beside the released one.
 
 .. list-table::
    :header-rows: 1
@@ -666,12 +675,12 @@ Release 1.5's first layout, which routed each touched net again whole (run r36),
      - 99.80%, 99.50%
      - 99.80%, 99.50%
 
-The mask list (``make masks-overflow``, ``trr_mask_list.csv`` beside the views) reads the changed layers by XOR of release 1.4's and release 1.5's GDS and fails on any base layer; a copy of release 1.4's GDS with one cell moved fails it (``make masks-moved-cell``). ``make compare-routes-overflow`` compares the changed DEF with release 1.4's shape by shape: every start shape of a touched net is kept but the plan's stubs, no other net moves beyond the goal's allowance of 7, and it lists the nets that run within one track of a new or removed wire. It fails on the whole-net layout and on a copy with one kept wire taken away (``make compare-routes-bad``). ``make leaf-sinks-overflow`` lists the clock arrival and hold at FF of the clock leaf's sinks before and after. The spare map of release 1.5 marks the used spares, and ``make check-spares-overflow`` measures the reach on the rest. ``make overflow-reach`` runs the bench with a monitor that counts the same-edge cases from register names that every netlist keeps, because the ports can't tell a failure on a clear's own edge from one an edge later.
+At commit e685e4d, the mask list (``make masks-overflow``, ``trr_mask_list.csv`` beside the views) reads the changed layers by XOR of release 1.4's and release 1.5's GDS and fails on any base layer; a copy of release 1.4's GDS with one cell moved fails it (``make masks-moved-cell``). ``make compare-routes-overflow`` compares the changed DEF with release 1.4's shape by shape: every start shape of a touched net is kept but the plan's stubs, no other net moves beyond the goal's allowance of 7, and it lists the nets that run within one track of a new or removed wire. It fails on the whole-net layout and on a copy with one kept wire taken away (``make compare-routes-bad``). ``make leaf-sinks-overflow`` lists the clock arrival and hold at FF of the clock leaf's sinks before and after. The spare map of release 1.5 marks the used spares, and ``make check-spares-overflow`` measures the reach on the rest. ``make overflow-reach`` runs the bench with a monitor that counts the same-edge cases from register names that every netlist keeps, because the ports can't tell a failure on a clear's own edge from one an edge later.
 
 Open items
 ~~~~~~~~~~
 
-Open in release 1.5, none of them failing a check:
+Open in release 1.5's metal-only layout, none of them failing a check there:
 
 - The splice relies on sign-off's extraction to show that every joined net reads as one net: the project's own wiring comparison checks shapes, not connectivity, and the router's rule check and the comparison don't see an open pin. ``routing``, ``lvs`` and ``parasitics`` in sign-off do.
 - The scratch layout of the splice reports about 260 violations of its own, from the staying pins that it takes off the branch nets. They are read only as such, and the joined layout's rule check finds none.
@@ -691,17 +700,18 @@ Commands
    * - command
      - what it does
    * - ``make final-overflow``, ``make signoff-overflow``
-     - release 1.5: the patched sources' synthesis and the metal-only change of release 1.4's top, to GDS, and its sign-off with its own checks (record its row with ``SIGNOFF_ARGS=--record``)
+     - release 1.5: the top from the patched sources to GDS on release 1.4's slices, and its sign-off with its own checks (record its row with ``SIGNOFF_ARGS=--record``)
    * - ``make views-overflow``, ``make check-views-overflow``, ``make picture-overflow``, ``make crosstalk-overflow``
-     - release 1.5's views with the marked spare map and the mask list, their read-back, its layout picture and the layout tool's coupling estimate in both modes
-   * - ``make masks-overflow``, ``make masks-moved-cell``, ``make check-spares-overflow``, ``make overflow-reach``, ``make compare-slacks-overflow``, ``make own-checks-overflow``
-     - the mask list against release 1.4 and its failing case, the reach of the remaining spares, the bench's reach of the same-edge cases, the endpoint slacks against release 1.4's sign-off, and all own checks of release 1.5's top
-   * - ``make compare-routes-overflow``, ``make compare-routes-bad``, ``make leaf-sinks-overflow``, ``make whole-overflow``
-     - the wiring against release 1.4's shape by shape with the nets beside the change, its two failing inputs, the clock leaf's sinks before and after, and release 1.5's first, whole-net layout
+     - release 1.5's views with the spare map, their read-back, its layout picture and the layout tool's coupling estimate in both modes
+   * - ``make check-spares-overflow``, ``make overflow-reach``, ``make own-checks-overflow``
+     - the reach of the top's spares, the bench's reach of the same-edge cases, and all own checks of release 1.5's top
+
+The metal-only layout's commands (``make masks-overflow``, ``make masks-moved-cell``, ``make compare-slacks-overflow``, ``make compare-routes-overflow``, ``make compare-routes-bad``, ``make leaf-sinks-overflow``, ``make whole-overflow``, ``make frozen-except-overflow``) run at commit e685e4d.
+
 Release 1.6
 -----------
 
-Release 1.6 is a low-power revision of the 800 MHz part for new chips. It builds release 1.5's function again from RTL, with the clock of each ``fakeram_256x64`` gated by the macro's enable: the ``trr_sram_256x64`` wrapper puts a ``trr_clock_gate`` on the macro's clock, enabled by its ``ce`` and opened by ``scan_en`` (``lp/01_macro_clock_gate.patch`` on release 1.5's sources). The macro's clock pin takes 1.345 pJ on every edge whether the macro is enabled or not, and on the bench's workload a parameter buffer macro is enabled in 10.2% to 10.9% of cycles and a cache macro in 61.3% (run r41). The function, register map, ``ID`` (0x54525203), ports, pin table, pin order, outline, timing budgets and the 5-cycle parameter read are release 1.5's, and the bench is release 1.5's, unchanged. The configurations are ``trr_slice_lp`` and ``trr_lp``.
+Release 1.6 is a low-power revision of the 800 MHz part for new chips. It builds release 1.5's function again from RTL, with the clock of each ``fakeram_256x64`` gated by the macro's enable: the ``trr_sram_256x64`` wrapper puts a ``trr_clock_gate`` on the macro's clock, enabled by its ``ce`` and opened by ``scan_en`` (``lp/01_macro_clock_gate.patch`` on release 1.5's sources). The macro's clock pin takes 1.345 pJ on every edge whether the macro is enabled or not, and on the bench's workload a parameter buffer macro is enabled in 10.2% to 10.9% of cycles and a cache macro in 61.3% (run r41). The function, register map, ``ID`` (0x54525203), ports, pin table, pin order, outline, timing budgets and the 5-cycle parameter read are release 1.5's, and the bench is release 1.5's, unchanged. Release 1.6 is built on release 1.5's sources without the configuration copy mend, so it keeps that fault (section Configuration copy mend). The configurations are ``trr_slice_lp`` and ``trr_lp``.
 
 .. figure:: images/trr_lp_routed.png
    :alt: Routed top of release 1.6: four slices (grey), the cache macros (red) and the spares (magenta)
@@ -870,6 +880,102 @@ Commands
    * - ``make own-power-lp``, ``make own-power-bad``
      - the top's power outside its slices against 18.4 mW, and the same check failing on release 1.5's top
    * - ``make equivalence-lp``, ``make macro-gates-bad``, ``make macro-clocks-lp``
-     - the gate check and the proof against release 1.5's RTL with the gates bypassed, the gate check failing on a wrong enable, and each macro's clock arrival and input hold against release 1.5
+     - the gate check and the proof against release 1.5's RTL without the configuration copy mend with the gates bypassed, the gate check failing on a wrong enable, and each macro's clock arrival and input hold against release 1.5
    * - ``make own-checks-lp``
      - every own check of release 1.6
+
+Configuration copy mend
+-----------------------
+
+After ``rst_n`` alone, the released handshake that copies the APB configuration into ``clk`` could land a copy with values from before or during the reset. A copy in flight at a short reset was taken a second time, and one that the ``pclk`` side started during a long reset carried the values of that moment. So ``job_ready`` could stay 1 for up to about 50 ``clk`` cycles after a reset in which software cleared ``CTRL.enable``, and a job could be walked at a ``REGION_BASE`` with one half old. Releases 1.2 and 1.5 carry the mend (``eco/copy_reset_rtl.patch``), which changes ``trr_cdc_handshake`` alone: after ``rst_n`` the ``clk`` side arms each handshake only once it has seen the synchronized request low, drops a copy request that is still high then, and ends a status request that is still high with ``apb_pslverr`` = 1. *Paracas-TRR interface*, Resets, ``rst_n`` alone, gives the rule. The test ``eco/copy_reset_tb.patch`` sweeps ``rst_n`` over copies in flight and cut status accesses in ``+test=reset_clk``, and fails on the released handshake. Run r45 gives the cause, the versions of the mend, the tests and the figures.
+
+Releases 1.0, 1.1, 1.3, 1.4, release 1.5's metal-only layout (commit e685e4d) and release 1.6 keep the fault. In a chip built from one of them, write no configuration register while ``rst_n`` is low or in the 8 ``pclk`` cycles before it falls.
+
+Both mended tops are laid out again from their RTL. Release 1.5's top runs the released top stages with release 1.4's floorplan, pins and settings on release 1.4's slices, then the crosstalk repair and the spares, and its clock stage keeps the scan enable tree through its inverters, buffers its far loads and repeats the farthest of them (``flow/scan_enable.tcl``). Release 1.2's top runs its released stages again, with the grade slices unchanged.
+
+Status
+~~~~~~
+
+Releases 1.5 and 1.2 with the mend are signed off on their recorded sign-offs of run r45, each in the working build: ``make signoff-overflow SIGNOFF_ARGS=--record`` gave SIGNOFF PASS for ``trr_error_overflow`` (31 checks, ``frozen``, ``levels``, ``faults`` with release 1.5's two planted faults and ``goals`` among them) on the layout of commit 57b4f21, recorded in commit 017b53f, and ``signoff run signoff/trr_1g.toml --record`` gave SIGNOFF PASS for ``trr_1g`` (29 checks), recorded in commit 21f8270. ``trr_slice_spare`` and ``trr_slice_1g`` were signed off again in the same build with their records compared. The withdrawn-shape check and every own check passed on both tops, and release 1.5's views were written and read back. The release run of all twelve configurations from a clean clone has not been made since. ``signoff/pending`` is empty.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5, metal-only (r40)
+     - release 1.5, mended (r45)
+     - release 1.2 (r27)
+     - release 1.2, mended (r45)
+   * - sign-off setup slack SS, hold slack FF
+     - +230.8, +8.0 ps
+     - +229.9, +8.4 ps
+     - +112.2, +7.4 ps
+     - +117.3, +5.8 ps
+   * - hold slack SS
+     - +24.6 ps
+     - +21.7 ps
+     -
+     - +19.4 ps
+   * - flat timing, setup SS / hold FF
+     - +111.7 / +8.4 ps
+     - +111.7 / +8.6 ps
+     -
+     - +75.3 / +6.1 ps
+   * - coupling estimate, setup SS / hold SS / hold FF, func
+     - +20.5 / +4.4 / +3.0 ps
+     - +16.2 / +4.1 / +3.0 ps
+     - 
+     - +7.6 / +2.1 / +0.2 ps
+   * - long routes at the references' resistivity, worst
+     - pass-through +206.5 ps
+     - pass-through +193.5 ps
+     -
+     - pass-through +117.2 ps
+   * - power on the workload, IR drop at the top
+     - 111.27 mW, 1.30%
+     - 111.08 mW, 1.30%
+     - 138.88 mW
+     - 139.46 mW, 1.62%
+   * - synthesized cells, routed cells of the top (targets check)
+     - 15,532, 24,356
+     - 15,652, 24,601 with 952 spares and ties
+     - 15,596
+     - 15,586, 25,799, SLVT 12.6%
+   * - coverage, lines and branches
+     - 99.80%, 99.50%
+     - 99.80%, 99.51%
+     -
+     - 99.80%, 99.26%
+   * - scan chains
+     - 40, chain 32 1,008 flops
+     - 40, chain 32 1,008 flops
+     - 40
+     - 40
+
+Power and IR drop rest on the macro's typical-only view, so they are estimates, and the coupling figures are the layout tool's estimate.
+
+Open items
+~~~~~~~~~~
+
+- The release run of all twelve configurations from a clean clone was not made for the mend.
+- Release 1.5's top is a new layout, so every mask of it differs from release 1.4's, and a chip already built on release 1.4's base masks can take the mend only with a full re-spin.
+- The testbench's 80-cycle sweep takes every third cycle of the reset, its cut-access checks pass on the released handshake as well, and its ``job_ready`` window of 12 ``pclk`` cycles is the testbench's own choice.
+- Release 1.2's top keeps its coupling estimate's hold at FF of +0.2 ps, as before the mend.
+- ``duplicates`` finds the scan enable walk of ``flow/scan_enable.tcl`` alike with the released one in ``flow/trr/cts.tcl``, which stays as it is.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make signoff-overflow``, ``make signoff-1g``
+     - the sign-off of release 1.5's top and of the grade, with their own checks
+   * - ``make equivalence-grade``
+     - the grade's top against release 1.1's RTL with the mend
+

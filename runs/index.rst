@@ -424,6 +424,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - as r40 and r43
      - as r40 and r43
+   * - r45
+     - 75d71af to 21f8270
+     - trr_error_overflow, trr_1g, configuration copy mend, new tops, recorded sign-off
+     - SIGNOFF PASS for both tops and both slices; the first mend failed the locked bench, and release 1.5's first two new tops failed electrical (scan enable slew)
+     - +229.9 (1.5 top) / +117.3 (1.2 top)
+     - 0
+     - +8.4 / +5.8 (FF)
+     -
+     - 0
+     - die 86,175.6 um2, as r18
+     - top 24,601 (1.5)
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -467,3 +478,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r42_lp_layouts
    r43_lp_signoff
    r44_release_signoff
+   r45_copy_reset_mend
