@@ -896,7 +896,7 @@ Both mended tops are laid out again from their RTL. Release 1.5's top runs the r
 Status
 ~~~~~~
 
-Releases 1.5 and 1.2 with the mend are signed off on their recorded sign-offs of run r45, each in the working build: ``make signoff-overflow SIGNOFF_ARGS=--record`` gave SIGNOFF PASS for ``trr_error_overflow`` (31 checks, ``frozen``, ``levels``, ``faults`` with release 1.5's two planted faults and ``goals`` among them) on the layout of commit 57b4f21, recorded in commit 017b53f, and ``signoff run signoff/trr_1g.toml --record`` gave SIGNOFF PASS for ``trr_1g`` (29 checks), recorded in commit 21f8270. ``trr_slice_spare`` and ``trr_slice_1g`` were signed off again in the same build with their records compared. The withdrawn-shape check and every own check passed on both tops, and release 1.5's views were written and read back. The release run of all twelve configurations from a clean clone has not been made since. ``signoff/pending`` is empty.
+Releases 1.5 and 1.2 with the mend are signed off on their recorded sign-offs of run r45, each in the working build: ``make signoff-overflow SIGNOFF_ARGS=--record`` gave SIGNOFF PASS for ``trr_error_overflow`` (31 checks, ``frozen``, ``levels``, ``faults`` with release 1.5's two planted faults and ``goals`` among them) on the layout of commit 57b4f21, recorded in commit 017b53f, and ``signoff run signoff/trr_1g.toml --record`` gave SIGNOFF PASS for ``trr_1g`` (29 checks), recorded in commit 21f8270. ``trr_slice_spare`` and ``trr_slice_1g`` were signed off again in the same build with their records compared. The withdrawn-shape check and every own check passed on both tops, and release 1.5's views were written and read back. Run r46 then signed off ``trr_slice_spare``, ``trr_error_overflow``, ``trr_slice_1g`` and ``trr_1g`` again from a clean clone of commit 01d5c1c with an empty build folder, without ``--record``: SIGNOFF PASS for all four with ``record`` compared, and the withdrawn-shape check and every own check passed. The release run of all twelve configurations has not been made since. ``signoff/pending`` is empty.
 
 Figures
 ~~~~~~~
@@ -960,7 +960,7 @@ Power and IR drop rest on the macro's typical-only view, so they are estimates, 
 Open items
 ~~~~~~~~~~
 
-- The release run of all twelve configurations from a clean clone was not made for the mend.
+- The release run of all twelve configurations was not made for the mend. The four configurations that it touches passed from a clean clone (run r46).
 - Release 1.5's top is a new layout, so every mask of it differs from release 1.4's, and a chip already built on release 1.4's base masks can take the mend only with a full re-spin.
 - The testbench's 80-cycle sweep takes every third cycle of the reset, its cut-access checks pass on the released handshake as well, and its ``job_ready`` window of 12 ``pclk`` cycles is the testbench's own choice.
 - Release 1.2's top keeps its coupling estimate's hold at FF of +0.2 ps, as before the mend.

@@ -435,6 +435,17 @@ Each row is one run of the flow or of the testbench that decided something. Timi
      - 0
      - die 86,175.6 um2, as r18
      - top 24,601 (1.5)
+   * - r46
+     - 01d5c1c
+     - trr_slice_spare, trr_error_overflow, trr_slice_1g, trr_1g from a clean clone
+     - SIGNOFF PASS for all four with record compared; withdrawn shape and every own check pass
+     - as r45
+     - 0
+     - as r45
+     -
+     - 0
+     - as r45
+     - as r45
 
 Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, after routing, the fillers. Rows r10 and r11 give sign-off timing with extracted parasitics; the hold column there is the fast corner's. Rows r16 and r17 give the flow's timing after routing, at SS for setup and FF for hold. The records below give the cause and the figures of each decision.
 
@@ -479,3 +490,4 @@ Cell counts leave out the tap cells (1,744 in a slice, 2,382 at the top) and, af
    r43_lp_signoff
    r44_release_signoff
    r45_copy_reset_mend
+   r46_mend_clean_clone

@@ -12,13 +12,13 @@ The routed top of release 1.5, the 800 MHz hand-off, drawn by `make picture-over
 |---|---|---|---|---|---|
 | 1.0 | `trr_slice`, `trr` | 331bbd1 | r18 | signed off | the first 800 MHz block |
 | 1.1 | `trr_slice`, `trr_error_clear` | bc5535e | r21 | signed off | adds the `ERROR_CLEAR` register |
-| 1.2 | `trr_slice_1g`, `trr_1g` | 21f8270 | r28, r45 | signed off | the 1 GHz speed grade of release 1.1's function, with the configuration copy mend and its top laid out again (r45) |
+| 1.2 | `trr_slice_1g`, `trr_1g` | 01d5c1c | r28, r45, r46 | signed off | the 1 GHz speed grade of release 1.1's function, with the configuration copy mend and its top laid out again (r45) |
 | 1.3 | `trr_slice_si`, `trr_si` | 48ae9f5 | r32 | signed off | release 1.1 at 800 MHz, repaired against crosstalk |
 | 1.4 | `trr_slice_spare`, `trr_spare` | f2dfecd | r35 | signed off | release 1.3 with spare cells for metal-only fixes |
-| 1.5 | `trr_slice_spare`, `trr_error_overflow` | 017b53f | r45 | signed off | release 1.4 with the `overflow` flag, ID 0x54525203 and the configuration copy mend, its top laid out from RTL on release 1.4's floorplan, pins and slices: **the 800 MHz hand-off to take** |
+| 1.5 | `trr_slice_spare`, `trr_error_overflow` | 01d5c1c | r45, r46 | signed off | release 1.4 with the `overflow` flag, ID 0x54525203 and the configuration copy mend, its top laid out from RTL on release 1.4's floorplan, pins and slices: **the 800 MHz hand-off to take** |
 | 1.6 | `trr_slice_lp`, `trr_lp` | 59c2f06 | r43, r44 | not signed off: recorded sign-off passed (r43), release run r44 stopped at 11 of 12 | release 1.5's function without the configuration copy mend, from RTL with each SRAM's clock gated by its enable: 78.3 mW against 111.3 mW on the workload, same abstract, pins and ID |
 
-Take release 1.5 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Both carry the configuration copy mend: after `rst_n` alone the first configuration to land in `clk` holds the APB registers as they stand after the reset (*Paracas-TRR interface*, Resets). Their tops were laid out again from the mended RTL and signed off in run r45, `make signoff-overflow SIGNOFF_ARGS=--record` and the same for the grade top, with every own check passing. The release run of all twelve configurations from a clean clone has not been made since. Releases 1.0, 1.1, 1.3, 1.4 and 1.6, and release 1.5's metal-only layout of commit e685e4d (run r40), keep the fault, and in a chip built from one of them no configuration register may be written while `rst_n` is low or in the 8 `pclk` cycles before it falls. That metal-only layout is the one that a chip already built from release 1.4 takes by a re-spin of V1, M2, V2, M3, V3 and M4 alone, and its scripts (`flow/trr_error_overflow/overflow.change` and `overflow.stubs`, `scripts/mask_list.py`, `scripts/compare_slacks.py`, `scripts/leaf_sinks.tcl` and two test cases under `tests/cases/`) stay in the tree outside the build and CI and run at commit e685e4d. Release 1.6 is not signed off: its recorded sign-off passed at both levels (r43), and the release run r44 was stopped at eleven of twelve. Only SIGNOFF PASS is signed off. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
+Take release 1.5 for an 800 MHz chip and release 1.2 for a 1 GHz chip. Both carry the configuration copy mend: after `rst_n` alone the first configuration to land in `clk` holds the APB registers as they stand after the reset (*Paracas-TRR interface*, Resets). Their tops were laid out again from the mended RTL and signed off in run r45, `make signoff-overflow SIGNOFF_ARGS=--record` and the same for the grade top, with every own check passing. Run r46 signed off the four configurations that the mend touches (`trr_slice_spare`, `trr_error_overflow`, `trr_slice_1g`, `trr_1g`) again from a clean clone of commit 01d5c1c with an empty build folder, each with its record compared and every own check passing. The release run of all twelve configurations has not been made since. Releases 1.0, 1.1, 1.3, 1.4 and 1.6, and release 1.5's metal-only layout of commit e685e4d (run r40), keep the fault, and in a chip built from one of them no configuration register may be written while `rst_n` is low or in the 8 `pclk` cycles before it falls. That metal-only layout is the one that a chip already built from release 1.4 takes by a re-spin of V1, M2, V2, M3, V3 and M4 alone, and its scripts (`flow/trr_error_overflow/overflow.change` and `overflow.stubs`, `scripts/mask_list.py`, `scripts/compare_slacks.py`, `scripts/leaf_sinks.tcl` and two test cases under `tests/cases/`) stay in the tree outside the build and CI and run at commit e685e4d. Release 1.6 is not signed off: its recorded sign-off passed at both levels (r43), and the release run r44 was stopped at eleven of twelve. Only SIGNOFF PASS is signed off. Each release's changes, status, figures, pictures and commands are in [*Paracas-TRR release notes*](doc/release_notes.rst).
 
 ## Targets of the 800 MHz hand-off
 
@@ -54,7 +54,7 @@ Release 1.0's figures against the same targets are in *Paracas-TRR release notes
 
 Releases 1.5 and 1.2 with the configuration copy mend, none of them failing a check in run r45:
 
-- The release run of all twelve configurations from a clean clone has not been made since the mend. The two mended tops and `trr_slice_spare` and `trr_slice_1g` were signed off one by one in the working build (run r45).
+- The release run of all twelve configurations from a clean clone has not been made since the mend. The four configurations that it touches were signed off from a clean clone with their records compared (run r46), and the other eight are unchanged.
 - Release 1.5's top is a new layout, so every one of its masks differs from release 1.4's, and a chip built on release 1.4's base masks gets the mend only by a full re-spin.
 - The top holds 24,601 routed cells, above the 24,000 ceiling of the targets when its 952 spares and ties count, and 23,649 without them.
 - The testbench's 80-cycle sweep takes every third cycle of the reset. Its cut-access checks pass on the released handshake too, so no test catches a status word that resets under a capture (*Paracas-TRR design review*, CC-05), and its window of 12 `pclk` cycles for `job_ready` is its own choice.
